@@ -1,0 +1,165 @@
+Enschede-MF interface
+=====================
+
+Enschede-MF takes input bytes on an AXI4-Stream slave, returns one 32-bit
+match record a block on an AXI4-Stream master, and is configured over an
+AXI4-Lite slave. A JTAG port starts memory BIST and reads its status. Record
+fields, stream rules and timing of passes are given in the specification.
+
+Top ports
+---------
+
+==================  =====  =====  ===========  ==================================
+port                dir    width  clock        function
+==================  =====  =====  ===========  ==================================
+``clk``             in     1                   core clock, 943 ps
+``rst_n``           in     1      async        core reset, low active
+``in_tdata``        in     64     clk          input bytes, lane 0 first
+``in_tkeep``        in     8      clk          valid lanes, read on the last beat
+``in_tlast``        in     1      clk          last beat of a stream
+``in_tvalid``       in     1      clk          beat offered
+``in_tready``       out    1      clk          beat taken when both are high
+``rec_tdata``       out    32     clk          match record
+``rec_tlast``       out    1      clk          last record of a stream
+``rec_tvalid``      out    1      clk          record offered
+``rec_tready``      in     1      clk          record taken when both are high
+``s_axil_aclk``     in     1                   lite_clk, clk divided by 2
+``s_axil_aresetn``  in     1      async        AXI4-Lite reset, low active
+``s_axil_awaddr``   in     12     lite_clk     write address
+``s_axil_awvalid``  in     1      lite_clk
+``s_axil_awready``  out    1      lite_clk
+``s_axil_wdata``    in     32     lite_clk
+``s_axil_wstrb``    in     4      lite_clk
+``s_axil_wvalid``   in     1      lite_clk
+``s_axil_wready``   out    1      lite_clk
+``s_axil_bresp``    out    2      lite_clk
+``s_axil_bvalid``   out    1      lite_clk
+``s_axil_bready``   in     1      lite_clk
+``s_axil_araddr``   in     12     lite_clk     read address
+``s_axil_arvalid``  in     1      lite_clk
+``s_axil_arready``  out    1      lite_clk
+``s_axil_rdata``    out    32     lite_clk
+``s_axil_rresp``    out    2      lite_clk
+``s_axil_rvalid``   out    1      lite_clk
+``s_axil_rready``   in     1      lite_clk
+``tck``             in     1                   JTAG clock, 20 ns
+``trst_n``          in     1      async        TAP reset, low active
+``tms``             in     1      tck
+``tdi``             in     1      tck
+``tdo``             out    1      tck          changes on the falling edge of tck
+``tdo_en``          out    1      tck          high in Shift-IR and Shift-DR
+``test_mode``       in     1      static       1 in scan shift and capture
+``scan_en``         in     1      clk          scan shift enable
+``scan_in``         in     36     clk          chains 4t to 4t+3 in tile t, 32 to 35
+                                               in the top
+``scan_out``        out    36     clk          as scan_in
+==================  =====  =====  ===========  ==================================
+
+Address and data widths of AXI4-Lite are 12 and 32 bits. AWPROT and ARPROT are
+not present.
+
+Register map
+------------
+
+=======  ==========  ====  ===========  ==================================================
+offset   name        type  reset        fields
+=======  ==========  ====  ===========  ==================================================
+0x000    ID          RO    0x4D460110   [31:16] 0x4D46, [15:8] version 1, [7:0] T
+0x004    CTRL        RW    0x00000001   [0] ENABLE: 0 reports every record with length 0
+0x008    MIN_LEN     RW    0x00000003   [5:0] minimum reported length, 3 to 2T
+0x00C    STATUS      RO    0x00000000   [0] busy, [1] MBIST running, [2] MBIST done,
+                                        [3] MBIST fail, [7:4] fail per SRAM (window bank 0,
+                                        window bank 1, staging, record FIFO), [8] MBIST
+                                        request pending
+0x010    PASSES      RO    0x00000000   passes started since ``rst_n``, wraps at 2^32
+0x014    RECORDS     RO    0x00000000   records sent since ``rst_n``, wraps at 2^32
+=======  ==========  ====  ===========  ==================================================
+
+Busy is set while a stream is open or a pass or record is in flight. Unused
+bits read 0 and ignore writes.
+
+Responses and ordering
+----------------------
+
+- A write takes effect only when ``s_axil_wstrb[0]`` is set. A write to
+  MIN_LEN with a value outside 3 to 2T leaves the register unchanged and
+  answers SLVERR. A write to a read-only register answers SLVERR. An address
+  outside the map answers DECERR, and reads there return 0.
+- AW and W may arrive in either order or together. The slave holds one write
+  and one read at a time.
+- A read and a write of the same register accepted in the same ``lite_clk``
+  cycle: the read returns the value before the write.
+- A pass that starts on the ``clk`` edge at which CTRL or MIN_LEN changes
+  samples the old value.
+
+Contention
+----------
+
+==============================  =============================================
+resource, requests              outcome
+==============================  =============================================
+staging SRAM port               window-write read, then block-load read, then
+                                input write; ``in_tready`` is low in a cycle
+                                the input loses
+window bank                     the pass read always wins; a window write
+                                waits for a free cycle of its bank
+record FIFO write and read      both in one cycle; with the FIFO empty a record
+                                bypasses it to the output register
+MBIST request against traffic   held until the engine is idle (specification,
+                                MBIST); ``in_tready`` stays low while it runs
+``rst_n`` during a beat         the beat is not taken: ``in_tready`` is low in
+                                the cycle before the logic enters reset
+==============================  =============================================
+
+JTAG TAP
+--------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 0001. Unused codes select BYPASS. Data registers shift LSB first.
+
+============  ====  =======  ===================================================
+instruction   code  length   data register
+============  ====  =======  ===================================================
+IDCODE        0001  32       0x04D46001 (version 0, part 0x4D46, bit 0 set);
+                             selected after Test-Logic-Reset
+MBIST_CTRL    0010  1        Update-DR with 1 requests an MBIST run; captures 0
+MBIST_STATUS  0011  9        captures STATUS bits [8:0]
+BYPASS        1111  1        captures 0
+============  ====  =======  ===================================================
+
+Tile ports
+----------
+
+The tile is ``mf_tile``. Every input is captured by a register and every
+output is driven by a register. Widths use T = ``TILE_BYTES``.
+
+=====================  ===  =====  ===============================================
+port                   dir  width  function
+=====================  ===  =====  ===============================================
+``clk``                in   1
+``rst_n``              in   1      synchronous reset from the top, low active
+``chunk_data``         in   256    window chunk, column j in bits 8j+7:8j
+``chunk_valid``        in   1      chunk holds window bytes of the current stream
+``chunk_active``       in   1      a pass cycle: a chunk is being broadcast
+``chunk_first``        in   1      chunk 0 of a pass; the block loaded last
+                                   becomes the compared block on this edge
+``blk_data``           in   8T     block bytes, row r in bits 8r+7:8r (shared bus)
+``blk_valid``          in   T      valid bit of each row (shared bus)
+``blk_load``           in   1      load ``blk_data`` into the next-block register
+``run_best_valid``     out  1      ``run_best_*`` hold the best of a chunk
+``run_best_length``    out  5      largest run value of the chunk, 0 if none
+``run_best_diagonal``  out  6      r - j + 31 of that cell
+``run_best_row``       out  5      start row r - v + 1
+``run_edge_valid``     out  1      ``run_exit`` and ``run_lead`` hold a chunk's
+``run_exit``           out  160    5 bits a column j': exit paired with lead j'
+``run_lead``           out  160    5 bits a column j': lead from cell (0, j')
+``test_mode``          in   1      opens every clock gate
+``scan_en``            in   1
+``scan_in``            in   4
+``scan_out``           out  4      tied low in RTL, stitched in layout
+=====================  ===  =====  ===============================================
+
+A chunk on ``chunk_*`` in cycle k has its leads and exits on ``run_exit`` and
+``run_lead`` in cycle k+3 and its best on ``run_best_*`` in cycle k+4. A block
+loaded in cycle k is compared from a ``chunk_first`` in cycle k+1 or later. A
+load in the same cycle as ``chunk_first`` is for the following pass.

@@ -1,0 +1,37 @@
+package mf_pkg;
+
+  localparam int TILE_BYTES = 16;
+  localparam int TILES = 8;
+  localparam int PASS_BYTES = TILES * TILE_BYTES;
+  localparam int CHUNK_BYTES = 32;
+  localparam int WINDOW_BYTES = 4096;
+  localparam int WINDOW_CHUNKS = WINDOW_BYTES / CHUNK_BYTES;
+  localparam int PASS_CHUNKS = TILE_BYTES / 4;
+  localparam int PASS_BEATS = PASS_BYTES / 8;
+
+  localparam int RUN_BITS = 6;
+  localparam int EDGE_BITS = 5;
+  localparam int DIAGONAL_BITS = 6;
+  localparam int ROW_BITS = 5;
+  localparam int DISTANCE_BITS = 13;
+  localparam int CHUNK_INDEX_BITS = 7;
+
+  localparam int STAGE_WORDS = 256;
+  localparam int RECORD_WORDS = 256;
+  localparam int BANK_WORDS = 64;
+
+  localparam int MIN_LEN_RESET = 3;
+  localparam int MIN_LEN_MAX = 2 * TILE_BYTES;
+
+  localparam logic [31:0] ID_VALUE = {16'h4D46, 8'h01, 8'(TILE_BYTES)};
+  localparam logic [31:0] IDCODE_VALUE = 32'h04D4_6001;
+
+  typedef struct packed {
+    logic [RUN_BITS-1:0] min_len;
+    logic enable;
+    logic stream_end;
+    logic marker;
+    logic [3:0] blocks;
+  } pass_tag_t;
+
+endpackage
