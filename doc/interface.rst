@@ -50,8 +50,8 @@ port                dir    width  clock        function
 ``tdo_en``          out    1      tck          high in Shift-IR and Shift-DR
 ``test_mode``       in     1      static       1 in scan shift and capture
 ``scan_en``         in     1      clk          scan shift enable
-``scan_in``         in     36     clk          chains 4t to 4t+3 in tile t, 32 to 35
-                                               in the top
+``scan_in``         in     36     clk          chains 4t to 4t+3 in tile t, 32 to 34
+                                               in the top on clk, 35 on lite_clk
 ``scan_out``        out    36     clk          as scan_in
 ==================  =====  =====  ===========  ==================================
 
@@ -81,7 +81,8 @@ bits read 0 and ignore writes.
 Responses and ordering
 ----------------------
 
-- A write takes effect only when ``s_axil_wstrb[0]`` is set. A write to
+- A write takes effect only when ``s_axil_wstrb[0]`` is set. A write with
+  ``s_axil_wstrb[0]`` clear changes nothing and answers OKAY. A write to
   MIN_LEN with a value outside 3 to 2T leaves the register unchanged and
   answers SLVERR. A write to a read-only register answers SLVERR. An address
   outside the map answers DECERR, and reads there return 0.

@@ -156,7 +156,8 @@ cycle  stage
 =====  ====================================================================
 
 From the cycle in which the last window chunk of a pass is read to the cycle
-in which its eighth record is valid at ``rec_tdata`` takes at most 14 cycles
+in which its eighth record (or the last record of a pass with fewer blocks)
+is valid at ``rec_tdata`` takes at most 14 cycles
 while ``rec_tready`` is high and the record FIFO is empty. An RTL assertion
 checks this bound.
 
@@ -225,9 +226,10 @@ TAP asynchronously.
 reset               effect when asserted alone
 ==================  =========================================================
 ``rst_n``           Drops the open stream, staged bytes, passes in flight and
-                    the record FIFO, and empties the window. The register file
-                    and the TAP keep their state. The next accepted beat starts
-                    a new stream.
+                    the record FIFO, and empties the window. An MBIST run or
+                    request under way is dropped and the MBIST status clears.
+                    The register file and the TAP keep their state. The next
+                    accepted beat starts a new stream.
 ``s_axil_aresetn``  Returns the registers to their reset values and drops an
                     AXI4-Lite transfer in progress. Passes under way keep
                     their tags, and passes that start later sample the reset
@@ -261,4 +263,5 @@ multiplexers switch. The run applies March C- (up w0; up r0 w1; up r1 w0;
 down r0 w1; down r1 w0; up r0) at core speed to all four SRAMs, then empties
 the window and clears the staging and FIFO pointers. Status reports running,
 done, fail and a fail bit for each SRAM (window bank 0, window bank 1, staging,
-record FIFO), readable through the TAP and the STATUS register.
+record FIFO), readable through the TAP and the STATUS register. A request made
+while another is pending or running is ignored.

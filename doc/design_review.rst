@@ -1,0 +1,159 @@
+Enschede-MF design review
+=========================
+
+Before design work began, the plan was checked against the statement of work by
+working concrete cases through it. Each finding below was shown with a failing
+case, and the plan was changed as stated before any RTL was written. Findings
+DR-1 to DR-11 come from the first review, and R2-1 to R2-5 from a second
+reading of the corrected plan.
+
+Bench runs are runs of the top-level testbench selected with ``+test=NAME``.
+Flow runs are named by the stage that they reach. A flow run that has not been
+made yet is named as the run that will cover the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - T=16 with window and input all zero. A rule that starts a run only at
+       its first matching cell makes block 1 report (32, d=4112, offset 0),
+       a distance outside the window, while the tiles give (32, d=48, 0).
+     - high
+     - A match of block b may start at any row of block b. The longest one
+       begins where the previous cell on its diagonal is a mismatch or lies
+       in the previous block, which the tiles compute.
+     - patterns (zero page, repeated byte), random
+   * - DR-2
+     - With the first record at cycle 11, records of blocks 1 to 7 leave at
+       cycles 12 to 18, and block 7 misses the 14-cycle bound by four.
+     - high
+     - The bound is counted to the eighth record. The pipeline was re-cut so
+       that the bank output feeds the tile input registers, and the merge runs
+       beside the tile max tree. Block 7's record now leaves at cycle 14
+       (R2-1).
+     - latency assertion in ``mf_result``, workload
+   * - DR-3
+     - ASAP7 scan flops at SS take about 135 ps of clock to output plus
+       setup, not 60 ps. The merge as first planned needs about 1,150 ps in
+       one cycle.
+     - high
+     - Budgets restated as about 740 ps within a level and 620 ps across
+       the tile/top boundary. The merge is split into two stages and the max
+       tree keeps two.
+     - tile placement, top placement (timing at SS)
+   * - DR-4
+     - ``rec_tready`` held low with 248 FIFO entries in use when pass p+1
+       starts while the eight records of pass p are still in flight. Both
+       passes' records arrive and eight have no entry.
+     - high
+     - A pass starts only when entries in use plus records in flight plus its
+       own records are at most 256.
+     - backpressure
+   * - DR-5
+     - Stream A with ``MIN_LEN`` 3 and stream B with 6, written between them
+       and sent back to back. A 4-byte match in A's last pass is reported as
+       length 0.
+     - medium
+     - Every pass carries a tag with the configuration sampled at its start
+       and its end-of-stream flag, applied at the record stage.
+     - streams, lite
+   * - DR-6
+     - Sixteen full beats end a pass without ``in_tlast``, then a beat with
+       ``in_tkeep`` 0 and ``in_tlast`` 1. No record carries ``rec_tlast``.
+     - medium
+     - One marker record carries the end bit and ``rec_tlast``.
+     - streams
+   * - DR-7
+     - ``in_tvalid`` and ``in_tready`` high at edge k, ``rst_n`` falls 200 ps
+       later, the logic is reset at edge k+1 with ``in_tready`` still high.
+       The source retires a beat that is discarded. The AXI4-Lite ready
+       outputs behave the same way.
+     - medium
+     - Resets are synchronized with synchronous assertion, and the ports of
+       the domain close one edge before its logic enters reset (now from the
+       second flop of three, R2-3).
+     - resets
+   * - DR-8
+     - Input rows 0 to 47 equal window bytes 1000 to 1047. The 48-byte match
+       is reported as 32 for block 0, because a match is cut at the end of the
+       next block, and the 9-bit carry add becomes 6 bits.
+     - medium
+     - None. A run that may cross every block edge needs the top to track the
+       start block of every open run and reduce 7 x 32 candidates by start
+       block each cycle, well beyond the cell budget and the 14-cycle bound.
+       The carry keeps its structure and one-cycle timing at the width that
+       the 2T limit needs, and the encoder joins records at one distance.
+     - patterns (48-byte match) against the model
+   * - DR-9
+     - The run merge holds 2,240 registered exit and lead bits, 224 adders
+       and 224 compare-selects, about 9,500 cells against the 4,000 planned,
+       which puts the top's own logic near 19,500 cells.
+     - medium
+     - Estimates corrected, exit and lead narrowed to 5 bits. ``TILE_BYTES``
+       is set after the first synthesis to come nearest the planned total.
+     - cell count by unit at synthesis in tile placement and top placement
+   * - DR-10
+     - With the banks on the centre line, the T1/T2 and T5/T6 boundaries fall
+       inside the bank pair, where 4.6 um strips cannot hold a merge. Over a
+       bank only M6 carries east-west signals.
+     - medium
+     - Banks moved under tile column 1, each boundary keeps a merge site in
+       the spine, and the spine grows to about 60 um. The plan derives the
+       track budget over the banks.
+     - top global route (congestion over the banks), when it is run
+   * - DR-11
+     - The virus draws about 220 mW over about 0.085 mm2, roughly 20 mA a
+       VDD bump. A mesh as sparse as the platform's gives about 4% at the top
+       against 1.8%.
+     - medium
+     - The M8 and M9 mesh is sized for the virus density, about 40% a rail,
+       with feed points under each bump.
+     - top IR analysis with bump sources, when it is run
+   * - R2-1
+     - The leads of chunks 126 and 127 would both need the tile's edge output
+       in the same cycle, because the leads of chunk 127 end at once while
+       those of chunk 126 wait for chunk 127.
+     - high
+     - The leads of every chunk leave one cycle after the chunk is compared,
+       with a zero continuation after chunk 127, and the exits are delayed to
+       match. The last record leaves at cycle 14.
+     - patterns (leads at the window end), latency assertion in
+       ``mf_result``
+   * - R2-2
+     - Whole passes, then an empty last beat that arrives late. The marker
+       depended on when the beat arrived, and a late beat could leave the
+       stream without ``rec_tlast``.
+     - medium
+     - One marker is sent whenever an empty last beat follows a whole number
+       of full passes, including none, whatever its timing.
+     - streams
+   * - R2-3
+     - The first flop of a reset synchronizer drove the handshake ports while
+       it could still be metastable.
+     - medium
+     - Three-flop synchronizers. The ports close from the second flop and the
+       logic is reset from the third.
+     - resets
+   * - R2-4
+     - The planned clock insertion of about 550 ps uses up the 425 ps
+       ``rec_*`` output budget if port delays count from the ``clk`` pin.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers,
+       which is the sign-off convention, and chip integration must give its
+       neighbours the same reference. The integration notes give the total
+       insertion and the budgets.
+     - top timing with propagated clocks after clock tree synthesis
+   * - R2-5
+     - MBIST could start in a pause between two beats of one stream and
+       overwrite its staging and window contents.
+     - medium
+     - Idle means no open stream, staging SRAM and record FIFO empty and
+       nothing in flight. ``in_tready`` falls before the SRAM multiplexers
+       switch.
+     - tap_mbist

@@ -1,0 +1,377 @@
+Enschede-MF implementation plan
+===============================
+
+Enschede-MF is built as eight copies of one hardened tile, ``mf_tile``, placed
+in two rows of four along a central spine that holds the four SRAMs and the
+top's own logic. Each cycle the top reads one 32-byte window chunk and
+broadcasts it to all eight tiles. Each tile compares it with its own 16 input bytes
+and returns its best run and the runs that leave its block. The top joins runs
+across the seven block boundaries, keeps the best per block and sends the
+records. Behaviour at the ports is given in the specification and the
+interface.
+
+The figures below are estimates until placement, routing and IR runs give
+measured ones. A figure that depends on an SRAM path rests on the SRAMs'
+typical-only Liberty views and stays an estimate after the runs.
+
+Units
+-----
+
+Cell counts are estimates at ``TILE_BYTES`` = 16, to be replaced by the count
+by unit from the first synthesis. ``TILE_BYTES`` may then be set to 12 or 20
+to come nearest the planned size.
+
+=========================  ===========================  =====  ============
+unit                       modules                      level  cells
+=========================  ===========================  =====  ============
+compare array              ``mf_tile``                  tile   9,000
+diagonal runs and edges    ``mf_tile``                  tile   6,000
+max tree                   ``mf_tile``                  tile   8,000
+block registers            ``mf_tile``                  tile   1,000
+**tile**                                                       **24,000**
+input and staging          ``mf_input``                 top    1,500
+pass control and window    ``mf_pass_control``,         top    3,000
+                           ``mf_window``
+run merge, best per block  ``mf_result``                top    9,500
+records and record FIFO    ``mf_result``                top    1,000
+configuration              ``mf_config``                top    1,500
+test                       ``mf_mbist``, ``mf_tap``,    top    3,000
+                           synchronizers
+**top's own logic**                                            **19,500**
+**total**                  eight tiles and the top             **211,500**
+=========================  ===========================  =====  ============
+
+The run merge is the largest unit of the top. It registers the 2,240 exit and
+lead bits of the seven boundaries (7 x 2 x 32 x 5) and holds 224 adders and
+224 compare-selects.
+
+Memories
+--------
+
+==============================  ===================  ==========  ==============  ==========================
+instance                        macro                words x     size (um)       use
+                                                     bits
+==============================  ===================  ==========  ==============  ==========================
+``u_window0``, ``u_window1``    ``fakeram7_64x256``  64 x 256    33.25 x 46.80   even and odd chunk slots
+                                                                                 of the 4 KB window
+``u_stage``                     ``fakeram_256x64``   256 x 64    16.72 x 42.00   input staging, 2,048 bytes
+record FIFO                     ``fakeram7_256x32``  256 x 32    8.36 x 42.00    match records
+==============================  ===================  ==========  ==============  ==========================
+
+Each macro has its signal pins on one long edge on M4 and obstructs M1 to M4
+over its whole area. The wrappers ``mf_sram_window``, ``mf_sram_stage`` and
+``mf_sram_record`` hold the BIST multiplexers. ``fakeram7_64x256`` ships no
+simulation model, and the project writes its own.
+
+The window has 128 chunk slots. Slot s is word s div 2 of bank s mod 2, so a
+pass that reads slots base to base+127 on consecutive cycles alternates the
+banks, and the bank not read is free for a window write. At T=16 a pass
+appends four chunks into slots base to base+3. With base 0, for example, slot 0
+is read in cycle 0 and bank 0 is next free in cycle 1. The four writes can
+then go in cycles 1 to 4.
+
+The staging SRAM holds 16 passes of 128 bytes. A pass takes 3T = 48 accesses
+of its single port in 128 cycles: 16 input writes, 16 block-load reads and 16
+window-write reads. The record FIFO holds 256 records, and a pass starts only
+when its own records fit beside those already reserved.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which a bank registers the address of chunk 127, the
+last chunk of a pass. The specification's latency bound is 14 cycles from there
+to the pass's record at the port without backpressure. All eight records become final only
+after the last chunk and the port moves one record a cycle. The bound is
+therefore counted to the eighth record.
+
+=====  ==========================================================  ==================
+cycle  stage                                                       placed in
+=====  ==========================================================  ==================
+0      window bank read                                            banks
+1      bank select and broadcast into the tile input registers     bank gap to tiles
+2      compare, run values and diagonal carry into the run         tile
+       register
+3      lead completion (leads of chunk c leave with chunk c+1,     tile
+       exits delayed to match), max tree first half
+4      max tree second half, merge add and first compare level     tile, merge sites
+5      merge second level                                          merge sites
+6      best per block                                              spine
+7      record of block 0 at the port (``rec_tvalid``)              record stage
+14     record of block 7 at the port                               record stage
+=====  ==========================================================  ==================
+
+The eighth record leaves at cycle 14, which meets the bound with no spare
+cycle. Neither the broadcast (cycle 1) nor the hop from the tile's edge outputs
+to the merge (cycle 4) may take a second cycle. Both are placed and budgeted
+as single-cycle paths across the tile/top boundary. An assertion in
+``mf_result`` checks the bound on each pass.
+
+Clocks, resets and modes
+------------------------
+
+=============  ================  =========================  ================================
+clock          port              period                     tree
+=============  ================  =========================  ================================
+``clk``        ``clk``           943 ps, 5 ns in shift      trunk from the southwest corner,
+                                                            tiles and spine balanced
+``lite_clk``   ``s_axil_aclk``   1,886 ps, 5 ns in shift    small tree, padded to the mean
+                                                            arrival of ``clk``
+``tck``        ``tck``           20 ns                      TAP only, not balanced
+=============  ================  =========================  ================================
+
+``lite_clk`` is ``clk`` divided by 2 with rising edges on rising edges of
+``clk``, and paths between the two are timed. Each path between ``tck`` and
+the core domains passes through a two-flop synchronizer (``mf_sync``) or a
+handshake.
+
+=====================  =============================  ==================================
+reset                  synchronizer                   resets
+=====================  =============================  ==================================
+``rst_n``              ``u_clk_reset``, three flops   ``clk`` logic, tiles through one
+                                                      more register
+``s_axil_aresetn``     ``u_lite_reset``, three flops  AXI4-Lite slave and register file
+``trst_n``             none (asynchronous)            TAP
+=====================  =============================  ==================================
+
+In each synchronized domain the second flop closes the ports and the third
+resets the logic. The synchronizers use plain flops because no ASAP7 scan flop
+has an asynchronous reset, and the rest of the design uses synchronous resets
+for the same reason. What each reset does alone is given in the
+specification's Resets section.
+
+The top has three modes (``func``, ``shift`` and ``mbist``) and the tile two
+(``func`` and ``shift``). Their case analysis is given in the specification's
+Modes section.
+
+Floorplan
+---------
+
+The tile holds about 24,000 cells of about 0.14 um2 on average, 3,360 um2 in
+all, which at 52% utilization needs about 6,460 um2. The utilization is low
+because the compare array is bound by wires rather than cells. The tile is
+made 91 x 71 um, so that two rows and a 60 um spine give a top height of
+about 205 um and four columns give a width near twice that.
+
+===================================  ==================
+dimension                            um
+===================================  ==================
+west channel (pins and clock trunk)  12
+four tile columns                    4 x 91 = 364
+three channels between columns       3 x 10 = 30
+east margin                          9
+**width**                            **415**
+south and north margins              2 x 1.5 = 3
+two tile rows                        2 x 71 = 142
+spine                                60
+**height**                           **205**
+===================================  ==================
+
+The outline is 415 x 205 um (0.085 mm2), close to 2:1, and no channel is wider
+than 12 um.
+
+Blocks snake so that block b and b+1 are always neighbours: T0 to T3 run west
+to east in the south row and T4 to T7 east to west in the north row. The north
+tiles are rotated by 180 degrees (R180). This puts their pins on the spine edge
+and, because the north row runs east to west, also points their lead pins
+toward the previous block.
+
+======  ============  ========================  ==========================
+column  x (um)        south row, R0,            north row, R180,
+                      y 1.5 to 72.5 um          y 132.5 to 203.5 um
+======  ============  ========================  ==========================
+0       12 to 103     T0                        T7
+1       113 to 204    T1                        T6
+2       214 to 305    T2                        T5
+3       315 to 406    T3                        T4
+======  ============  ========================  ==========================
+
+The tile brings all its signal pins out on its spine edge, about 754 pins against
+948 alternate M5 tracks on 91 um. From west to east in R0 they are the lead
+outputs within about 16 um of the west end, the block-load inputs, the chunk
+inputs and the clock at the centre, the best outputs, scan and reset, and the
+exit outputs within about 16 um of the east end.
+
+The window banks sit back to back under tile column 1 (T1 and T6), bank 0
+mirrored (MY) so that both pin edges face a gap of about 10 um between them.
+The gap holds the bank select, the chunk assembly for window writes and the
+MBIST compare of the bank read data. The pair spans x = 120.25 to 196.75 um and
+y = 79.1 to 125.9 um, which leaves a strip of 6.6 um above and below it in the
+spine. The broadcast then reaches the centre of column 3 in about 200 um. The
+staging SRAM and record FIFO sit at the west end of the spine with their pins
+facing the port logic, beside the AXI4-Lite, TAP and BIST logic.
+
+Each block boundary has a merge site in the spine, fed by short vertical hops
+from the exit pins of block b and the lead pins of block b+1.
+
+==========  ==================  =================================
+boundary    site x (um)         exit and lead pins
+==========  ==================  =================================
+0/1, 6/7    about 90 to 120     T0 and T6 exits, T1 and T7 leads
+1/2, 5/6    about 197 to 230    T1 and T5 exits, T2 and T6 leads
+2/3, 4/5    about 290 to 330    T2 and T4 exits, T3 and T5 leads
+3/4         about 375 to 415    T3 exit, T4 lead
+==========  ==================  =================================
+
+All signal pins of the top are on the west edge, within the 60 um of the spine
+where possible. The 300 signal ports need far fewer than the 1,250 M4 tracks
+there. ``clk`` and ``s_axil_aclk`` enter at the southwest corner.
+
+East-west tracks over the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No horizontal top layer crosses a tile, because the tiles use M1 to M6, M7 is
+vertical and M8 and M9 carry power. The top's east-west wires therefore run
+in the spine. Over a bank, M2 and M4 are blocked by the macro, which leaves M6
+as the only horizontal signal layer there. The pitches are those of the ASAP7
+technology LEF.
+
+=====  ==========  ==========
+layer  direction   pitch (um)
+=====  ==========  ==========
+M1     vertical    0.036
+M2     horizontal  0.036
+M3     vertical    0.036
+M4     horizontal  0.048
+M5     vertical    0.048
+M6     horizontal  0.064
+M7     vertical    0.064
+M8     horizontal  0.080
+M9     vertical    0.080
+=====  ==========  ==========
+
+A 46.8 um bank has 46.8 / 0.064 = 731 M6 tracks over it. No M6 strap is run
+over the banks. Their M4 rails are fed from M5 straps, which are joined to the
+M7 straps by via stacks that take about 40 M6 tracks. About 690 tracks are
+usable. The two 6.6 um strips beside the pair add about 2 x (137 M4 + 103 M6)
+tracks, of which about 380 remain after the spine's own straps.
+
+===============================================  ===========  ===========
+east-west wires                                  over bank 0  over bank 1
+===============================================  ===========  ===========
+chunk broadcast and tile chunk controls (256+3)  259          259
+chunk index, pass controls and pass tag          22           22
+block-load bus (128 data, 16 valid, loads)       150          148
+staging read data to the chunk assembly          72           0
+best per block to the record stage (24 bits)     120          96
+scan chains, test, scan enable, tile resets      56           38
+MBIST controls and fail bits                     12           0
+exit and lead vectors                            0            0
+**total**                                        **691**      **563**
+===============================================  ===========  ===========
+
+Over bank 0 the total equals the M6 tracks alone. Only the broadcast, the
+block-load bus and the results are routed over the banks (551 tracks, 80% of
+M6) and the narrow groups use the strips. With the strips, bank 0 is at about
+65% of about 1,070 tracks. The exit and lead vectors (7 x 2 x 32 x 5 = 2,240
+bits) cross no bank, because the pin plan and the R180 north row put each
+vector beside its merge site. Mirroring the north row about the x axis alone
+would leave the lead pins of T6 at its west end and its exit pins at its east
+end, so its 320 exit and lead bits would cross both banks. Bank 0 would then
+need about 1,010 tracks, 95% of all the tracks over it, strips included.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner from the chip's clock spine and runs on
+a trunk up the west channel to the spine, then east along the spine to its
+centre near x = 207 um. There it branches to the eight tile clock pins, at the
+centre of each tile's spine edge (x = 57.5, 158.5, 259.5 and 360.5 um), and to
+the spine's own registers.
+
+========================================  ===========  ===============
+segment                                   length (um)  insertion (ps)
+========================================  ===========  ===============
+west channel to the spine                 about 100
+spine to its centre                       about 200
+branches to tile pins and spine leaves    50 to 180
+**top part**                                           **about 300**
+tile, clock pin to registers                           about 250
+**port to every register**                             **about 550**
+========================================  ===========  ===============
+
+Insertion must stay within 595 ps from the port to every register, tiles
+included, which leaves about 45 ps. Skew must stay within 100 ps across tiles
+and top. The branches to the inner columns are padded to the length of those
+to the outer columns, and the top's registers are balanced to the tile latency
+given by the tile's timing view. The ``lite_clk`` tree drives only the
+configuration registers at the west end and is padded to the same mean
+arrival as ``clk``.
+
+Power grid and IR drop
+----------------------
+
+=======  ==================================  ==========================================
+layer    tile                                top
+=======  ==================================  ==========================================
+M1, M2   rails                               rails in the spine
+M3, M4   signals                             signals, SRAM rails on M4
+M5       signals, vertical straps            signals, vertical straps in the spine and
+                                             over the SRAMs
+M6       signals, horizontal straps, power   signals, horizontal straps in the spine
+         pins                                except over the window banks
+M7       not used                            signals, vertical straps joined to the tile
+                                             M6 pins
+M8, M9   not used                            power only, mesh of about 40% a rail
+=======  ==================================  ==========================================
+
+Bumps sit at 50 um pitch over the whole outline, alternating VDD and VSS. On
+415 x 205 um the grid has 8 x 4 = 32 bumps, 16 of each rail, centred at
+x = 32.5 + 50i and y = 27.5 + 50j um. Each bump feeds the M9 straps under it,
+and those points are the IR sources at the top.
+
+The limit is a static drop of 3% per rail at 1.25 times the power-virus power.
+Static drop scales with current, so the analysis runs the virus itself against
+3% / 1.25 = 2.4%. The drops of the two levels add, and the budget is split
+between them.
+
+=====  ======  ==================  ==============================================
+level  budget  at 0.63 V           measured from
+=====  ======  ==================  ==============================================
+tile   0.6%    3.8 mV              the tile's M6 power pins
+top    1.8%    11.3 mV             the bumps to the tile pins and the top's cells
+total  2.4%    15.1 mV
+=====  ======  ==================  ==============================================
+
+The analysis counts 6 mW for each window bank and 3 mW for each other SRAM on
+top of its Liberty power, 18 mW in all. The virus is estimated at about 220 mW
+(2.6 W/mm2), roughly 20 mA for each VDD bump. A mesh as sparse as the
+platform's would give about 4% at the top, and the M8 and M9 mesh is sized
+for the virus density instead. The drop is expected to peak over the comparator arrays of
+T1 and T6, above the window banks.
+
+Vt mix
+------
+
+SLVT cells may make up at most 28% of the cells in each tile and in the top.
+Synthesis maps to RVT, and timing repair moves cells to LVT and then SLVT only
+on failing paths. The share is counted after each repair step. The paths
+expected to need SLVT are the diagonal carry, the broadcast into the far tiles
+and the exit and lead hop into the merge.
+
+Timing budgets
+--------------
+
+A stage budget is the period less the setup uncertainty and the scan flop's
+clock to output plus setup at SS, derated by 5%. A path between a tile and the
+top also loses the skew between its two ends and the derate on the clock
+branches that they do not share.
+
+=========================================  ================  ================
+item (ps)                                  within a level    tile/top boundary
+=========================================  ================  ================
+period                                     943               943
+setup uncertainty                          -30               -30
+scan flop clock to output and setup (SS)   -135              -135
+5% derate on the remaining 778             -39               -39
+skew between tile and top registers                          up to -100
+derate on unshared clock branches                            about -20
+**stage budget**                           **about 740**     **about 620**
+=========================================  ================  ================
+
+The broadcast is the tightest boundary path. It starts at the bank's clock to
+output of 218 ps in the typical Liberty view, counted as 240 ps with the 10%
+derate on the SRAMs, instead of at a flop, and it ends in the far tiles, which
+have both the latest clock and the latest data. The exit and lead hop back to
+the merge is the other path at risk. The pin plan keeps it to a short vertical
+wire, and the merge site then holds only the 5-bit add and the first compare
+level.
