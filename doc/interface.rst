@@ -86,6 +86,7 @@ Responses and ordering
   MIN_LEN with a value outside 3 to 2T leaves the register unchanged and
   answers SLVERR. A write to a read-only register answers SLVERR. An address
   outside the map answers DECERR, and reads there return 0.
+- Addresses are decoded on bits 11:2, and bits 1:0 are ignored.
 - AW and W may arrive in either order or together. The slave holds one write
   and one read at a time.
 - A read and a write of the same register accepted in the same ``lite_clk``
