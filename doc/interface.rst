@@ -105,8 +105,8 @@ staging SRAM port               window-write read, then block-load read, then
                                 the input loses
 window bank                     the pass read always wins; a window write
                                 waits for a free cycle of its bank
-record FIFO write and read      both in one cycle; with the FIFO empty a record
-                                bypasses it to the output register
+record FIFO write and read      one access a cycle, writes first; with the FIFO
+                                empty a record bypasses it to the output queue
 MBIST request against traffic   held until the engine is idle (specification,
                                 MBIST); ``in_tready`` stays low while it runs
 ``rst_n`` during a beat         the beat is not taken: ``in_tready`` is low in
