@@ -106,6 +106,9 @@ records depends only on the stream's bytes. An empty last beat after a partial
 pass adds bytes to nothing and ends that pass, whose last record carries the
 end bit.
 
+The next pass after a marker starts about eight cycles later than it would
+after a stream that ends on a valid byte.
+
 Configuration sampling
 ----------------------
 
@@ -125,8 +128,8 @@ of the pass are written into slots base to base+T/4-1 in free cycles of their
 banks, each after the pass has read that slot, and base then advances by T/4.
 A slot that has not been written in the current stream is broadcast as invalid.
 
-The staging SRAM is single ported. It holds up to 2048 input bytes (16 passes
-at T=16) and serves, in this order of priority, window-write reads, block-load
+The staging SRAM is single ported. It holds 256 div 2T pass slots (16 at
+T=16), and every pass, short or full, and every marker takes one slot. It serves, in this order of priority, window-write reads, block-load
 reads and input writes. ``in_tready`` is low in a cycle in which the staging
 port is taken or the staging SRAM is full.
 
@@ -264,4 +267,6 @@ down r0 w1; down r1 w0; up r0) at core speed to all four SRAMs, then empties
 the window and clears the staging and FIFO pointers. Status reports running,
 done, fail and a fail bit for each SRAM (window bank 0, window bank 1, staging,
 record FIFO), readable through the TAP and the STATUS register. A request made
-while another is pending or running is ignored.
+while another is pending or running is ignored. While a request is pending,
+``in_tready`` is low outside an open stream, so that a new stream waits for the
+run and cannot hold it off.

@@ -19,6 +19,7 @@ package mf_pkg;
   localparam int STAGE_WORDS = 256;
   localparam int RECORD_WORDS = 256;
   localparam int BANK_WORDS = 64;
+  localparam int STAGE_SLOTS = STAGE_WORDS / PASS_BEATS;
 
   localparam int MIN_LEN_RESET = 3;
   localparam int MIN_LEN_MAX = 2 * TILE_BYTES;

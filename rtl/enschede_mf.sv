@@ -1,0 +1,553 @@
+module enschede_mf
+  import mf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [63:0] in_tdata,
+  input  logic [7:0] in_tkeep,
+  input  logic in_tlast,
+  input  logic in_tvalid,
+  output logic in_tready,
+
+  output logic [31:0] rec_tdata,
+  output logic rec_tlast,
+  output logic rec_tvalid,
+  input  logic rec_tready,
+
+  input  logic s_axil_aclk,
+  input  logic s_axil_aresetn,
+  input  logic [11:0] s_axil_awaddr,
+  input  logic s_axil_awvalid,
+  output logic s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0] s_axil_wstrb,
+  input  logic s_axil_wvalid,
+  output logic s_axil_wready,
+  output logic [1:0] s_axil_bresp,
+  output logic s_axil_bvalid,
+  input  logic s_axil_bready,
+  input  logic [11:0] s_axil_araddr,
+  input  logic s_axil_arvalid,
+  output logic s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0] s_axil_rresp,
+  output logic s_axil_rvalid,
+  input  logic s_axil_rready,
+
+  input  logic tck,
+  input  logic trst_n,
+  input  logic tms,
+  input  logic tdi,
+  output logic tdo,
+  output logic tdo_en,
+
+  input  logic test_mode,
+  input  logic scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [35:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [35:0] scan_out
+);
+
+  localparam int SLOTS = STAGE_SLOTS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int COUNT_BITS = $clog2(PASS_BYTES + 1);
+
+  // resets
+  logic clk_port_open;
+  logic clk_rst_n;
+  logic lite_port_open;
+  logic lite_rst_n;
+  logic tile_rst_n_q;
+
+  // input to pass control
+  logic close_valid;
+  logic [SLOT_BITS-1:0] close_slot;
+  logic [COUNT_BITS-1:0] close_count;
+  logic close_end;
+  logic close_first;
+  logic close_marker;
+  logic slot_release;
+  logic read_request_next;
+  logic read_request;
+  logic [7:0] read_address;
+  logic [63:0] stage_rdata;
+  logic pass_idle;
+  logic engine_idle;
+  logic status_busy;
+
+  // window
+  logic read_next_en;
+  logic [6:0] read_next_slot;
+  logic write_next_en;
+  logic [6:0] write_next_slot;
+  logic chunk_shift;
+  logic window_clear;
+  logic [8*CHUNK_BYTES-1:0] chunk_data;
+  logic chunk_valid;
+  logic [255:0] rdata_window0;
+  logic [255:0] rdata_window1;
+
+  // broadcast and block loads
+  logic bcast_active;
+  logic bcast_first;
+  logic [6:0] bcast_index;
+  pass_tag_t bcast_tag;
+  logic marker_request;
+  logic [8*TILE_BYTES-1:0] blk_data;
+  logic [TILE_BYTES-1:0] blk_valid;
+  logic [TILES-1:0] blk_load;
+
+  // tile outputs, tile t in slice t
+  logic [TILES-1:0] run_best_valid;
+  logic [TILES*EDGE_BITS-1:0] run_best_length;
+  logic [TILES*DIAGONAL_BITS-1:0] run_best_diagonal;
+  logic [TILES*ROW_BITS-1:0] run_best_row;
+  logic [TILES-1:0] run_edge_valid;
+  logic [TILES*CHUNK_BYTES*EDGE_BITS-1:0] run_exit;
+  logic [TILES*CHUNK_BYTES*EDGE_BITS-1:0] run_lead;
+
+  // result path
+  logic result_room;
+  logic result_idle;
+  logic record_sent;
+  logic [31:0] rdata_record;
+
+  // configuration and status
+  logic cfg_enable;
+  logic [5:0] cfg_min_len;
+  logic [31:0] pass_count;
+  logic [31:0] record_count;
+
+  // mbist and tap
+  logic mbist_request_tck;
+  logic mbist_request_clk;
+  logic [8:0] mbist_status;
+  logic [8:0] mbist_status_tck;
+  logic mbist_running;
+  logic mbist_done;
+  logic bist_select;
+  logic bist_ce_window0;
+  logic bist_ce_window1;
+  logic bist_ce_stage;
+  logic bist_ce_record;
+  logic bist_we;
+  logic [7:0] bist_addr;
+  logic bist_data_ones;
+
+  // reset synchronizers
+  mf_reset_sync u_clk_reset (
+    .clk(clk),
+    .reset_in_n(rst_n),
+    .port_open(clk_port_open),
+    .rst_n(clk_rst_n)
+  );
+
+  mf_reset_sync u_lite_reset (
+    .clk(s_axil_aclk),
+    .reset_in_n(s_axil_aresetn),
+    .port_open(lite_port_open),
+    .rst_n(lite_rst_n)
+  );
+
+  // tiles take the core reset one register later
+  always_ff @(posedge clk) begin
+    tile_rst_n_q <= clk_rst_n;
+  end
+
+  mf_input u_input (
+    .clk(clk),
+    .rst_n(clk_rst_n),
+    .port_open(clk_port_open),
+    .test_mode(test_mode),
+    .in_tdata(in_tdata),
+    .in_tkeep(in_tkeep),
+    .in_tlast(in_tlast),
+    .in_tvalid(in_tvalid),
+    .in_tready(in_tready),
+    .read_request_next(read_request_next),
+    .read_request(read_request),
+    .read_address(read_address),
+    .stage_rdata(stage_rdata),
+    .close_valid(close_valid),
+    .close_slot(close_slot),
+    .close_count(close_count),
+    .close_end(close_end),
+    .close_first(close_first),
+    .close_marker(close_marker),
+    .slot_release(slot_release),
+    .pass_idle(pass_idle),
+    .engine_idle(engine_idle),
+    .busy(status_busy),
+    .mbist_running(mbist_running),
+    .mbist_pending(mbist_status[8]),
+    .mbist_done(mbist_done),
+    .bist_select(bist_select),
+    .bist_ce(bist_ce_stage),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_wdata({64{bist_data_ones}})
+  );
+
+  mf_pass_control u_pass_control (
+    .clk(clk),
+    .rst_n(clk_rst_n),
+    .test_mode(test_mode),
+    .close_valid(close_valid),
+    .close_slot(close_slot),
+    .close_count(close_count),
+    .close_end(close_end),
+    .close_first(close_first),
+    .close_marker(close_marker),
+    .slot_release(slot_release),
+    .read_request_next(read_request_next),
+    .read_request(read_request),
+    .read_address(read_address),
+    .stage_rdata(stage_rdata),
+    .read_next_en(read_next_en),
+    .read_next_slot(read_next_slot),
+    .write_next_en(write_next_en),
+    .write_next_slot(write_next_slot),
+    .chunk_shift(chunk_shift),
+    .window_clear(window_clear),
+    .bcast_active(bcast_active),
+    .bcast_first(bcast_first),
+    .bcast_index(bcast_index),
+    .bcast_tag(bcast_tag),
+    .marker_request(marker_request),
+    .blk_data(blk_data),
+    .blk_valid(blk_valid),
+    .blk_load(blk_load),
+    .result_room(result_room),
+    .result_idle(result_idle),
+    .record_sent(record_sent),
+    .cfg_enable(cfg_enable),
+    .cfg_min_len(cfg_min_len),
+    .mbist_done(mbist_done),
+    .pass_idle(pass_idle),
+    .pass_count(pass_count),
+    .record_count(record_count)
+  );
+
+  mf_window u_window (
+    .clk(clk),
+    .rst_n(clk_rst_n),
+    .test_mode(test_mode),
+    .read_next_en(read_next_en),
+    .read_next_slot(read_next_slot),
+    .write_next_en(write_next_en),
+    .write_next_slot(write_next_slot),
+    .chunk_shift(chunk_shift),
+    .stage_rdata(stage_rdata),
+    .window_clear(window_clear),
+    .chunk_data(chunk_data),
+    .chunk_valid(chunk_valid),
+    .bist_select(bist_select),
+    .bist_ce_window0(bist_ce_window0),
+    .bist_ce_window1(bist_ce_window1),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr[5:0]),
+    .bist_wdata({256{bist_data_ones}}),
+    .rdata_window0(rdata_window0),
+    .rdata_window1(rdata_window1)
+  );
+
+  // tiles, tile t holds block t
+  mf_tile u_tile0 (
+    .clk(clk),
+    .rst_n(tile_rst_n_q),
+    .chunk_data(chunk_data),
+    .chunk_valid(chunk_valid),
+    .chunk_active(bcast_active),
+    .chunk_first(bcast_first),
+    .blk_data(blk_data),
+    .blk_valid(blk_valid),
+    .blk_load(blk_load[0]),
+    .run_best_valid(run_best_valid[0]),
+    .run_best_length(run_best_length[0*EDGE_BITS +: EDGE_BITS]),
+    .run_best_diagonal(run_best_diagonal[0*DIAGONAL_BITS +: DIAGONAL_BITS]),
+    .run_best_row(run_best_row[0*ROW_BITS +: ROW_BITS]),
+    .run_edge_valid(run_edge_valid[0]),
+    .run_exit(run_exit[0*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .run_lead(run_lead[0*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in[3:0]),
+    .scan_out(scan_out[3:0])
+  );
+
+  mf_tile u_tile1 (
+    .clk(clk),
+    .rst_n(tile_rst_n_q),
+    .chunk_data(chunk_data),
+    .chunk_valid(chunk_valid),
+    .chunk_active(bcast_active),
+    .chunk_first(bcast_first),
+    .blk_data(blk_data),
+    .blk_valid(blk_valid),
+    .blk_load(blk_load[1]),
+    .run_best_valid(run_best_valid[1]),
+    .run_best_length(run_best_length[1*EDGE_BITS +: EDGE_BITS]),
+    .run_best_diagonal(run_best_diagonal[1*DIAGONAL_BITS +: DIAGONAL_BITS]),
+    .run_best_row(run_best_row[1*ROW_BITS +: ROW_BITS]),
+    .run_edge_valid(run_edge_valid[1]),
+    .run_exit(run_exit[1*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .run_lead(run_lead[1*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in[7:4]),
+    .scan_out(scan_out[7:4])
+  );
+
+  mf_tile u_tile2 (
+    .clk(clk),
+    .rst_n(tile_rst_n_q),
+    .chunk_data(chunk_data),
+    .chunk_valid(chunk_valid),
+    .chunk_active(bcast_active),
+    .chunk_first(bcast_first),
+    .blk_data(blk_data),
+    .blk_valid(blk_valid),
+    .blk_load(blk_load[2]),
+    .run_best_valid(run_best_valid[2]),
+    .run_best_length(run_best_length[2*EDGE_BITS +: EDGE_BITS]),
+    .run_best_diagonal(run_best_diagonal[2*DIAGONAL_BITS +: DIAGONAL_BITS]),
+    .run_best_row(run_best_row[2*ROW_BITS +: ROW_BITS]),
+    .run_edge_valid(run_edge_valid[2]),
+    .run_exit(run_exit[2*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .run_lead(run_lead[2*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in[11:8]),
+    .scan_out(scan_out[11:8])
+  );
+
+  mf_tile u_tile3 (
+    .clk(clk),
+    .rst_n(tile_rst_n_q),
+    .chunk_data(chunk_data),
+    .chunk_valid(chunk_valid),
+    .chunk_active(bcast_active),
+    .chunk_first(bcast_first),
+    .blk_data(blk_data),
+    .blk_valid(blk_valid),
+    .blk_load(blk_load[3]),
+    .run_best_valid(run_best_valid[3]),
+    .run_best_length(run_best_length[3*EDGE_BITS +: EDGE_BITS]),
+    .run_best_diagonal(run_best_diagonal[3*DIAGONAL_BITS +: DIAGONAL_BITS]),
+    .run_best_row(run_best_row[3*ROW_BITS +: ROW_BITS]),
+    .run_edge_valid(run_edge_valid[3]),
+    .run_exit(run_exit[3*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .run_lead(run_lead[3*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in[15:12]),
+    .scan_out(scan_out[15:12])
+  );
+
+  mf_tile u_tile4 (
+    .clk(clk),
+    .rst_n(tile_rst_n_q),
+    .chunk_data(chunk_data),
+    .chunk_valid(chunk_valid),
+    .chunk_active(bcast_active),
+    .chunk_first(bcast_first),
+    .blk_data(blk_data),
+    .blk_valid(blk_valid),
+    .blk_load(blk_load[4]),
+    .run_best_valid(run_best_valid[4]),
+    .run_best_length(run_best_length[4*EDGE_BITS +: EDGE_BITS]),
+    .run_best_diagonal(run_best_diagonal[4*DIAGONAL_BITS +: DIAGONAL_BITS]),
+    .run_best_row(run_best_row[4*ROW_BITS +: ROW_BITS]),
+    .run_edge_valid(run_edge_valid[4]),
+    .run_exit(run_exit[4*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .run_lead(run_lead[4*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in[19:16]),
+    .scan_out(scan_out[19:16])
+  );
+
+  mf_tile u_tile5 (
+    .clk(clk),
+    .rst_n(tile_rst_n_q),
+    .chunk_data(chunk_data),
+    .chunk_valid(chunk_valid),
+    .chunk_active(bcast_active),
+    .chunk_first(bcast_first),
+    .blk_data(blk_data),
+    .blk_valid(blk_valid),
+    .blk_load(blk_load[5]),
+    .run_best_valid(run_best_valid[5]),
+    .run_best_length(run_best_length[5*EDGE_BITS +: EDGE_BITS]),
+    .run_best_diagonal(run_best_diagonal[5*DIAGONAL_BITS +: DIAGONAL_BITS]),
+    .run_best_row(run_best_row[5*ROW_BITS +: ROW_BITS]),
+    .run_edge_valid(run_edge_valid[5]),
+    .run_exit(run_exit[5*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .run_lead(run_lead[5*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in[23:20]),
+    .scan_out(scan_out[23:20])
+  );
+
+  mf_tile u_tile6 (
+    .clk(clk),
+    .rst_n(tile_rst_n_q),
+    .chunk_data(chunk_data),
+    .chunk_valid(chunk_valid),
+    .chunk_active(bcast_active),
+    .chunk_first(bcast_first),
+    .blk_data(blk_data),
+    .blk_valid(blk_valid),
+    .blk_load(blk_load[6]),
+    .run_best_valid(run_best_valid[6]),
+    .run_best_length(run_best_length[6*EDGE_BITS +: EDGE_BITS]),
+    .run_best_diagonal(run_best_diagonal[6*DIAGONAL_BITS +: DIAGONAL_BITS]),
+    .run_best_row(run_best_row[6*ROW_BITS +: ROW_BITS]),
+    .run_edge_valid(run_edge_valid[6]),
+    .run_exit(run_exit[6*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .run_lead(run_lead[6*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in[27:24]),
+    .scan_out(scan_out[27:24])
+  );
+
+  mf_tile u_tile7 (
+    .clk(clk),
+    .rst_n(tile_rst_n_q),
+    .chunk_data(chunk_data),
+    .chunk_valid(chunk_valid),
+    .chunk_active(bcast_active),
+    .chunk_first(bcast_first),
+    .blk_data(blk_data),
+    .blk_valid(blk_valid),
+    .blk_load(blk_load[7]),
+    .run_best_valid(run_best_valid[7]),
+    .run_best_length(run_best_length[7*EDGE_BITS +: EDGE_BITS]),
+    .run_best_diagonal(run_best_diagonal[7*DIAGONAL_BITS +: DIAGONAL_BITS]),
+    .run_best_row(run_best_row[7*ROW_BITS +: ROW_BITS]),
+    .run_edge_valid(run_edge_valid[7]),
+    .run_exit(run_exit[7*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .run_lead(run_lead[7*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in[31:28]),
+    .scan_out(scan_out[31:28])
+  );
+
+  // the top's own chains are stitched in layout
+  assign scan_out[35:32] = 4'd0;
+
+  mf_result u_result (
+    .clk(clk),
+    .rst_n(clk_rst_n),
+    .port_open(clk_port_open),
+    .test_mode(test_mode),
+    .run_best_valid(run_best_valid),
+    .run_best_length(run_best_length),
+    .run_best_diagonal(run_best_diagonal),
+    .run_best_row(run_best_row),
+    .run_edge_valid(run_edge_valid),
+    .run_exit(run_exit),
+    .run_lead(run_lead),
+    .bcast_active(bcast_active),
+    .bcast_first(bcast_first),
+    .bcast_index(bcast_index),
+    .bcast_tag(bcast_tag),
+    .marker_request(marker_request),
+    .result_room(result_room),
+    .result_idle(result_idle),
+    .record_sent(record_sent),
+    .rec_tdata(rec_tdata),
+    .rec_tlast(rec_tlast),
+    .rec_tvalid(rec_tvalid),
+    .rec_tready(rec_tready),
+    .bist_select(bist_select),
+    .bist_ce(bist_ce_record),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_wdata({32{bist_data_ones}}),
+    .bist_rdata(rdata_record)
+  );
+
+  mf_config u_config (
+    .lite_clk(s_axil_aclk),
+    .rst_n(lite_rst_n),
+    .port_open(lite_port_open),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .cfg_enable(cfg_enable),
+    .cfg_min_len(cfg_min_len),
+    .status_mbist(mbist_status),
+    .status_busy(status_busy),
+    .pass_count(pass_count),
+    .record_count(record_count)
+  );
+
+  // mbist request into clk, status back into tck
+  mf_sync u_mbist_request_sync (
+    .clk(clk),
+    .data_in(mbist_request_tck),
+    .data_out(mbist_request_clk)
+  );
+
+  mf_sync #(
+    .WIDTH(9)
+  ) u_mbist_status_sync (
+    .clk(tck),
+    .data_in(mbist_status),
+    .data_out(mbist_status_tck)
+  );
+
+  mf_mbist u_mbist (
+    .clk(clk),
+    .rst_n(clk_rst_n),
+    .request_toggle(mbist_request_clk),
+    .engine_idle(engine_idle),
+    .running(mbist_running),
+    .done_pulse(mbist_done),
+    .status(mbist_status),
+    .bist_select(bist_select),
+    .bist_ce_window0(bist_ce_window0),
+    .bist_ce_window1(bist_ce_window1),
+    .bist_ce_stage(bist_ce_stage),
+    .bist_ce_record(bist_ce_record),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_data_ones(bist_data_ones),
+    .rdata_window0(rdata_window0),
+    .rdata_window1(rdata_window1),
+    .rdata_stage(stage_rdata),
+    .rdata_record(rdata_record)
+  );
+
+  mf_tap u_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .mbist_request_toggle(mbist_request_tck),
+    .mbist_status_sync(mbist_status_tck)
+  );
+
+endmodule
