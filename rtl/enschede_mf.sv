@@ -123,7 +123,8 @@ module enschede_mf
   // mbist and tap
   logic mbist_request_tck;
   logic mbist_request_clk;
-  logic [8:0] mbist_status;
+  logic [7:0] mbist_status;
+  logic [8:0] status_word;
   logic [8:0] mbist_status_tck;
   logic mbist_running;
   logic mbist_done;
@@ -181,7 +182,7 @@ module enschede_mf
     .engine_idle(engine_idle),
     .busy(status_busy),
     .mbist_running(mbist_running),
-    .mbist_pending(mbist_status[8]),
+    .mbist_pending(mbist_status[7]),
     .mbist_done(mbist_done),
     .bist_select(bist_select),
     .bist_ce(bist_ce_stage),
@@ -496,13 +497,15 @@ module enschede_mf
     .s_axil_rready(s_axil_rready),
     .cfg_enable(cfg_enable),
     .cfg_min_len(cfg_min_len),
-    .status_mbist(mbist_status),
+    .status_mbist(status_word),
     .status_busy(status_busy),
     .pass_count(pass_count),
     .record_count(record_count)
   );
 
   // mbist request into clk, status back into tck
+  assign status_word = {mbist_status, status_busy};
+
   mf_sync u_mbist_request_sync (
     .clk(clk),
     .data_in(mbist_request_tck),
@@ -513,14 +516,14 @@ module enschede_mf
     .WIDTH(9)
   ) u_mbist_status_sync (
     .clk(tck),
-    .data_in(mbist_status),
+    .data_in(status_word),
     .data_out(mbist_status_tck)
   );
 
   mf_mbist u_mbist (
     .clk(clk),
     .rst_n(clk_rst_n),
-    .request_toggle(mbist_request_clk),
+    .request_pulse(mbist_request_clk),
     .engine_idle(engine_idle),
     .running(mbist_running),
     .done_pulse(mbist_done),
@@ -546,7 +549,7 @@ module enschede_mf
     .tdi(tdi),
     .tdo(tdo),
     .tdo_en(tdo_en),
-    .mbist_request_toggle(mbist_request_tck),
+    .mbist_request(mbist_request_tck),
     .mbist_status_sync(mbist_status_tck)
   );
 

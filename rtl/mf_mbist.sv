@@ -1,11 +1,11 @@
 module mf_mbist (
   input  logic clk,
   input  logic rst_n,
-  input  logic request_toggle,
+  input  logic request_pulse,
   input  logic engine_idle,
   output logic running,
   output logic done_pulse,
-  output logic [8:0] status,
+  output logic [7:0] status,
   output logic bist_select,
   output logic bist_ce_window0,
   output logic bist_ce_window1,
@@ -37,7 +37,6 @@ module mf_mbist (
   logic write_phase;
   logic request_last;
   logic pending;
-  logic busy;
   logic done;
   logic [3:0] fail;
   logic [3:0] check;
@@ -59,18 +58,16 @@ module mf_mbist (
   logic [3:0] mismatch;
 
   // request from the tap, a pulse of one tck period
-  assign request_edge = request_toggle & ~request_last;
+  assign request_edge = request_pulse & ~request_last;
   assign start = (state == IDLE) && pending && engine_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_last <= 1'b0;
       pending <= 1'b0;
-      busy <= 1'b0;
     end else begin
-      request_last <= request_toggle;
-      pending <= (pending & ~start) | request_edge;
-      busy <= ~engine_idle;
+      request_last <= request_pulse;
+      pending <= (pending & ~start) | (request_edge & (state == IDLE));
     end
   end
 
@@ -178,6 +175,6 @@ module mf_mbist (
   // status
   assign running = (state != IDLE);
   assign done_pulse = (state == FINISH);
-  assign status = {pending, fail, |fail, done, running, busy};
+  assign status = {pending, fail, |fail, done, running};
 
 endmodule

@@ -7,7 +7,7 @@ module mf_tap
   input  logic tdi,
   output logic tdo,
   output logic tdo_en,
-  output logic mbist_request_toggle,
+  output logic mbist_request,
   input  logic [8:0] mbist_status_sync
 );
 
@@ -122,9 +122,9 @@ module mf_tap
   // without the core seeing a change
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      mbist_request_toggle <= 1'b0;
+      mbist_request <= 1'b0;
     end else begin
-      mbist_request_toggle <= (state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && single_shift;
+      mbist_request <= (state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && single_shift;
     end
   end
 

@@ -1,0 +1,93 @@
+include = "signoff/enschede_mf.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "lite_clk"]]
+
+# scan ports outside shift, held to the input stream's budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[files]
+synth = "build/flow_top/results/asap7/enschede_mf/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/enschede_mf/base/6_final.odb"
+gds = "build/flow_top/results/asap7/enschede_mf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/enschede_mf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/enschede_mf_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/enschede_mf_mbist.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/mf_sram_model.sv", "tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "mf_tile"
+lef = "build/flow_tile/results/asap7/mf_tile/base/mf_tile.lef"
+gds = "build/flow_tile/results/asap7/mf_tile/base/6_final.gds"
+lib = { slow = "build/flow_tile/results/asap7/mf_tile/base/mf_tile_slow.lib", typical = "build/flow_tile/results/asap7/mf_tile/base/mf_tile_typical.lib", fast = "build/flow_tile/results/asap7/mf_tile/base/mf_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched by placement, so scan_out[35:32] are tied low in the RTL"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted and released through its three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axil_aresetn"]
+modes = ["func", "mbist"]
+reason = "AXI4-Lite reset, asserted and released through its three-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "asynchronous TAP reset, released while tck is stopped; it reaches only TAP flops"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops pass scan data through their scan inputs"
+
+# tck crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.*"]
+to = ["u_mbist_request_sync.*"]
+reason = "MBIST request toggle from the TAP into the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.*"]
+to = ["u_mbist_status_sync.*"]
+reason = "MBIST status into the tck domain through two-flop synchronizers, stable while the TAP captures it"
+
+[power]
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
