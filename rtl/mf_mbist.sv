@@ -37,6 +37,7 @@ module mf_mbist (
   logic write_phase;
   logic request_last;
   logic pending;
+  logic idle_q;
   logic done;
   logic [3:0] fail;
   logic [3:0] check;
@@ -59,14 +60,19 @@ module mf_mbist (
 
   // request from the tap, a pulse of one tck period
   assign request_edge = request_pulse & ~request_last;
-  assign start = (state == IDLE) && pending && engine_idle;
+  // Idle is registered to keep the core's long status logic off the start path. It is taken only
+  // while a request was already pending, because in_tready then stays low outside a stream and
+  // no beat can open one in the cycle the run starts.
+  assign start = (state == IDLE) && pending && idle_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_last <= 1'b0;
+      idle_q <= 1'b0;
       pending <= 1'b0;
     end else begin
       request_last <= request_pulse;
+      idle_q <= engine_idle & pending;
       pending <= (pending & ~start) | (request_edge & (state == IDLE));
     end
   end

@@ -1,0 +1,78 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 943 [get_ports clk]
+create_generated_clock -name lite_clk -source [get_ports clk] -divide_by 2 [get_ports s_axil_aclk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the SRAM Liberty views are typical only, so they take twice the cell derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeram7_256x32}]
+
+# functional mode keeps scan shift off and every clock gate under its own enable
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# input stream
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 380 [get_ports {in_tdata[*] in_tkeep[*] in_tlast in_tvalid}]
+set_input_delay {*}$core -min 0 [get_ports {in_tdata[*] in_tkeep[*] in_tlast in_tvalid}]
+set_output_delay {*}$core -max 380 [get_ports in_tready]
+set_output_delay {*}$core -min 0 [get_ports in_tready]
+
+# record stream
+set_input_delay {*}$core -max 425 [get_ports rec_tready]
+set_input_delay {*}$core -min 0 [get_ports rec_tready]
+set_output_delay {*}$core -max 425 [get_ports {rec_tdata[*] rec_tlast rec_tvalid}]
+set_output_delay {*}$core -min 0 [get_ports {rec_tdata[*] rec_tlast rec_tvalid}]
+
+# scan ports, idle in this mode and held to the input stream's budget
+set_input_delay {*}$core -max 380 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 380 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# axi4-lite
+set lite [at_mean_arrival lite_clk]
+set lite_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set lite_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set_input_delay {*}$lite -max 940 $lite_inputs
+set_input_delay {*}$lite -min 0 $lite_inputs
+set_output_delay {*}$lite -max 940 $lite_outputs
+set_output_delay {*}$lite -min 0 $lite_outputs
+
+# jtag
+set jtag [at_mean_arrival tck]
+set_input_delay {*}$jtag -max 8000 [get_ports {tms tdi}]
+set_input_delay {*}$jtag -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$jtag -max 8000 [get_ports {tdo tdo_en}]
+set_output_delay {*}$jtag -min 0 [get_ports {tdo tdo_en}]
+
+# tck against the core clocks: the MBIST request toggle and the status bits pass
+# through two-flop synchronizers, so they are bounded to one core period and never held
+set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# resets: each is sampled by its domain's three-flop synchronizer, so it is bounded
+# to one period of that domain and has no hold requirement
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1886 -ignore_clock_latency -from [get_ports s_axil_aresetn]
+set_false_path -hold -from [get_ports s_axil_aresetn]
+
+# trst_n clears the TAP asynchronously while tck is stopped, so only its
+# recovery within one tck period is bounded
+set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]

@@ -1,0 +1,29 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# functional mode keeps scan shift off and every clock gate under its own enable
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# tile ports
+# of the 620 ps stage across the tile edge the tile keeps 140 ps and the top 480 ps, so with
+# 30 ps uncertainty and about 70 ps of flop setup or clock to output 943 - 30 - 70 - 140 = 703 ps lie outside
+set core [at_mean_arrival clk]
+set tile_inputs [get_ports {rst_n chunk_data[*] chunk_valid chunk_active chunk_first blk_data[*] blk_valid[*] blk_load scan_in[*]}]
+set tile_outputs [get_ports {run_best_valid run_best_length[*] run_best_diagonal[*] run_best_row[*] run_edge_valid run_exit[*] run_lead[*] scan_out[*]}]
+set_input_delay {*}$core -max 700 $tile_inputs
+set_input_delay {*}$core -min 0 $tile_inputs
+set_output_delay {*}$core -max 700 $tile_outputs
+set_output_delay {*}$core -min 0 $tile_outputs

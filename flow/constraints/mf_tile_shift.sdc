@@ -1,0 +1,27 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# shift mode opens every clock gate and selects the scan input of every flop
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# tile ports at the tester's 2 ns budget
+set core [at_mean_arrival clk]
+set tile_inputs [get_ports {rst_n chunk_data[*] chunk_valid chunk_active chunk_first blk_data[*] blk_valid[*] blk_load test_mode scan_en scan_in[*]}]
+set tile_outputs [get_ports {run_best_valid run_best_length[*] run_best_diagonal[*] run_best_row[*] run_edge_valid run_exit[*] run_lead[*] scan_out[*]}]
+set_input_delay {*}$core -max 2000 $tile_inputs
+set_input_delay {*}$core -min 0 $tile_inputs
+set_output_delay {*}$core -max 2000 $tile_outputs
+set_output_delay {*}$core -min 0 $tile_outputs

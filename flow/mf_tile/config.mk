@@ -1,0 +1,50 @@
+export DESIGN_NAME = mf_tile
+export PLATFORM = asap7
+
+TILE_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+REPOSITORY := $(abspath $(TILE_FLOW)/../..)
+
+# synthesis
+export VERILOG_FILES ?= $(REPOSITORY)/rtl/mf_pkg.sv \
+                        $(REPOSITORY)/rtl/mf_clock_gate.sv \
+                        $(sort $(wildcard $(REPOSITORY)/rtl/mf_tile*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(REPOSITORY)/flow/constraints/mf_tile_func.sdc
+export TILE_SDC = $(SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# the platform's adder map builds carry chains of FAx1 and HAxp5, slow at SS, so ABC
+# maps the adders itself
+export ADDER_MAP_FILE :=
+
+# the flow repairs setup at the slow corner and hold at the fast one
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# floorplan
+# size.tcl turns these into the figures that give 52% once the scan flops are in,
+# with the aspect that keeps the top at 2:1
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.78
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/size.tcl
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/placed_checks.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
