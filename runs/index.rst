@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at SS for setup and FF for
+hold, in ps, from the flow's own reports unless the record says otherwise. Area
+is the standard-cell area reported by the placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-t12
+     - mf_tile
+     - 66469be, T=12
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`synth-count-1`
+   * - tile-place-1
+     - mf_tile
+     - 32e6fb7
+     - detailed placement
+     - 0
+     - 0
+     - -3.6 (SS, ideal clock)
+     - not run
+     - not run
+     - 3,255 (synthesis)
+     - :doc:`tile-place-1`
+   * - top-place-1
+     - enschede_mf
+     - 32e6fb7
+     - global route after placement
+     - -2,611
+     - -7,471,586
+     - not run
+     - 2,378
+     - not run
+     - 64,936 (cells and macros)
+     - :doc:`top-place-1`
