@@ -17,33 +17,36 @@ typical-only Liberty views and stays an estimate after the runs.
 Units
 -----
 
-Cell counts are estimates at ``TILE_BYTES`` = 16, to be replaced by the count
-by unit from the first synthesis. ``TILE_BYTES`` may then be set to 12 or 20
-to come nearest the planned size.
+The table gives the plan's estimate at ``TILE_BYTES`` = 16 beside the count
+of the first synthesis (runs tile-place-1 and top-place-1, recorded with the
+choice of T in the runs folder). The tile's split by unit comes from a
+hierarchical synthesis, which keeps module edges and counts about 30% more
+than the flat netlist that is built.
 
-=========================  ===========================  =====  ============
-unit                       modules                      level  cells
-=========================  ===========================  =====  ============
-compare array              ``mf_tile``                  tile   9,000
-diagonal runs and edges    ``mf_tile``                  tile   6,000
-max tree                   ``mf_tile``                  tile   8,000
-block registers            ``mf_tile``                  tile   1,000
-**tile**                                                       **24,000**
-input and staging          ``mf_input``                 top    1,500
-pass control and window    ``mf_pass_control``,         top    3,000
-                           ``mf_window``
-run merge, best per block  ``mf_result``                top    9,500
-records and record FIFO    ``mf_result``                top    1,000
-configuration              ``mf_config``                top    1,500
-test                       ``mf_mbist``, ``mf_tap``,    top    3,000
-                           synchronizers
-**top's own logic**                                            **19,500**
-**total**                  eight tiles and the top             **211,500**
-=========================  ===========================  =====  ============
+=========================  ================================================  =====  ===========  ===============
+unit                       modules                                           level  plan         first synthesis
+=========================  ================================================  =====  ===========  ===============
+compare array              ``mf_tile_compare``                               tile   9,000        6,623
+diagonal runs and edges    ``mf_tile_runs``, ``mf_tile_edges``               tile   6,000        11,323
+max tree                   ``mf_tile_max``                                   tile   8,000        13,718
+block registers            ``mf_tile_block``, ``mf_tile``                    tile   1,000        1,109
+**tile** (flat)                                                                     **24,000**   **25,216**
+input and staging          ``mf_input``                                      top    1,500        485
+pass control and window    ``mf_pass_control``, ``mf_window``                top    3,000        5,371
+run merge, best per block  ``mf_merge``, ``mf_block_best``                   top    9,500        24,022
+records and record FIFO    ``mf_record``, ``mf_record_fifo``, ``mf_result``  top    1,000        1,763
+configuration              ``mf_config``                                     top    1,500        407
+test                       ``mf_mbist``, ``mf_tap``, synchronizers           top    3,000        1,140
+flow buffers                                                                 top                 2,676
+**top's own logic**                                                                 **19,500**   **35,864**
+**total**                  eight tiles and the top                                  **211,500**  **237,592**
+=========================  ================================================  =====  ===========  ===============
 
-The run merge is the largest unit of the top. It registers the 2,240 exit and
-lead bits of the seven boundaries (7 x 2 x 32 x 5) and holds 224 adders and
-224 compare-selects.
+The design is therefore about 236,000 cells rather than 206,000. T=12 would
+give about 175,000, further from the planned size, so T stays at 16. The run
+merge is the largest unit of the top: 224 five-bit adders and 224 six-bit
+compare-selects, sized by the flow for the 620 ps boundary stage. Its exit and
+lead inputs come straight from the tiles' output registers.
 
 Memories
 --------

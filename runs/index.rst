@@ -29,7 +29,7 @@ is the standard-cell area reported by the placer.
      - n/a
      - n/a
      - n/a
-     - :doc:`synth-count-1`
+     - synth-count-1.rst
    * - tile-place-1
      - mf_tile
      - 32e6fb7
@@ -40,7 +40,7 @@ is the standard-cell area reported by the placer.
      - not run
      - not run
      - 3,255 (synthesis)
-     - :doc:`tile-place-1`
+     - tile-place-1.rst
    * - top-place-1
      - enschede_mf
      - 32e6fb7
@@ -51,4 +51,4 @@ is the standard-cell area reported by the placer.
      - 2,378
      - not run
      - 64,936 (cells and macros)
-     - :doc:`top-place-1`
+     - top-place-1.rst
