@@ -7,7 +7,6 @@ module mf_block_best
   input  logic test_mode,
   input  logic tile_load,
   input  logic [CHUNK_INDEX_BITS-1:0] chunk_index,
-  input  logic tile_valid,
   input  logic [EDGE_BITS-1:0] tile_length,
   input  logic [DIAGONAL_BITS-1:0] tile_diagonal,
   input  logic [ROW_BITS-1:0] tile_row,
@@ -62,7 +61,7 @@ module mf_block_best
   );
 
   always_ff @(posedge tile_clk) begin
-    own_length <= tile_valid ? RUN_BITS'(tile_length) : '0;
+    own_length <= RUN_BITS'(tile_length);
     own_distance <= chunk_base + DISTANCE_BITS'(tile_diagonal);
     own_offset <= tile_row;
   end

@@ -7,8 +7,6 @@ module mf_merge
   input  logic test_mode,
   input  logic [CHUNK_BYTES*EDGE_BITS-1:0] exit_value,
   input  logic [CHUNK_BYTES*EDGE_BITS-1:0] lead_value,
-  input  logic exit_valid,
-  input  logic lead_valid,
   input  logic edge_load,
   input  logic group_load,
   input  logic [CHUNK_INDEX_BITS-1:0] chunk_index,
@@ -61,7 +59,7 @@ module mf_merge
     for (int j = 0; j < COLUMNS; j++) begin
       column_exit[j] = exit_value[j*EDGE_BITS +: EDGE_BITS];
       column_lead[j] = lead_value[j*EDGE_BITS +: EDGE_BITS];
-      if (exit_valid && lead_valid && column_exit[j] != '0)
+      if (column_exit[j] != '0)
         column_length[j] = RUN_BITS'(column_exit[j]) + RUN_BITS'(column_lead[j]);
       else
         column_length[j] = '0;
