@@ -42,6 +42,7 @@ module mf_result
 
   // broadcast delay to the tile outputs
   // Exit and lead of a chunk arrive three cycles after its broadcast and its tile best four cycles after.
+  logic [3:0] reset_history;
   logic [5:1] active_pipe;
   logic [5:1] first_pipe;
   logic [5:1] marker_pipe;
@@ -226,11 +227,22 @@ module mf_result
     end
   end
 
+  // The tiles' reset comes two registers later, so after a short reset their pipelines may still
+  // empty out a chunk for a few cycles; the alignment checks wait for that.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && &reset_history) begin
+      edge_alignment: assert (run_edge_valid == {TILES{active_pipe[3]}});
+      best_alignment: assert (run_best_valid == {TILES{active_pipe[4]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       latency_bound: assert (!(latency_watch && latency_cycles == 4'd13) || last_at_port);
-      edge_alignment: assert (run_edge_valid == {TILES{active_pipe[3]}});
-      best_alignment: assert (run_best_valid == {TILES{active_pipe[4]}});
       reserve_blocks: assert (!(bcast_active && bcast_first) || (bcast_tag.blocks != '0 && bcast_tag.blocks <= 4'(TILES)));
       marker_outside_pass: assert (!(marker_request && bcast_active));
       outstanding_bounded: assert (outstanding_next <= COUNT_BITS'(RECORD_WORDS));
