@@ -52,3 +52,14 @@ is the standard-cell area reported by the placer.
      - not run
      - 64,936 (cells and macros)
      - top-place-1.rst
+   * - ir-estimate-1
+     - both
+     - 32e6fb7 (tile), 66469be (top)
+     - static IR estimate on placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ir-estimate-1.rst
