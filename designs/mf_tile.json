@@ -25,7 +25,7 @@
   },
   "bench": {
     "top": "enschede_mf_tb",
-    "instance": "dut.u_tile0",
+    "instance": "dut.g_tile[0].u_tile",
     "files": [
       "rtl/mf_block_best.sv",
       "rtl/mf_config.sv",

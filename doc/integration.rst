@@ -126,7 +126,7 @@ and ``test_mode`` opens every clock gate.
 =======================================  ======================================
 ports                                    chain
 =======================================  ======================================
-``scan_in[4t+k]``, ``scan_out[4t+k]``    chain k of tile t (``u_tile<t>``),
+``scan_in[4t+k]``, ``scan_out[4t+k]``    chain k of tile t (``g_tile[t].u_tile``),
                                          t = 0 to 7, k = 0 to 3
 ``scan_in[35:32]``, ``scan_out[35:32]``  chains 0 to 3 of the top
 =======================================  ======================================

@@ -255,189 +255,30 @@ module enschede_mf
   );
 
   // tiles, tile t holds block t
-  mf_tile u_tile0 (
-    .clk(clk),
-    .rst_n(tile_rst_n_q),
-    .chunk_data(chunk_data),
-    .chunk_valid(chunk_valid),
-    .chunk_active(bcast_active),
-    .chunk_first(bcast_first),
-    .blk_data(blk_data),
-    .blk_valid(blk_valid),
-    .blk_load(blk_load[0]),
-    .run_best_valid(run_best_valid[0]),
-    .run_best_length(run_best_length[0*EDGE_BITS +: EDGE_BITS]),
-    .run_best_diagonal(run_best_diagonal[0*DIAGONAL_BITS +: DIAGONAL_BITS]),
-    .run_best_row(run_best_row[0*ROW_BITS +: ROW_BITS]),
-    .run_edge_valid(run_edge_valid[0]),
-    .run_exit(run_exit[0*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .run_lead(run_lead[0*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in[3:0]),
-    .scan_out(scan_out[3:0])
-  );
-
-  mf_tile u_tile1 (
-    .clk(clk),
-    .rst_n(tile_rst_n_q),
-    .chunk_data(chunk_data),
-    .chunk_valid(chunk_valid),
-    .chunk_active(bcast_active),
-    .chunk_first(bcast_first),
-    .blk_data(blk_data),
-    .blk_valid(blk_valid),
-    .blk_load(blk_load[1]),
-    .run_best_valid(run_best_valid[1]),
-    .run_best_length(run_best_length[1*EDGE_BITS +: EDGE_BITS]),
-    .run_best_diagonal(run_best_diagonal[1*DIAGONAL_BITS +: DIAGONAL_BITS]),
-    .run_best_row(run_best_row[1*ROW_BITS +: ROW_BITS]),
-    .run_edge_valid(run_edge_valid[1]),
-    .run_exit(run_exit[1*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .run_lead(run_lead[1*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in[7:4]),
-    .scan_out(scan_out[7:4])
-  );
-
-  mf_tile u_tile2 (
-    .clk(clk),
-    .rst_n(tile_rst_n_q),
-    .chunk_data(chunk_data),
-    .chunk_valid(chunk_valid),
-    .chunk_active(bcast_active),
-    .chunk_first(bcast_first),
-    .blk_data(blk_data),
-    .blk_valid(blk_valid),
-    .blk_load(blk_load[2]),
-    .run_best_valid(run_best_valid[2]),
-    .run_best_length(run_best_length[2*EDGE_BITS +: EDGE_BITS]),
-    .run_best_diagonal(run_best_diagonal[2*DIAGONAL_BITS +: DIAGONAL_BITS]),
-    .run_best_row(run_best_row[2*ROW_BITS +: ROW_BITS]),
-    .run_edge_valid(run_edge_valid[2]),
-    .run_exit(run_exit[2*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .run_lead(run_lead[2*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8])
-  );
-
-  mf_tile u_tile3 (
-    .clk(clk),
-    .rst_n(tile_rst_n_q),
-    .chunk_data(chunk_data),
-    .chunk_valid(chunk_valid),
-    .chunk_active(bcast_active),
-    .chunk_first(bcast_first),
-    .blk_data(blk_data),
-    .blk_valid(blk_valid),
-    .blk_load(blk_load[3]),
-    .run_best_valid(run_best_valid[3]),
-    .run_best_length(run_best_length[3*EDGE_BITS +: EDGE_BITS]),
-    .run_best_diagonal(run_best_diagonal[3*DIAGONAL_BITS +: DIAGONAL_BITS]),
-    .run_best_row(run_best_row[3*ROW_BITS +: ROW_BITS]),
-    .run_edge_valid(run_edge_valid[3]),
-    .run_exit(run_exit[3*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .run_lead(run_lead[3*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12])
-  );
-
-  mf_tile u_tile4 (
-    .clk(clk),
-    .rst_n(tile_rst_n_q),
-    .chunk_data(chunk_data),
-    .chunk_valid(chunk_valid),
-    .chunk_active(bcast_active),
-    .chunk_first(bcast_first),
-    .blk_data(blk_data),
-    .blk_valid(blk_valid),
-    .blk_load(blk_load[4]),
-    .run_best_valid(run_best_valid[4]),
-    .run_best_length(run_best_length[4*EDGE_BITS +: EDGE_BITS]),
-    .run_best_diagonal(run_best_diagonal[4*DIAGONAL_BITS +: DIAGONAL_BITS]),
-    .run_best_row(run_best_row[4*ROW_BITS +: ROW_BITS]),
-    .run_edge_valid(run_edge_valid[4]),
-    .run_exit(run_exit[4*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .run_lead(run_lead[4*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16])
-  );
-
-  mf_tile u_tile5 (
-    .clk(clk),
-    .rst_n(tile_rst_n_q),
-    .chunk_data(chunk_data),
-    .chunk_valid(chunk_valid),
-    .chunk_active(bcast_active),
-    .chunk_first(bcast_first),
-    .blk_data(blk_data),
-    .blk_valid(blk_valid),
-    .blk_load(blk_load[5]),
-    .run_best_valid(run_best_valid[5]),
-    .run_best_length(run_best_length[5*EDGE_BITS +: EDGE_BITS]),
-    .run_best_diagonal(run_best_diagonal[5*DIAGONAL_BITS +: DIAGONAL_BITS]),
-    .run_best_row(run_best_row[5*ROW_BITS +: ROW_BITS]),
-    .run_edge_valid(run_edge_valid[5]),
-    .run_exit(run_exit[5*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .run_lead(run_lead[5*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in[23:20]),
-    .scan_out(scan_out[23:20])
-  );
-
-  mf_tile u_tile6 (
-    .clk(clk),
-    .rst_n(tile_rst_n_q),
-    .chunk_data(chunk_data),
-    .chunk_valid(chunk_valid),
-    .chunk_active(bcast_active),
-    .chunk_first(bcast_first),
-    .blk_data(blk_data),
-    .blk_valid(blk_valid),
-    .blk_load(blk_load[6]),
-    .run_best_valid(run_best_valid[6]),
-    .run_best_length(run_best_length[6*EDGE_BITS +: EDGE_BITS]),
-    .run_best_diagonal(run_best_diagonal[6*DIAGONAL_BITS +: DIAGONAL_BITS]),
-    .run_best_row(run_best_row[6*ROW_BITS +: ROW_BITS]),
-    .run_edge_valid(run_edge_valid[6]),
-    .run_exit(run_exit[6*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .run_lead(run_lead[6*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in[27:24]),
-    .scan_out(scan_out[27:24])
-  );
-
-  mf_tile u_tile7 (
-    .clk(clk),
-    .rst_n(tile_rst_n_q),
-    .chunk_data(chunk_data),
-    .chunk_valid(chunk_valid),
-    .chunk_active(bcast_active),
-    .chunk_first(bcast_first),
-    .blk_data(blk_data),
-    .blk_valid(blk_valid),
-    .blk_load(blk_load[7]),
-    .run_best_valid(run_best_valid[7]),
-    .run_best_length(run_best_length[7*EDGE_BITS +: EDGE_BITS]),
-    .run_best_diagonal(run_best_diagonal[7*DIAGONAL_BITS +: DIAGONAL_BITS]),
-    .run_best_row(run_best_row[7*ROW_BITS +: ROW_BITS]),
-    .run_edge_valid(run_edge_valid[7]),
-    .run_exit(run_exit[7*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .run_lead(run_lead[7*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in[31:28]),
-    .scan_out(scan_out[31:28])
-  );
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
+    mf_tile u_tile (
+      .clk(clk),
+      .rst_n(tile_rst_n_q),
+      .chunk_data(chunk_data),
+      .chunk_valid(chunk_valid),
+      .chunk_active(bcast_active),
+      .chunk_first(bcast_first),
+      .blk_data(blk_data),
+      .blk_valid(blk_valid),
+      .blk_load(blk_load[tile]),
+      .run_best_valid(run_best_valid[tile]),
+      .run_best_length(run_best_length[tile*EDGE_BITS +: EDGE_BITS]),
+      .run_best_diagonal(run_best_diagonal[tile*DIAGONAL_BITS +: DIAGONAL_BITS]),
+      .run_best_row(run_best_row[tile*ROW_BITS +: ROW_BITS]),
+      .run_edge_valid(run_edge_valid[tile]),
+      .run_exit(run_exit[tile*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+      .run_lead(run_lead[tile*CHUNK_BYTES*EDGE_BITS +: CHUNK_BYTES*EDGE_BITS]),
+      .test_mode(test_mode),
+      .scan_en(scan_en),
+      .scan_in(scan_in[4*tile +: 4]),
+      .scan_out(scan_out[4*tile +: 4])
+    );
+  end
 
   // the top's own chains are stitched in layout
   assign scan_out[35:32] = 4'd0;

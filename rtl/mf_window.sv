@@ -41,7 +41,9 @@ module mf_window
   logic [6:0] read_slot_q;
   logic write_en_q;
   logic [6:0] write_slot_q;
-  logic select_q;
+  // One bank select register a byte lane, kept apart so that synthesis does not merge them: a
+  // single register would drive all 256 multiplexers on the broadcast path into the far tiles.
+  (* keep *) logic [CHUNK_BYTES-1:0] select_q;
   logic chunk_valid_q;
   logic [WINDOW_CHUNKS-1:0] slot_valid_q;
 
@@ -90,16 +92,20 @@ module mf_window
   // broadcast stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_q <= 1'b0;
+      select_q <= '0;
       chunk_valid_q <= 1'b0;
     end else begin
-      select_q <= read_slot_q[0];
+      select_q <= {CHUNK_BYTES{read_slot_q[0]}};
       chunk_valid_q <= read_en_q & slot_valid_q[read_slot_q];
     end
   end
 
   assign chunk_valid = chunk_valid_q;
-  assign chunk_data = select_q ? rdata_window1 : rdata_window0;
+  always_comb begin
+    for (int lane = 0; lane < CHUNK_BYTES; lane++) begin
+      chunk_data[8*lane +: 8] = select_q[lane] ? rdata_window1[8*lane +: 8] : rdata_window0[8*lane +: 8];
+    end
+  end
 
   // write chunk, four staging words shifted in from the top
   mf_clock_gate u_chunk_gate (
