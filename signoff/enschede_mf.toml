@@ -1,4 +1,5 @@
-include = "signoff/enschede_mf.limits.toml"
+# bump feed points for the IR analysis come from flow/enschede_mf/bumps.toml (make top-bumps)
+include = ["signoff/enschede_mf.limits.toml", "flow/enschede_mf/bumps.toml"]
 design = "design.json"
 related_clocks = [["clk", "lite_clk"]]
 

@@ -38,8 +38,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_FAST)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # floorplan
-export TOP_SPINE = 60.48
-export TOP_EDGE = 2.16
+# The tallest spine that keeps 2:1 and channels of 11.6 um before snapping. The edge
+# leaves an even number of rows beside the spine, so that it centres on a row and both
+# tile rows stay inside the core.
+export TOP_SPINE = 64.53
+export TOP_EDGE = 1.28
 OUTLINE = $(PYTHON_EXE) $(TOP_ROOT)/scripts/top_outline.py --lef $(TILE_LEF) --spine $(TOP_SPINE) --edge $(TOP_EDGE)
 export DIE_AREA := $(shell $(OUTLINE) die)
 export CORE_AREA := $(shell $(OUTLINE) core)
@@ -50,6 +53,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # placement
+# A lower target spreads the logic tied to the window banks' pins out of the bank
+# select gap, and its wires then cross the banks on M6.
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 # the spine is at a fifth of its area, so congestion is judged by a global route
@@ -59,3 +64,5 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # routing: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
