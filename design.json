@@ -6,6 +6,7 @@
     "rtl/mf_clock_gate.sv",
     "rtl/mf_config.sv",
     "rtl/mf_input.sv",
+    "rtl/mf_lane_select.sv",
     "rtl/mf_mbist.sv",
     "rtl/mf_merge.sv",
     "rtl/mf_pass_control.sv",

@@ -30,6 +30,7 @@
       "rtl/mf_block_best.sv",
       "rtl/mf_config.sv",
       "rtl/mf_input.sv",
+      "rtl/mf_lane_select.sv",
       "rtl/mf_mbist.sv",
       "rtl/mf_merge.sv",
       "rtl/mf_pass_control.sv",

@@ -41,9 +41,7 @@ module mf_window
   logic [6:0] read_slot_q;
   logic write_en_q;
   logic [6:0] write_slot_q;
-  // One bank select register a byte lane, kept apart so that synthesis does not merge them: a
-  // single register would drive all 256 multiplexers on the broadcast path into the far tiles.
-  (* keep *) logic [CHUNK_BYTES-1:0] select_q;
+  logic [CHUNK_BYTES-1:0] select_q;
   logic chunk_valid_q;
   logic [WINDOW_CHUNKS-1:0] slot_valid_q;
 
@@ -92,15 +90,26 @@ module mf_window
   // broadcast stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_q <= '0;
       chunk_valid_q <= 1'b0;
     end else begin
-      select_q <= {CHUNK_BYTES{read_slot_q[0]}};
       chunk_valid_q <= read_en_q & slot_valid_q[read_slot_q];
     end
   end
 
   assign chunk_valid = chunk_valid_q;
+
+  // One bank select register a byte lane, each in its own kept module so that synthesis does not
+  // merge them: a single register would drive all 256 multiplexers on the broadcast path into
+  // the far tiles.
+  for (genvar lane = 0; lane < CHUNK_BYTES; lane++) begin : g_lane
+    mf_lane_select u_select (
+      .clk(clk),
+      .rst_n(rst_n),
+      .select_d(read_slot_q[0]),
+      .select_q(select_q[lane])
+    );
+  end
+
   always_comb begin
     for (int lane = 0; lane < CHUNK_BYTES; lane++) begin
       chunk_data[8*lane +: 8] = select_q[lane] ? rdata_window1[8*lane +: 8] : rdata_window0[8*lane +: 8];
