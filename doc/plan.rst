@@ -149,28 +149,34 @@ Modes section.
 Floorplan
 ---------
 
-The tile holds about 24,000 cells of about 0.14 um2 on average, 3,360 um2 in
-all, which at 52% utilization needs about 6,460 um2. The utilization is low
-because the compare array is bound by wires rather than cells. The tile is
-made 91 x 71 um, so that two rows and a 60 um spine give a top height of
-about 205 um and four columns give a width near twice that.
+The tile holds about 25,000 cells of about 0.14 um2 on average and is planned
+at 52% utilization. The utilization is low because the compare array is bound
+by wires rather than cells. The hardened tile is 93.86 x 74.86 um. Two tile
+rows and the spine set the height of the top, its width is twice that, and the
+spine of 64.53 um is the tallest that keeps the outline at 2:1 with channels
+below 12 um. The sizes below are those of the placed top in run top-place-2.
 
-===================================  ==================
+===================================  =========================
 dimension                            um
-===================================  ==================
-west channel (pins and clock trunk)  12
-four tile columns                    4 x 91 = 364
-three channels between columns       3 x 10 = 30
-east margin                          9
-**width**                            **415**
-south and north margins              2 x 1.5 = 3
-two tile rows                        2 x 71 = 142
-spine                                60
-**height**                           **205**
-===================================  ==================
+===================================  =========================
+west channel (pins and clock trunk)  11.66
+four tile columns                    4 x 93.86 = 375.44
+three channels between columns       11.55, 11.55 and 11.98
+east margin                          11.44
+**width**                            **433.62**
+south margin                         1.08
+two tile rows                        2 x 74.86 = 149.72
+south row to spine                   0.20
+spine                                64.53
+north margin                         1.28
+**height**                           **216.81**
+===================================  =========================
 
-The outline is 415 x 205 um (0.085 mm2), close to 2:1, and no channel is wider
-than 12 um.
+The outline is 433.62 x 216.81 um (0.094 mm2), exactly 2:1, and no channel is
+wider than 12 um. The channels start equal at 11.64 um and differ by the
+0.432 um grid on which the tiles are placed, which keeps their M5 pins on the
+top's tracks. The spine is centred on the die with both edges on the row grid,
+and the margins of 1.08 and 1.28 um leave the tile rows inside the core.
 
 Blocks snake so that block b and b+1 are always neighbours: T0 to T3 run west
 to east in the south row and T4 to T7 east to west in the north row. The north
@@ -178,46 +184,64 @@ tiles are rotated by 180 degrees (R180). This puts their pins on the spine edge
 and, because the north row runs east to west, also points their lead pins
 toward the previous block.
 
-======  ============  ========================  ==========================
-column  x (um)        south row, R0,            north row, R180,
-                      y 1.5 to 72.5 um          y 132.5 to 203.5 um
-======  ============  ========================  ==========================
-0       12 to 103     T0                        T7
-1       113 to 204    T1                        T6
-2       214 to 305    T2                        T5
-3       315 to 406    T3                        T4
-======  ============  ========================  ==========================
+======  ================  ========================  ==========================
+column  x (um)            south row, R0,            north row, R180,
+                          y 1.08 to 75.94 um        y 140.67 to 215.53 um
+======  ================  ========================  ==========================
+0       11.66 to 105.52   T0                        T7
+1       117.07 to 210.93  T1                        T6
+2       222.48 to 316.34  T2                        T5
+3       328.32 to 422.18  T3                        T4
+======  ================  ========================  ==========================
 
-The tile brings all its signal pins out on its spine edge, about 754 pins against
-948 alternate M5 tracks on 91 um. From west to east in R0 they are the lead
-outputs within about 16 um of the west end, the block-load inputs, the chunk
-inputs and the clock at the centre, the best outputs, scan and reset, and the
-exit outputs within about 16 um of the east end.
+The tile brings all its 754 signal pins out on its spine edge, against 977
+alternate M5 tracks on 93.86 um. From west to east in R0 they are the lead
+outputs (``run_lead``, 160 bits) from 1 um off the west end, the block-load
+inputs, the first half of the chunk inputs, the clock at 46.90 um, the second
+half of the chunk inputs and the chunk controls, the best outputs, scan, test
+mode and reset, and the exit outputs (``run_exit``, 160 bits), which end 1 um
+from the east end. Lead bit j and exit bit j run in the same direction, so in
+both rows exit pin j of block b and lead pin j of block b+1 stand the same
+distance apart for every j.
 
 The window banks sit back to back under tile column 1 (T1 and T6), bank 0
-mirrored (MY) so that both pin edges face a gap of about 10 um between them.
-The gap holds the bank select, the chunk assembly for window writes and the
-MBIST compare of the bank read data. The pair spans x = 120.25 to 196.75 um and
-y = 79.1 to 125.9 um, which leaves a strip of 6.6 um above and below it in the
-spine. The broadcast then reaches the centre of column 3 in about 200 um. The
-staging SRAM and record FIFO sit at the west end of the spine with their pins
+mirrored (MY) so that both pin edges face a gap of 15.1 um between them. The
+gap holds the logic on the 1,024 bank pins: the bank select, the chunk assembly
+for window writes, the BIST write gating and the MBIST compare of the bank read
+data. With a gap of 11.7 um that logic spilled out of it and its wires
+overflowed M6 over the banks. The pair spans x = 123.11 to 204.75 um, centred
+on column 1, and y = 85.01 to 131.81 um, which leaves a strip of 8.9 um above
+and below it in the spine. The broadcast then reaches the centre of column 3
+in about 210 um. The staging SRAM (x = 14.26 to 30.98 um) and the record FIFO
+(x = 31.12 to 39.48 um, MY) sit at the west end of the spine with their pins
 facing the port logic, beside the AXI4-Lite, TAP and BIST logic.
 
-Each block boundary has a merge site in the spine, fed by short vertical hops
-from the exit pins of block b and the lead pins of block b+1.
+Each block boundary has a merge site in the spine, one channel either side of
+the boundary, which no macro covers. The exit pins of block b and the lead pins
+of block b+1 lie in groups of 15.3 um at the ends of the tiles' spine edges, on
+either side of the merge site, and reach it by short vertical hops.
 
-==========  ==================  =================================
-boundary    site x (um)         exit and lead pins
-==========  ==================  =================================
-0/1, 6/7    about 90 to 120     T0 and T6 exits, T1 and T7 leads
-1/2, 5/6    about 197 to 230    T1 and T5 exits, T2 and T6 leads
-2/3, 4/5    about 290 to 330    T2 and T4 exits, T3 and T5 leads
-3/4         about 375 to 415    T3 exit, T4 lead
-==========  ==================  =================================
+==========  ================  ==================  ==================
+boundary    merge site x      exit pins x (um)    lead pins x (um)
+            (um)
+==========  ================  ==================  ==================
+0/1         99.7 to 122.9     T0, 89.2 to 104.5   T1, 118.1 to 133.4
+6/7         99.7 to 122.9     T6, 118.1 to 133.4  T7, 89.2 to 104.5
+1/2         205.1 to 228.3    T1, 194.7 to 209.9  T2, 223.5 to 238.8
+5/6         205.1 to 228.3    T5, 223.5 to 238.8  T6, 194.7 to 209.9
+2/3         310.9 to 334.1    T2, 300.1 to 315.3  T3, 329.3 to 344.6
+4/5         310.9 to 334.1    T4, 329.3 to 344.6  T5, 300.1 to 315.3
+3/4         410.6 to 433.6    T3, 405.9 to 421.2  T4, 405.9 to 421.2
+==========  ================  ==================  ==================
 
-All signal pins of the top are on the west edge, within the 60 um of the spine
-where possible. The 300 signal ports need far fewer than the 1,250 M4 tracks
-there. ``clk`` and ``s_axil_aclk`` enter at the southwest corner.
+The groups of T1 and T6 lie beside the banks: the leads of T1 and the exits of
+T6 overlap bank 0 in x by up to 10.2 um, and the exits of T1 and the leads of
+T6 overlap bank 1 by up to 10.1 um. Their vectors run in the strips beside the
+pair, and none crosses the centre line of a bank.
+
+All signal pins of the top are on the west edge, within the 64.5 um of the
+spine where possible. The 300 signal ports need far fewer than the 1,340 M4
+tracks there. ``clk`` and ``s_axil_aclk`` enter at the southwest corner.
 
 East-west tracks over the banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,8 +269,8 @@ M9     vertical    0.080
 A 46.8 um bank has 46.8 / 0.064 = 731 M6 tracks over it. No M6 strap is run
 over the banks. Their M4 rails are fed from M5 straps, which are joined to the
 M7 straps by via stacks that take about 40 M6 tracks. About 690 tracks are
-usable. The two 6.6 um strips beside the pair add about 2 x (137 M4 + 103 M6)
-tracks, of which about 380 remain after the spine's own straps.
+usable. The two 8.9 um strips beside the pair add about 2 x (184 M4 + 138 M6)
+tracks, of which about 500 remain after the spine's own straps.
 
 ===============================================  ===========  ===========
 east-west wires                                  over bank 0  over bank 1
@@ -265,12 +289,12 @@ exit and lead vectors                            0            0
 Over bank 0 the total equals the M6 tracks alone. Only the broadcast, the
 block-load bus and the results are routed over the banks (551 tracks, 80% of
 M6) and the narrow groups use the strips. With the strips, bank 0 is at about
-65% of about 1,070 tracks. The exit and lead vectors (7 x 2 x 32 x 5 = 2,240
+58% of about 1,190 tracks. The exit and lead vectors (7 x 2 x 32 x 5 = 2,240
 bits) cross no bank, because the pin plan and the R180 north row put each
 vector beside its merge site. Mirroring the north row about the x axis alone
 would leave the lead pins of T6 at its west end and its exit pins at its east
 end, so its 320 exit and lead bits would cross both banks. Bank 0 would then
-need about 1,010 tracks, 95% of all the tracks over it, strips included.
+need about 1,010 tracks, 85% of all the tracks over it, strips included.
 
 Clock tree
 ----------

@@ -63,3 +63,14 @@ is the standard-cell area reported by the placer.
      - n/a
      - n/a
      - ir-estimate-1.rst
+   * - top-place-2
+     - enschede_mf
+     - 0de9ce2
+     - global route after placement
+     - -118 (top registers 175 ps late)
+     - -16,133
+     - not run
+     - 0
+     - not run
+     - 64,787 (cells and macros)
+     - top-place-2.rst

@@ -23,11 +23,10 @@ if {[gui::enabled]} {
   gui::set_display_controls "Nets/*" visible false
   save_image -area $area -width 2400 $::env(REPORTS_DIR)/top_layout.png
 
-  # The congestion map is drawn over the macro outlines alone and at a third of the
-  # width, so that it stays small enough to keep with the run record.
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
-  save_image -area $area -width 800 $::env(REPORTS_DIR)/top_congestion.png
+  save_image -area $area -width 2400 $::env(REPORTS_DIR)/top_congestion.png
+
+  # bins of the map for scripts/congestion_png.py, which draws the small picture
+  gui::dump_heatmap Routing $::env(REPORTS_DIR)/top_congestion.csv
 }
