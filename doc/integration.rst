@@ -2,7 +2,7 @@ Enschede-MF integration
 =======================
 
 Enschede-MF is delivered as one hard block, ``enschede_mf``, with an outline of
-415 x 205 um. It contains eight placed copies of the hardened tile ``mf_tile``
+433.62 x 216.81 um. It contains eight placed copies of the hardened tile ``mf_tile``
 and four SRAMs. All signal pins are on the west edge, and ``clk`` and
 ``s_axil_aclk`` enter at the southwest corner. Supply comes from bumps over
 the whole outline. Port functions and the register map are given in the
@@ -157,8 +157,8 @@ Power and layers
 ----------------
 
 Bumps sit at 50 um pitch over the whole outline, alternating VDD and VSS. The
-block's IR analysis places them on a grid of 8 x 4 bumps at x = 32.5 + 50i and
-y = 27.5 + 50j um from the block's origin, so the chip's bump grid must land on
+block's IR analysis places them on a grid of 8 x 4 bumps at x = 41.81 + 50i and
+y = 33.41 + 50j um from the block's origin, so the chip's bump grid must land on
 those points. Each bump feeds the M9 power straps under it. The power-virus
 load is estimated at about 220 mW, roughly 20 mA for each VDD bump.
 

@@ -301,8 +301,8 @@ Clock tree
 
 ``clk`` enters at the southwest corner from the chip's clock spine and runs on
 a trunk up the west channel to the spine, then east along the spine to its
-centre near x = 207 um. There it branches to the eight tile clock pins, at the
-centre of each tile's spine edge (x = 57.5, 158.5, 259.5 and 360.5 um), and to
+centre near x = 217 um. There it branches to the eight tile clock pins, at the
+centre of each tile's spine edge (x = 58.6, 164.0, 269.4 and 375.2 um), and to
 the spine's own registers.
 
 ========================================  ===========  ===============
@@ -342,8 +342,8 @@ M8, M9   not used                            power only, mesh of about 40% a rai
 =======  ==================================  ==========================================
 
 Bumps sit at 50 um pitch over the whole outline, alternating VDD and VSS. On
-415 x 205 um the grid has 8 x 4 = 32 bumps, 16 of each rail, centred at
-x = 32.5 + 50i and y = 27.5 + 50j um. Each bump feeds the M9 straps under it,
+433.62 x 216.81 um the grid has 8 x 4 = 32 bumps, 16 of each rail, centred at
+x = 41.81 + 50i and y = 33.41 + 50j um. Each bump feeds the M9 straps under it,
 and those points are the IR sources at the top.
 
 The limit is a static drop of 3% per rail at 1.25 times the power-virus power.
