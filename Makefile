@@ -21,6 +21,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/enschede_mf/base
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 
 .PHONY: all signoff tile-synth tile-floorplan tile-place tile-cells tile-abstract tile-early \
+        tile-cts tile-cts-views tile-grt tile-route tile-gds tile-views \
         top-synth top-early floorplan-check ci ci-top-function ci-tile-function \
         ci-tile ci-top clean-tile
 
@@ -45,12 +46,36 @@ tile-cells:
 	cat $(TILE_WORK)/reports/asap7/mf_tile/cells/synth_stat.txt
 
 # timing views and abstract for the top, one corner a session so that the fast view
-# keeps the fast clock to output
-TILE_ABSTRACT_SOURCE ?= 3_place
+# keeps the fast clock to output; they come from the routed tile once there is one
+TILE_VIEWS_SOURCE ?= $(if $(wildcard $(TILE_RESULTS)/6_final.odb),6_final,3_place)
+TILE_VIEWS = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mf_tile/views.tcl
+define tile_views
+	for corner in slow fast typical; do \
+	  $(TILE_VIEWS) TILE_VIEWS_SOURCE=$(1) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$(1)_$$corner || exit 1; \
+	done
+endef
+
 tile-abstract: tile-place
-	$(TILE_FLOW) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
-	$(TILE_FLOW) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
-	$(TILE_FLOW) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=typical do-generate_abstract
+	$(call tile_views,$(TILE_VIEWS_SOURCE))
+
+# clock tree, routing and GDS
+tile-cts: tile-place
+	$(TILE_FLOW) cts
+
+tile-cts-views: tile-cts
+	$(call tile_views,4_cts)
+
+tile-grt: tile-cts
+	$(TILE_FLOW) grt
+
+tile-route: tile-grt
+	$(TILE_FLOW) route
+
+tile-gds: tile-route
+	$(TILE_FLOW) finish
+
+tile-views: tile-gds
+	$(call tile_views,6_final)
 
 tile-early: tile-place
 	signoff run signoff/mf_tile.toml --early $(TILE_RESULTS)/3_place.odb --out build/signoff/mf_tile.early
@@ -87,7 +112,9 @@ ci-tile: tile-early floorplan-check
 
 ci-top: top-early
 
-signoff: all
+# the routed tile and its views come first, so that the top reads them
+signoff: tile-views xcheck
+	$(MAKE) all
 	signoff run signoff/mf_tile.toml
 	signoff run signoff/enschede_mf.toml
 
@@ -100,13 +127,57 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_FLOW) place
 
+# TILE_CLOCK_LATENCY (ps) clocks the top's registers as late as the tile's own, as the
+# balanced tree will; take it from the tile's timing view
 top-place-report: top-place
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/top_place_report.tcl TOP_STAGE=3_place RUN_LOG_NAME_STEM=top_place_report
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/top_place_report.tcl TOP_STAGE=3_place RUN_LOG_NAME_STEM=top_place_report \
+	  $(if $(TILE_CLOCK_LATENCY),TILE_CLOCK_LATENCY=$(TILE_CLOCK_LATENCY))
 
+# the GUI, run offscreen, writes the layout and congestion pictures beside the report,
+# and the small copies for the run records are drawn from the instance boxes and the map
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/enschede_mf/base
 top-congestion: top-place
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=top_global_route
+	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/scripts/top_global_route.tcl \
+	  RUN_LOG_NAME_STEM=top_global_route
+	LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb LAYOUT_BOXES=$(TOP_REPORTS)/top_boxes.txt \
+	  openroad -no_init -exit scripts/layout_dump.tcl
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_png.py $(TOP_REPORTS)/top_boxes.txt $(TOP_REPORTS)/top_layout_small.png
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/congestion_png.py $(TOP_REPORTS)/top_congestion.csv \
+	  $(TOP_REPORTS)/top_boxes.txt $(TOP_REPORTS)/top_congestion_small.png
 
 # flow/enschede_mf/bumps.toml is generated from the power grid and committed
 top-bumps: top-floorplan
 	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_OUT=flow/enschede_mf/bumps.toml \
 	  openroad -no_init -exit scripts/top_bumps.tcl
+
+# own checks that signoff does not make
+.PHONY: xcheck
+xcheck:
+	scripts/xcheck.sh
+
+# early static IR estimate on the placed tile and top, with maps in build/ir
+.PHONY: ir-estimate
+IR_DIR = $(CURDIR)/build/ir
+IR_TILE_STAGE ?= 4_cts
+IR_TOP_VARIANT ?= base
+IR_TOP_RESULTS = $(TOP_WORK)/results/asap7/enschede_mf/$(IR_TOP_VARIANT)
+IR_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=2 IR_OUT=$(IR_DIR) openroad -no_init -exit scripts/ir_estimate.tcl
+
+# the databases are copied first, because the flows rewrite them while this runs
+ir-estimate:
+	mkdir -p $(IR_DIR)
+	cp $(TILE_RESULTS)/$(IR_TILE_STAGE).odb $(IR_DIR)/tile.odb
+	cp $(TILE_RESULTS)/$(IR_TILE_STAGE).sdc $(IR_DIR)/tile.sdc
+	cp $(TILE_RESULTS)/mf_tile_typical.lib $(IR_DIR)/mf_tile_typical.lib
+	cp $(IR_TOP_RESULTS)/3_place.odb $(IR_DIR)/top.odb
+	cp $(IR_TOP_RESULTS)/3_place.sdc $(IR_DIR)/top.sdc
+	IR_LEVEL=tile IR_ODB=$(IR_DIR)/tile.odb IR_SDC=$(IR_DIR)/tile.sdc $(IR_RUN) > $(IR_DIR)/tile.log
+	IR_LEVEL=top IR_ODB=$(IR_DIR)/top.odb IR_SDC=$(IR_DIR)/top.sdc \
+	  TILE_LIB=$(IR_DIR)/mf_tile_typical.lib BUMPS=flow/enschede_mf/bumps.toml \
+	  TILE_MW=$$(awk '$$1 == "Total" { print $$5 * 1000 }' $(IR_DIR)/tile.power.rpt) \
+	  $(IR_RUN) > $(IR_DIR)/top.log
+	for rail in VDD:0.70 VSS:0.0; do \
+	  net=$${rail%:*}; volts=$${rail#*:}; \
+	  $(PYTHON_EXE) scripts/ir_map.py $(IR_DIR)/tile.$$net.voltage.csv $$volts 1.25 1.0 - $(IR_DIR)/tile_$$net.png && \
+	  $(PYTHON_EXE) scripts/ir_map.py $(IR_DIR)/top.$$net.voltage.csv $$volts 3.75 2.0 $(IR_DIR)/top.macros.txt $(IR_DIR)/top_$$net.png || exit 1; \
+	done

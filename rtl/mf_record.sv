@@ -3,6 +3,7 @@ module mf_record
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic checks_armed,
   input  logic test_mode,
   input  logic pass_done,
   input  logic [TILES*(RUN_BITS+DISTANCE_BITS+ROW_BITS)-1:0] block_fields,
@@ -101,7 +102,7 @@ module mf_record
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       pass_after_records: assert (!pass_done || record_idle);
       marker_beside_pass: assert (!(pass_done && marker_arrival));
       markers_bounded: assert (!(marker_arrival && markers_pending == 4'hF));

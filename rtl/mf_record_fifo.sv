@@ -3,6 +3,7 @@ module mf_record_fifo
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic checks_armed,
   input  logic port_open,
   input  logic test_mode,
   input  logic record_valid,
@@ -180,7 +181,7 @@ module mf_record_fifo
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       fifo_no_overflow: assert (!(sram_write && stored == COUNT_BITS'(RECORD_WORDS)));
       queue_no_overflow: assert (!(insert && !pop && queue_count == 2'(QUEUE_DEPTH)));
     end

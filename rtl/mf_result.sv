@@ -43,6 +43,8 @@ module mf_result
   // broadcast delay to the tile outputs
   // Exit and lead of a chunk arrive three cycles after its broadcast and its tile best four cycles after.
   logic [3:0] reset_history;
+  logic [15:0] reset_mark;
+  logic checks_armed;
   logic [5:1] active_pipe;
   logic [5:1] first_pipe;
   logic [5:1] marker_pipe;
@@ -152,6 +154,7 @@ module mf_result
   mf_record u_record (
     .clk(clk),
     .rst_n(rst_n),
+    .checks_armed(checks_armed),
     .test_mode(test_mode),
     .pass_done(pass_done),
     .block_fields(block_fields),
@@ -168,6 +171,7 @@ module mf_result
   mf_record_fifo u_record_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .checks_armed(checks_armed),
     .port_open(port_open),
     .test_mode(test_mode),
     .record_valid(record_valid),
@@ -227,6 +231,16 @@ module mf_result
     end
   end
 
+  // The assertions are armed only once a reset has been seen. The mark is 16 bits, so that a
+  // random power-up state in gate simulation does not arm them before reset has acted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= 16'hA5C3;
+    end
+  end
+
+  assign checks_armed = rst_n && reset_mark == 16'hA5C3;
+
   // The tiles' reset comes two registers later, so after a short reset their pipelines may still
   // empty out a chunk for a few cycles; the alignment checks wait for that.
   always_ff @(posedge clk) begin
@@ -234,14 +248,14 @@ module mf_result
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && &reset_history) begin
+    if (checks_armed && &reset_history) begin
       edge_alignment: assert (run_edge_valid == {TILES{active_pipe[3]}});
       best_alignment: assert (run_best_valid == {TILES{active_pipe[4]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       latency_bound: assert (!(latency_watch && latency_cycles == 4'd13) || last_at_port);
       reserve_blocks: assert (!(bcast_active && bcast_first) || (bcast_tag.blocks != '0 && bcast_tag.blocks <= 4'(TILES)));
       marker_outside_pass: assert (!(marker_request && bcast_active));

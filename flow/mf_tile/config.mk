@@ -41,10 +41,20 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/placed_checks.tcl
 
+# clock tree
+# LVT BUFx12 on M5 keeps the tile's insertion near the 250 ps that the clock plan gives it.
+# Repair waits for the tree, so that the port delays refer to the built clock.
+export LAYER_PARASITICS_FILE = $(TILE_FLOW)/parasitics.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # repair
+# Hold inside the tile reads 4 to 6 ps worse in flat timing at the top than alone, so
+# the tile keeps 6 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
