@@ -74,3 +74,14 @@ is the standard-cell area reported by the placer.
      - not run
      - 64,787 (cells and macros)
      - top-place-2.rst
+   * - tile-route-1
+     - mf_tile
+     - 32e6fb7
+     - GDS and sign-off
+     - -5.3 (sign-off)
+     - -8.7 (sign-off)
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 3,697 (cells)
+     - tile-route-1.rst

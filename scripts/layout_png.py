@@ -19,6 +19,11 @@ colors = {
     "u_mbist": 0xa040c0,
     "u_config": 0x808000,
     "u_tap": 0x808080,
+    "u_compare": 0x4080e0,
+    "u_runs": 0xe06030,
+    "u_edges": 0x40b040,
+    "u_max": 0xc040c0,
+    "u_block": 0xe0c020,
     "other": 0x909090,
 }
 
