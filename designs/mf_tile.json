@@ -29,6 +29,7 @@
     "files": [
       "rtl/mf_block_best.sv",
       "rtl/mf_config.sv",
+      "rtl/mf_event_counter.sv",
       "rtl/mf_input.sv",
       "rtl/mf_lane_select.sv",
       "rtl/mf_mbist.sv",

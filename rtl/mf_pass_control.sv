@@ -126,8 +126,6 @@ module mf_pass_control
   logic [8*TILE_BYTES-1:0] blk_data_q;
   logic [TILE_BYTES-1:0] blk_valid_q;
   logic [TILES-1:0] blk_load_q;
-  logic [31:0] pass_count_q;
-  logic [31:0] record_count_q;
 
   logic head_valid;
   logic head_marker;
@@ -150,8 +148,6 @@ module mf_pass_control
   logic [TILE_BYTES-1:0] blk_valid_d;
   logic [QUADS-1:0] quad_load;
   logic [5:0] quad_index [QUADS];
-  logic pass_count_clk;
-  logic record_count_clk;
   logic blk_valid_clk;
 
   function automatic logic [SLOT_BITS-1:0] slot_next(input logic [SLOT_BITS-1:0] slot);
@@ -476,38 +472,21 @@ module mf_pass_control
   assign blk_load = blk_load_q;
 
   // counters for the register file
-  mf_clock_gate u_pass_count_gate (
+  mf_event_counter u_pass_counter (
     .clk(clk),
-    .enable(start_pass | ~rst_n),
+    .rst_n(rst_n),
     .test_mode(test_mode),
-    .gated_clk(pass_count_clk)
+    .event_pulse(start_pass),
+    .count(pass_count)
   );
 
-  always_ff @(posedge pass_count_clk) begin
-    if (!rst_n) begin
-      pass_count_q <= 32'd0;
-    end else begin
-      pass_count_q <= pass_count_q + 32'd1;
-    end
-  end
-
-  mf_clock_gate u_record_count_gate (
+  mf_event_counter u_record_counter (
     .clk(clk),
-    .enable(record_sent | ~rst_n),
+    .rst_n(rst_n),
     .test_mode(test_mode),
-    .gated_clk(record_count_clk)
+    .event_pulse(record_sent),
+    .count(record_count)
   );
-
-  always_ff @(posedge record_count_clk) begin
-    if (!rst_n) begin
-      record_count_q <= 32'd0;
-    end else begin
-      record_count_q <= record_count_q + 32'd1;
-    end
-  end
-
-  assign pass_count = pass_count_q;
-  assign record_count = record_count_q;
 
   // idle when nothing is staged, loaded, read, broadcast or outstanding
   assign pass_idle = ~read_active_q & ~bcast_active_q & ~ww_active_q & ~load_active_q & ~load_done_q & ~next_full_q & (start_pending_q == '0) & (load_pending_q == '0) & result_idle & (hold_q == 2'd0) & ~marker_request_q & ~req_valid_q & ~op_ww_q & ~op_load_q & ~dat_ww_q & ~dat_load_q & (blk_load_q == '0);
