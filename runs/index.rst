@@ -85,3 +85,14 @@ is the standard-cell area reported by the placer.
      - 0 (router)
      - 3,697 (cells)
      - tile-route-1.rst
+   * - top-place-3
+     - enschede_mf
+     - 4ba5d3b
+     - global route after placement
+     - -111.8 (top registers 175 ps late)
+     - -11,753
+     - not run
+     - 0
+     - not run
+     - 64,824 (cells and macros)
+     - top-place-3.rst

@@ -9,35 +9,48 @@ match record a block. Input arrives on 64-bit AXI4-Stream, records leave on
 the block. It is built in ASAP7 for 1.06 GHz (943 ps) and is hardened as two
 levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
-![Top after placement, run top-place-1](runs/top-place-1.png)
+![Top after placement, run top-place-2](runs/top-place-2.png)
 
-The design is **not signed off**. Both levels are synthesized at full size and
-placed; clock trees, routing, GDS, IR drop and the sign-off runs are still
-open. Open items are listed in `signoff/pending` and below.
+The design is **not signed off**. The tile is routed to GDS and has run
+sign-off whole once (`SIGNOFF FAIL`, 22 checks passed); the top is placed and
+globally routed without overflow but has no clock tree, detailed routing or
+GDS yet. Every failing sign-off item and own check is listed with its figure in
+`signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit of its RTL. Runs are
-recorded in `runs/`.
+recorded in `runs/` (`runs/index.rst` is the table of runs).
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run, RTL commit |
 |---|---|---|---|
-| core clock at SS, tile | 943 ps, WNS >= 0 | WNS 0 ps after placement, ideal clock | tile-place-1, 32e6fb7 |
-| core clock at SS, top | 943 ps, WNS >= 0 | -2,611 ps after placement, from a tile view without a clock tree; top's own logic -195 ps | top-place-1, 32e6fb7 |
-| AXI4-Lite clock | 1,886 ps | +385 ps slack after placement | top-place-1, 32e6fb7 |
-| TCK | 20 ns | +1,789 ps slack after placement | top-place-1, 32e6fb7 |
-| hold at FF | >= 0 | not run | |
-| clock insertion, skew | <= 595 ps, <= 100 ps | not run (no clock tree yet) | |
-| SLVT share | <= 28% each level | 0% tile, 0% top | tile-place-1, top-place-1 |
-| tile utilization | 52% | 54.2% placed | tile-place-1, 32e6fb7 |
-| top aspect | 2:1 | 429.30 x 214.65 um, 2.000 | top-place-1, 32e6fb7 |
-| top channels | <= 12 um | 10.6 to 11.1 um | top-place-1, 32e6fb7 |
-| routing layers | tile M2 to M6, top to M7, M8 and M9 power | set in both flows | |
-| global route overflow, top | 0 | 2,378 | top-place-1, 32e6fb7 |
-| IR drop | <= 3% at 1.25 x virus (0.6% tile, 1.8% top) | not run | |
-| throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles (100%) | bench workload, db92257 |
-| latency to the eighth record | <= 14 cycles | 14 by design; RTL assertion in `mf_result`, 7 cycles from first to eighth record at the port | bench, db92257 |
-| size | about 206,000 cells | 237,592 after placement (tile 25,216, top 35,864) | synth-count-1 |
+| core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | -5.3 ps (sign-off, extracted) | tile-route-1, 32e6fb7 |
+| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -118 ps after placement, on the broadcast into the far tiles | top-place-2, 0de9ce2 |
+| hold at FF, tile | >= 0 | +3.9 ps (sign-off) | tile-route-1, 32e6fb7 |
+| hold at FF, top | >= 0 | not run | |
+| AXI4-Lite and TCK clocks | 1,886 ps, 20 ns | +385 ps and +1,789 ps after placement | top-place-1, 32e6fb7 |
+| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | tile 206 ps, 13.6 ps (sign-off); top tree not built | tile-route-1 |
+| SLVT share | <= 28% in each tile and the top | tile 0%, top 0% | tile-route-1, top-place-1 |
+| tile utilization | 52% | sized at 52%; 54.2% placed, 55.9% routed | tile-place-1, tile-route-1 |
+| top aspect and channels | 2:1, <= 12 um | 433.62 x 216.81 um (2.000), 11.44 to 11.98 um | top-place-2 |
+| routing layers | tile M2 to M6, top to M7, M8 and M9 power | set in both flows; the tile's held by `scripts/check_floorplan.py` | |
+| global route overflow | 0 | tile 0, top 0 | tile-route-1, top-place-2 |
+| DRC | no class beyond a stock block's | tile: 0 router violations, sign-off drc passes | tile-route-1 |
+| IR drop, tile | 0.6% at the virus (3% at 1.25 x shared out) | 1.21% (sign-off) | tile-route-1 |
+| IR drop, top | 1.8% at the virus | 3.93% estimated at activity 1.0 on placement | ir-estimate-1 |
+| throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% | bench workload, 5c23a14 |
+| latency to the eighth record | <= 14 cycles | 14 by construction, checked by an assertion in `mf_result`; 7 cycles from the first to the eighth record at the port | bench, 5c23a14 |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | verif2_mutants, 793a5c2 |
+| size | about 206,000 cells | 237,592 after placement (tile 25,216, top 35,864); T stays 16 | synth-count-1 |
+
+The own checks beside sign-off are `make xcheck` (four-state reset check in
+Icarus: no control output unknown after reset, and the same run without reset
+fails), `scripts/check_floorplan.py` (the placed tile's utilization, core shape,
+pin side and order, routing layers, scan flops, chains and clock gates, with a
+bad configuration that must fail; the top is not held to it yet) and
+`make ir-estimate` (static IR on placed databases). Not yet written: the scan
+shift simulation through every chain, flat timing across the levels, and the
+clock insertion and skew measurement across tiles and top.
 
 ## Using the repository
 
