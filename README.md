@@ -9,7 +9,7 @@ match record a block. Input arrives on 64-bit AXI4-Stream, records leave on
 the block. It is built in ASAP7 for 1.06 GHz (943 ps) and is hardened as two
 levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
-![Top after placement, run top-place-2](runs/top-place-2.png)
+![Top after placement, run top-place-3](runs/top-place-3.png)
 
 The design is **not signed off**. The tile is routed to GDS and has run
 sign-off whole once (`SIGNOFF FAIL`, 22 checks passed); the top is placed and
@@ -25,7 +25,7 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 | target | specification | measured | run, RTL commit |
 |---|---|---|---|
 | core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | -5.3 ps (sign-off, extracted) | tile-route-1, 32e6fb7 |
-| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -118 ps after placement, on the broadcast into the far tiles | top-place-2, 0de9ce2 |
+| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -111.8 ps after placement, before setup repair, on the bank read data into the far tiles | top-place-3, 4ba5d3b |
 | hold at FF, tile | >= 0 | +3.9 ps (sign-off) | tile-route-1, 32e6fb7 |
 | hold at FF, top | >= 0 | not run | |
 | AXI4-Lite and TCK clocks | 1,886 ps, 20 ns | +385 ps and +1,789 ps after placement | top-place-1, 32e6fb7 |
