@@ -96,3 +96,14 @@ is the standard-cell area reported by the placer.
      - not run
      - 64,824 (cells and macros)
      - top-place-3.rst
+   * - top-place-3 repair
+     - enschede_mf
+     - 4ba5d3b
+     - setup repair on the placement
+     - -0.3 (top registers 175 ps late)
+     - -0.3
+     - not run
+     - not run
+     - not run
+     - 64,830 (cells and macros)
+     - top-place-3.rst

@@ -115,3 +115,77 @@ Clock tree, timing repair, detailed route, hold and the fast corner. The
 report was not repeated at 166 ps. The figures rest on the routed tile's
 abstract views. The event counters of commit 0f46101 in pass control landed
 after this synthesis and are not in the netlist.
+
+Setup repair on the placement
+-----------------------------
+
+To see how much of the 112 ps the resizer can recover, timing was repaired on
+a copy of p3's ``3_place.odb`` with ``scripts/top_place_repair.tcl``. It reads
+the same slow and fast libraries, the floorplan SDC and the project's layer
+parasitics, estimates parasitics from the placement, and clocks the top's
+registers and SRAMs 175 ps late as the report does. It then runs
+``repair_design``, ``repair_timing -setup``, ``repair_design`` again,
+``repair_timing -setup -skip_buffer_removal``, ``detailed_placement`` and
+``check_placement``. The command line, with ``R`` the copy's folder::
+
+    build/flow_top/p3.sh run RUN_SCRIPT=/work/main/scripts/top_place_repair.tcl \
+      RUN_LOG_NAME_STEM=top_place_repair TILE_CLOCK_LATENCY=175 \
+      REPAIR_INPUT_ODB=$R/3_place.odb REPAIR_SDC=$R/2_floorplan.sdc \
+      REPAIR_OUTPUT_ODB=$R/3_place_repaired.odb
+
+The run took about three minutes on six threads. The first timing pass
+removed 63 of the placement's repeaters and swapped
+226 cells to LVT. It closed the design at +0.1 ps but left 27 repeater inputs
+on the far tiles' wires between 321 and 501 ps against the SDC's 320 ps slew
+limit. The second ``repair_design`` buffers those 16 nets again, after which
+the second timing pass finds no violation. The tool's lines::
+
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0038] Inserted 5 buffers in 3 nets.
+    [INFO RSZ-0094] Found 302 endpoints with setup violations.
+    [INFO RSZ-0059] Removed 63 buffers.
+    [INFO RSZ-0040] Inserted 33 buffers.
+    [INFO RSZ-0051] Resized 299 instances: 73 up, 0 up match, 0 down, 226 VT
+    [INFO RSZ-0034] Found 16 slew violations.
+    [INFO RSZ-0038] Inserted 16 buffers in 16 nets.
+    [INFO RSZ-0098] No setup violations found
+    Total Placement Failures:          0
+    max displacement            5.3 u
+    delta HPWL                    1 %
+
+Legalisation moved cells by 5.3 um at most and cost 0.4 ps, so two
+``chunk_data`` endpoints of T4 remain just short. ``check_placement`` reports
+no error, so the placement is legal.
+
+=====================================  ==================  ==================
+figure at SS, 175 ps latency           placed (p3)         repaired
+=====================================  ==================  ==================
+WNS (ps)                               -111.8              -0.3
+TNS (ps)                               -11,753             -0.3
+failing endpoints                      302                 2
+into the tiles, ``chunk_data`` (ps)    -111.8              -0.3
+into the tiles, ``blk_data`` (ps)      +111.1              +111.3
+slew violations                        64                  45
+instances                              43,583              43,574
+design area (um2)                      64,824              64,830
+=====================================  ==================  ==================
+
+The 45 slew violations left are ``scan_en``, ``test_mode`` and the 43 clock
+gates' ``SE`` pins, which the placement leaves unbuffered. Those pins were
+among the 64 before the repair too. The worst path is still a bank read to
+T4, now with two repeaters::
+
+    u_window/u_window1/u_ram/rd_out[166]          clock 175.0   414.8
+    u_window/_1734_/Y (AND2x2)                                  444.3
+    u_window/_1735_/Y (AO21x2, bank mux)   17.8 fF, slew 142    524.9
+    place7167, place7166 (BUFx6f, BUFx6f)                       691.1
+    g_tile[4].u_tile/chunk_data[166]       slew 323.5           794.5
+    slack                                                        -0.3
+
+Placement repair can therefore close the broadcast without a pipeline
+register, at the cost of LVT cells on the bank read paths. The margin is
+nil, however, and it rests on the assumed 175 ps latency and on the
+placement's wire estimate. The 323.5 ps slew at the tile pin is not among the
+violators, so no limit is checked at the tiles' pins. Hold, the fast corner, the
+clock tree and global-route parasitics were not examined on the repaired
+database, and it has not been taken into the flow.

@@ -25,7 +25,7 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 | target | specification | measured | run, RTL commit |
 |---|---|---|---|
 | core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | -5.3 ps (sign-off, extracted) | tile-route-1, 32e6fb7 |
-| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -111.8 ps after placement, before setup repair, on the bank read data into the far tiles | top-place-3, 4ba5d3b |
+| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -0.3 ps after placement and setup repair (-111.8 ps before), top registers taken 175 ps late as the tree will clock them | top-place-3, 4ba5d3b |
 | hold at FF, tile | >= 0 | +3.9 ps (sign-off) | tile-route-1, 32e6fb7 |
 | hold at FF, top | >= 0 | not run | |
 | AXI4-Lite and TCK clocks | 1,886 ps, 20 ns | +385 ps and +1,789 ps after placement | top-place-1, 32e6fb7 |
