@@ -38,9 +38,9 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 | DRC | no class beyond a stock block's | tile: 0 router violations, sign-off drc passes | tile-route-1 |
 | IR drop, tile | 0.6% at the virus (3% at 1.25 x shared out) | 1.21% (sign-off) | tile-route-1 |
 | IR drop, top | 1.8% at the virus | 3.93% estimated at activity 1.0 on placement | ir-estimate-1 |
-| throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% | bench workload, 5c23a14 |
-| latency to the eighth record | <= 14 cycles | 14 by construction, checked by an assertion in `mf_result`; 7 cycles from the first to the eighth record at the port | bench, 5c23a14 |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | verif2_mutants, 793a5c2 |
+| throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% | bench workload in CI trial ci2, 0f46101 |
+| latency to the eighth record | <= 14 cycles | 14 by construction, checked by an assertion in `mf_result`; 7 cycles from the first to the eighth record at the port | bench in CI trial ci2, 0f46101 |
+| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, tile 29 of 30 and 18 of 20 | CI trial ci2, 0f46101 |
 | size | about 206,000 cells | 237,592 after placement (tile 25,216, top 35,864); T stays 16 | synth-count-1 |
 
 The own checks beside sign-off are `make xcheck` (four-state reset check in
@@ -51,6 +51,15 @@ bad configuration that must fail; the top is not held to it yet) and
 `make ir-estimate` (static IR on placed databases). Not yet written: the scan
 shift simulation through every chain, flat timing across the levels, and the
 clock insertion and skew measurement across tiles and top.
+
+Known weaknesses of the testbench, from the mutant runs: the top's draw passes
+with no margin (26 of 30). Its survivors are a stuck chip enable of the record
+FIFO SRAM, which only adds idle reads, and three tile cells that the cell sweep
+of the patterns and streams runs does not reach (a run value in tile 1, a
+trailing-ones term in tile 3 and a lead term in tile 4). The bench sees only
+the best match of each block, so it reaches a tile's cells one pass at a time.
+The bypass of the record FIFO is checked only by the RTL latency assertion,
+because the last window read is not visible at the ports.
 
 ## Using the repository
 
