@@ -84,7 +84,14 @@ clean-tile:
 	$(TILE_FLOW) clean_all
 
 # top
-top-synth: tile-abstract
+# The top reads the tile's views from TOP_TILE_VIEWS (the tile's results by default);
+# TILE_DEPS names the tile stage that writes them, and may be emptied where the views
+# were copied aside while the tile flow runs on.
+TILE_DEPS ?= tile-abstract
+TOP_TILE_VIEWS ?= $(TILE_RESULTS)
+TOP_FLOW += TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+top-synth: $(TILE_DEPS)
 	$(TOP_FLOW) synth
 
 top-early: top-synth

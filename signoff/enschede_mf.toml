@@ -88,7 +88,12 @@ from = ["u_mbist.*"]
 to = ["u_mbist_status_sync.*"]
 reason = "MBIST status into the tck domain through two-flop synchronizers, stable while the TAP captures it"
 
+# the virus run gives sign-off power and IR; -D workload=workload repeats both on the
+# sustained run for its IR map
+[vars]
+workload = "virus"
+
 [power]
-workload = "test=virus"
-from_ns = "virus_from_ns"
-to_ns = "virus_to_ns"
+workload = "test=${workload}"
+from_ns = "${workload}_from_ns"
+to_ns = "${workload}_to_ns"

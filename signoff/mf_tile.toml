@@ -51,7 +51,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after the flops are swapped to scan flops"
 
+# the virus run gives sign-off power and IR; -D workload=workload repeats both on the
+# sustained run for its IR map
+[vars]
+workload = "virus"
+
 [power]
-workload = "test=virus"
-from_ns = "virus_from_ns"
-to_ns = "virus_to_ns"
+workload = "test=${workload}"
+from_ns = "${workload}_from_ns"
+to_ns = "${workload}_to_ns"

@@ -9,7 +9,8 @@ export VERILOG_FILES ?= $(REPOSITORY)/rtl/mf_pkg.sv \
                         $(REPOSITORY)/rtl/mf_clock_gate.sv \
                         $(sort $(wildcard $(REPOSITORY)/rtl/mf_tile*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(REPOSITORY)/flow/constraints/mf_tile_func.sdc
+export TILE_FUNC_SDC = $(REPOSITORY)/flow/constraints/mf_tile_func.sdc
+export SDC_FILE = $(REPOSITORY)/flow/constraints/mf_tile_flow.sdc
 export TILE_SDC = $(SDC_FILE)
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
@@ -54,7 +55,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # repair
+# Synthesis merges the exit and lead registers that hold the same bit, so one flop drives
+# pins at both ends of the north edge, and extraction then reads those paths up to 8 ps
+# worse than the global route did (tile-route-1). Setup keeps 15 ps for that.
 # Hold inside the tile reads 4 to 6 ps worse in flat timing at the top than alone, so
 # the tile keeps 6 ps.
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 6

@@ -4,6 +4,7 @@
 set block [ord::get_db_block]
 set chains 4
 set columns 4
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -63,6 +64,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[llength [$source getBTerms]]} {
     error "scan_stitch.tcl: the last flop of chain $chain drives a port already"
   }
-  $port connect $source
+
+  # the port gets a buffer of its own, beside the last flop, as every other output has
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  lassign [[lindex $order end 2] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
   puts "scan_stitch: chain $chain has [llength $order] flops"
 }

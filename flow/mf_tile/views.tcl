@@ -15,7 +15,7 @@ set ::tile_views 1
 if {$source ne "3_place"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(TILE_SDC)
+read_sdc $::env(TILE_FUNC_SDC)
 if {$source ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
