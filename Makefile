@@ -97,13 +97,28 @@ top-synth: $(TILE_DEPS)
 top-early: top-synth
 	signoff run signoff/enschede_mf.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/enschede_mf.early
 
-# placed design and flow settings against the floorplan and scan targets; the bad
-# configuration must fail on its routing layers, and a crash is no such failure
+# targets that sign-off does not measure, on a copy of the placed tile. A damaged copy
+# with a bad configuration must fail every target for the planted reason, and a crash
+# is no such failure.
+TARGETS_WORK = $(CURDIR)/build/targets
+TARGETS = openroad -python -exit scripts/check_targets.py
+TARGETS_DAMAGE = openroad -python -exit tests/cases/targets_damage.py
+TILE_TARGETS_STAGE ?= 3_place
+define require_failures
+	while read -r pattern; do \
+	  grep -qE "$$pattern" $(1) || { echo "$(1) lacks $$pattern"; exit 1; }; \
+	done < $(2)
+	! grep -q 'could not' $(1)
+endef
+
 floorplan-check: tile-place
-	openroad -python -exit scripts/check_floorplan.py $(TILE_RESULTS)/3_place.odb flow/mf_tile/config.mk
-	openroad -python -exit scripts/check_floorplan.py $(TILE_RESULTS)/3_place.odb \
-	  tests/cases/floorplan_bad_config.mk > $(TILE_WORK)/floorplan_bad.log 2>&1; test $$? -eq 1
-	grep -q 'FAIL routing layers are M2 to M7' $(TILE_WORK)/floorplan_bad.log
+	mkdir -p $(TARGETS_WORK)
+	cp $(TILE_RESULTS)/$(TILE_TARGETS_STAGE).odb $(TARGETS_WORK)/tile.odb
+	$(TARGETS_DAMAGE) tile $(TARGETS_WORK)/tile.odb $(TARGETS_WORK)/tile_bad.odb
+	$(TARGETS) tile $(TARGETS_WORK)/tile_bad.odb tests/cases/tile_bad_config.mk \
+	  > $(TARGETS_WORK)/tile_bad.log 2>&1; test $$? -eq 1
+	$(call require_failures,$(TARGETS_WORK)/tile_bad.log,tests/cases/tile_bad_failures.txt)
+	$(TARGETS) tile $(TARGETS_WORK)/tile.odb flow/mf_tile/config.mk
 
 # the test command: function checks of both levels beside the tile flow and the top's synthesis
 ci:
@@ -126,13 +141,27 @@ signoff: tile-views xcheck
 	signoff run signoff/enschede_mf.toml
 
 # top floorplan, placement, congestion and bump list
-.PHONY: top-floorplan top-place top-place-report top-congestion top-bumps
+.PHONY: top-floorplan top-place top-place-report top-congestion top-bumps \
+        top-cts top-grt top-route top-gds
 
 top-floorplan: top-synth
 	$(TOP_FLOW) floorplan
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
+
+# clock tree, routing and GDS; the GDS takes the routed tile's
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_FLOW) grt
+
+top-route: top-grt
+	$(TOP_FLOW) route
+
+top-gds: top-route
+	$(TOP_FLOW) finish
 
 # TILE_CLOCK_LATENCY (ps) clocks the top's registers as late as the tile's own, as the
 # balanced tree will; take it from the tile's timing view
@@ -158,9 +187,12 @@ top-bumps: top-floorplan
 	  openroad -no_init -exit scripts/top_bumps.tcl
 
 # own checks that signoff does not make
-.PHONY: xcheck
+.PHONY: xcheck latency
 xcheck:
 	scripts/xcheck.sh
+
+latency:
+	scripts/latency.sh
 
 # early static IR estimate on the placed tile and top, with maps in build/ir
 .PHONY: ir-estimate

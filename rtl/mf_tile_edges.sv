@@ -65,7 +65,9 @@ module mf_tile_edges
   end
 
   // edge outputs
-  always_ff @(posedge clk) begin
+  // Some exit and lead bits hold the same value, and merged they would drive pins at both
+  // ends of the tile edge from one flop, so synthesis keeps every register.
+  (* keep *) always_ff @(posedge clk) begin
     run_lead <= lead;
     run_exit <= {run_last[COLUMNS-2:0], exit_wrap_q};
   end
