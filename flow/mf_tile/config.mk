@@ -34,12 +34,18 @@ export CORE_ASPECT_RATIO = 0.78
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/size.tcl
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
-export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(REPOSITORY)/scripts/scan_swap.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+
+# four chains, one a quarter of the tile, down and up through four columns from the
+# north edge that holds scan_in[3:0] and scan_out[3:0]
+export SCAN_CHAINS = 4
+export SCAN_COLUMNS = 4
+export SCAN_EDGE = north
+export POST_GLOBAL_PLACE_TCL = $(REPOSITORY)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/placed_checks.tcl
 
 # clock tree
@@ -55,9 +61,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # repair
-# Synthesis merges the exit and lead registers that hold the same bit, so one flop drives
-# pins at both ends of the north edge, and extraction then reads those paths up to 8 ps
-# worse than the global route did (tile-route-1). Setup keeps 15 ps for that.
+# The last setup misses after extraction are mended by threshold-voltage swaps on the
+# routed database, before the final report writes it.
+export PRE_FINAL_REPORT_TCL = $(REPOSITORY)/scripts/route_eco.tcl
+# Extraction reads the tile's paths up to 12 ps worse than the global route did
+# (tile-route-1, tile-route-2), so setup keeps 15 ps.
 # Hold inside the tile reads 4 to 6 ps worse in flat timing at the top than alone, so
 # the tile keeps 6 ps.
 export SETUP_SLACK_MARGIN = 15

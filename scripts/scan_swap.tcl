@@ -7,11 +7,24 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# flops of the clocks in SCAN_SKIP_CLOCKS stay out of the chains
+set skipped {}
+if {[info exists ::env(SCAN_SKIP_CLOCKS)] && $::env(SCAN_SKIP_CLOCKS) ne ""} {
+  foreach cell [all_registers -cells -clock [get_clocks $::env(SCAN_SKIP_CLOCKS)]] {
+    dict set skipped [[sta::sta_to_db_inst $cell] getName] 1
+  }
+}
+
 set flops {}
+set left_out {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential]} continue
+  if {![$master isSequential] || [$master isBlock]} continue
   if {[regexp {^ICGx} [$master getName]]} continue
+  if {[dict exists $skipped [$inst getName]]} {
+    lappend left_out "[$inst getName] ([$master getName])"
+    continue
+  }
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavour]} {
     error "scan_swap.tcl: [$inst getName] is a [$master getName], which has no scan twin"
   }
@@ -35,3 +48,9 @@ foreach entry $flops {
   [$scan findITerm SE] connect $scan_enable
 }
 puts "scan_swap: [llength $flops] flops replaced by scan flops"
+if {[llength $left_out]} {
+  puts "scan_swap: [llength $left_out] flops of $::env(SCAN_SKIP_CLOCKS) left out:"
+  foreach name $left_out {
+    puts "  $name"
+  }
+}
