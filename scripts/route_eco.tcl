@@ -23,14 +23,39 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   dict set footprints [$inst getName] [list [$inst getLocation] [$master getWidth] [$master getHeight]]
 }
-
-# The extracted slack still differs from sign-off's by a few ps, so setup keeps a margin.
-# the global router must track the swapped cells, or the resizer's callbacks crash
-if {$setup < 8} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 8 -sequence vt_swap -match_cell_footprint -verbose
-  global_route -end_incremental
+set routed {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend routed $net
+  }
 }
+
+# The cells of each path under the margin move from RVT to LVT, by odb alone, since the
+# resizer's moves drop the wires of the nets that they touch. The extracted slack differs
+# from sign-off's by a few ps, so setup keeps a margin.
+set margin 8
+set db [ord::get_db]
+set swapped 0
+for {set round 0} {$round < 20 && $setup < $margin} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set name [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} continue
+      set master [$db findMaster $faster]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      incr changed
+    }
+  }
+  if {$changed == 0} break
+  incr swapped $changed
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+puts "route_eco: $swapped cells moved to LVT"
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -42,6 +67,11 @@ foreach inst [$block getInsts] {
 }
 if {[llength [dict keys $footprints]] != [llength [$block getInsts]]} {
   error "route_eco.tcl: instances were removed, which needs new wires"
+}
+foreach net $routed {
+  if {[$net getWire] eq "NULL"} {
+    error "route_eco.tcl: [$net getName] lost its wires"
+  }
 }
 
 lassign [route_eco_extract] setup hold
