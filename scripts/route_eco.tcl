@@ -3,18 +3,20 @@
 # so the wires stay as routed and only the GDS changes. A miss that needs new cells or
 # wires goes back to the tree and route stages.
 set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-define_process_corner -ext_model_index 0 X
 
-# one extraction serves both corners, as in the final report
-proc route_eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/route_eco.spef
-  read_spef $::env(RESULTS_DIR)/route_eco.spef
+# The wires are extracted in a process of their own, because extraction reorders the
+# database's wires, and the DEF written from them then loses short segments in the GDS.
+set ::env(ROUTE_ECO_ODB) $::env(RESULTS_DIR)/route_eco.odb
+set ::env(ROUTE_ECO_SPEF) $::env(RESULTS_DIR)/route_eco.spef
+write_db $::env(ROUTE_ECO_ODB)
+exec openroad -no_init -exit [file join [file dirname [info script]] route_eco_extract.tcl] >@ stdout 2>@ stderr
+read_spef $::env(ROUTE_ECO_SPEF)
+
+proc route_eco_slack {} {
   return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
-lassign [route_eco_extract] setup hold
+lassign [route_eco_slack] setup hold
 puts [format "route_eco: before, setup %.2f ps, hold %.2f ps" $setup $hold]
 
 set block [ord::get_db_block]
@@ -74,5 +76,5 @@ foreach net $routed {
   }
 }
 
-lassign [route_eco_extract] setup hold
+lassign [route_eco_slack] setup hold
 puts [format "route_eco: after, setup %.2f ps, hold %.2f ps" $setup $hold]
