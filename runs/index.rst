@@ -107,3 +107,14 @@ is the standard-cell area reported by the placer.
      - not run
      - 64,830 (cells and macros)
      - top-place-3.rst
+   * - tile-route-2
+     - mf_tile
+     - 72463bd
+     - GDS, route ECO and sign-off
+     - +9.87 (sign-off)
+     - 0 (sign-off)
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 3,728 (cells)
+     - tile-route-2.rst
