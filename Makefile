@@ -150,6 +150,18 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_FLOW) place
 
+# the same targets on a copy of the placed top, with its own damaged copy and bad configuration
+TOP_TARGETS_STAGE ?= 3_place
+.PHONY: top-targets-check
+top-targets-check: top-place
+	mkdir -p $(TARGETS_WORK)
+	cp $(TOP_RESULTS)/$(TOP_TARGETS_STAGE).odb $(TARGETS_WORK)/top.odb
+	$(TARGETS_DAMAGE) top $(TARGETS_WORK)/top.odb $(TARGETS_WORK)/top_bad.odb
+	$(TARGETS) top $(TARGETS_WORK)/top_bad.odb tests/cases/top_bad_config.mk \
+	  > $(TARGETS_WORK)/top_bad.log 2>&1; test $$? -eq 1
+	$(call require_failures,$(TARGETS_WORK)/top_bad.log,tests/cases/top_bad_failures.txt)
+	$(TARGETS) top $(TARGETS_WORK)/top.odb flow/enschede_mf/config.mk
+
 # clock tree, routing and GDS; the GDS takes the routed tile's
 top-cts: top-place
 	$(TOP_FLOW) cts
@@ -193,6 +205,26 @@ xcheck:
 
 latency:
 	scripts/latency.sh
+
+# IR maps of the virus run and of the sustained run at both levels, drawn from the
+# voltages of sign-off's ir check; the sustained run repeats power and IR on its workload.
+# The steps are an eighth of each level's share of the drop (0.6% and 1.8% of 0.7 V).
+.PHONY: ir-maps
+IR_MAPS = $(CURDIR)/build/ir_maps
+ir-maps:
+	mkdir -p $(IR_MAPS)
+	signoff run signoff/mf_tile.toml -D workload=workload --only power,ir --out build/signoff/mf_tile_sustained
+	signoff run signoff/enschede_mf.toml -D workload=workload --only power,ir --out build/signoff/enschede_mf_sustained
+	for level in mf_tile:0.525:1.0 enschede_mf:1.575:2.0; do \
+	  name=$${level%%:*}; rest=$${level#*:}; step=$${rest%%:*}; bin=$${rest#*:}; \
+	  for run in $$name $${name}_sustained; do \
+	    for rail in VDD:0.70 VSS:0.0; do \
+	      net=$${rail%%:*}; volts=$${rail#*:}; \
+	      $(PYTHON_EXE) scripts/ir_map.py build/signoff/$$run/ir/$$net.voltage.csv $$volts $$step $$bin - \
+	        $(IR_MAPS)/$${run}_$$net.png || exit 1; \
+	    done; \
+	  done; \
+	done
 
 # early static IR estimate on the placed tile and top, with maps in build/ir
 .PHONY: ir-estimate
