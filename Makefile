@@ -125,10 +125,10 @@ ci:
 	$(MAKE) -j4 ci-top-function ci-tile-function ci-tile ci-top
 
 ci-top-function:
-	signoff run signoff/enschede_mf.toml -j 3 --only lock,design,bench,mutants
+	signoff run signoff/enschede_mf.toml -j 3 --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
 
 ci-tile-function:
-	signoff run signoff/mf_tile.toml -j 3 --only lock,design,bench,mutants
+	signoff run signoff/mf_tile.toml -j 3 --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile_function
 
 ci-tile: tile-early floorplan-check
 
@@ -205,6 +205,24 @@ xcheck:
 
 latency:
 	scripts/latency.sh
+
+# scan shift through every chain of the routed netlists; the tile's netlist with one SI
+# left open must fail on its trace, and with one SE tied low on its simulation
+.PHONY: scan-shift scan-shift-tile scan-shift-top
+SCAN_DIR = $(CURDIR)/build/scan_shift
+
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile:
+	$(PYTHON_EXE) scripts/scan_shift.py $(SCAN_DIR)/tile $(TILE_RESULTS)/6_final.v
+	$(PYTHON_EXE) tests/cases/scan_bad_netlist.py $(TILE_RESULTS)/6_final.v $(SCAN_DIR)/bad
+	$(PYTHON_EXE) scripts/scan_shift.py $(SCAN_DIR)/si_cut $(SCAN_DIR)/bad/si_cut.v > $(SCAN_DIR)/si_cut.log; test $$? -eq 1
+	grep -q 'reaches no scan input' $(SCAN_DIR)/si_cut.log
+	$(PYTHON_EXE) scripts/scan_shift.py $(SCAN_DIR)/se_low $(SCAN_DIR)/bad/se_low.v > $(SCAN_DIR)/se_low.log; test $$? -eq 1
+	grep -q '^chain .*: FAIL$$' $(SCAN_DIR)/se_low.log
+
+scan-shift-top:
+	$(PYTHON_EXE) scripts/scan_shift.py $(SCAN_DIR)/top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
 
 # IR maps of the virus run and of the sustained run at both levels, drawn from the
 # voltages of sign-off's ir check; the sustained run repeats power and IR on its workload.
