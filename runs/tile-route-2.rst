@@ -82,3 +82,37 @@ sign-off, before the ECO           -11.1   -11.1   +4.6
 
 Placement now times the output paths of the scan enable tree and the kept
 registers with an ideal clock, which the repair after the tree recovers.
+
+IR maps
+-------
+
+Sign-off's ir check ran on the virus run and, with ``-D workload=workload``,
+on the sustained run (``make ir-maps``). Each step of the scale is 0.525 mV, an
+eighth of the tile's 0.6% share of 0.7 V. The worst drop on both runs lies
+beside the clock root under the north edge.
+
+=========  ======  ==========  ==========
+run        power   VDD drop    VSS drop
+=========  ======  ==========  ==========
+virus      26.5    0.587%      0.496%
+sustained  11.0    0.267%      0.217%
+=========  ======  ==========  ==========
+
+Power is in mW at TT.
+
+.. image:: tile-route-2-ir-VDD.png
+
+.. image:: tile-route-2-ir-sustained_VDD.png
+
+The VSS maps are ``tile-route-2-ir-VSS.png`` and
+``tile-route-2-ir-sustained_VSS.png``.
+
+Sign-off
+--------
+
+The whole run after the ECO (run 5, without the stale pending rows) gave
+``SIGNOFF PASS mf_tile``: 27 checks passed, 7 not applicable. Setup +9.87 ps at
+SS, hold +4.6 ps at FF, clock skew 17.7 ps, port skew 9.1 ps against 47 ps,
+lines and branches 100%, mutants 29 of 30 and 18 of 20. DRC ran on a sample of
+the die's windows, and the markers lie only in rules that stock blocks break
+too, as sign-off reports.
