@@ -249,11 +249,13 @@ mode       case analysis                          clocks
 =========  =====================================  =========================
 func       ``test_mode`` 0, ``scan_en`` 0          all at full speed
 shift      ``test_mode`` 1, ``scan_en`` 1          clk and lite_clk 5 ns
-mbist      ``test_mode`` 0, ``scan_en`` 0, BIST   as func
-           side of the SRAM wrappers
+mbist      ``test_mode`` 0, ``scan_en`` 0          as func
 =========  =====================================  =========================
 
-Every clock gate (``mf_clock_gate``) is forced open by ``test_mode``.
+Every clock gate (``mf_clock_gate``) is forced open by ``test_mode``. The SRAM
+wrappers' BIST select is decoded from the MBIST state, so no case analysis
+holds it, and the mbist mode times the functional and the BIST paths into the
+SRAMs together.
 
 MBIST
 -----

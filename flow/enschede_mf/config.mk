@@ -21,7 +21,10 @@ SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 # module's localparams to the cell as parameters
 TOP_SOURCES = $(filter-out $(TOP_ROOT)/rtl/mf_pkg.sv $(TOP_ROOT)/rtl/mf_tile%,$(wildcard $(TOP_ROOT)/rtl/*.sv))
 export VERILOG_FILES ?= $(TOP_ROOT)/rtl/mf_pkg.sv $(TOP_SOURCES)
-export SDC_FILE ?= $(TOP_ROOT)/flow/constraints/enschede_mf_func.sdc
+export TOP_FUNC_SDC = $(TOP_ROOT)/flow/constraints/enschede_mf_func.sdc
+export SDC_FILE ?= $(TOP_ROOT)/flow/constraints/enschede_mf_flow.sdc
+export TOP_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -52,6 +55,13 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
+# scan
+# Flops on tck stay out of the chains. They are the TAP's 69 (state, instruction, ir_shift,
+# idcode_shift, status_shift, single_shift, mbist_request, tdo and tdo_en), which have the
+# asynchronous trst_n that no ASAP7 scan flop has, and the 18 of u_mbist_status_sync.
+export SCAN_SKIP_CLOCKS = tck
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/scripts/scan_swap.tcl
+
 # placement
 # A lower target spreads the logic tied to the window banks' pins out of the bank
 # select gap, and its wires then cross the banks on M6.
@@ -61,8 +71,41 @@ export GPL_TIMING_DRIVEN = 1
 # of the placed design rather than by the placer's own routability loop
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# four chains of the top's own flops on scan_in[35:32], each on one clock, out along the
+# spine from the west edge and back
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 32
+export SCAN_COLUMNS = 2
+export SCAN_EDGE = west
+export SCAN_CLOCKS = clk:3 lite_clk:1
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/scripts/scan_stitch.tcl
+
+# setup repair with the top's registers clocked as late as the tiles' own
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5
+
+# clock tree
+# own trunk and tile branches, the register tree from the tree builder, then repair
+# once the port delays refer to the built tree
+# BUFx12f is about 7 ps faster than BUFx12 at SS into the 20 fF of a trunk stage.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
+
+# the last setup misses after extraction are mended by threshold-voltage swaps on the
+# routed database, before the final report writes it
+export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/scripts/route_eco.tcl
+
 # routing: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+
+# GDS
+# The fakeram SRAMs come without a layout and stay empty in the GDS.
+TILE_GDS ?= $(TOP_ROOT)/build/flow_tile/results/asap7/mf_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

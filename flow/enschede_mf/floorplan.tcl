@@ -60,14 +60,23 @@ for {set column 0} {$column < 4} {incr column} {
   place_on_grid $north [column_x $column] $::spine_top R180
 }
 
+# every block boundary keeps a macro-free merge site of one channel either side in the spine
+proc block_boundary_x {column} {
+  return [expr {[column_x $column] - $::channel / 2}]
+}
+
 # window banks face to face under tile column 1, bank select between their pin edges
 set bank_width [macro_width fakeram7_64x256]
 set bank_height [macro_height fakeram7_64x256]
 # The gap holds the logic on the 1,024 bank pins (bank select, write shift register,
 # BIST write gating, MBIST read compare). At 11.9 um that logic spilled out of it and
-# its wires overflowed M6 over the banks, so it is as wide as the merge sites allow.
-set bank_select 15.12
+# its wires overflowed M6 over the banks, so it is as wide as the merge sites allow,
+# less the snap of each bank to its grid (0.216 um for the unmirrored one).
 set column1_centre [expr {[column_x 1] + $::tile_width / 2}]
+set west_room [expr {$column1_centre - $bank_width - ([block_boundary_x 1] + $::channel)}]
+set east_room [expr {([block_boundary_x 2] - $::channel) - $column1_centre - $bank_width}]
+set bank_select [expr {2 * min($west_room - 0.03, $east_room - 0.22)}]
+utl::info FLW 904 [format "bank select gap %.2f um" $bank_select]
 set bank_y [expr {$::spine_bottom + ($::env(TOP_SPINE) - $bank_height) / 2}]
 set bank0 [find_macro fakeram7_64x256 {u_window0[./]}]
 set bank1 [find_macro fakeram7_64x256 {u_window1[./]}]
@@ -85,10 +94,6 @@ set record_x [expr {$west_logic + [macro_width fakeram_256x64] + 0.54}]
 set record_y [expr {$::spine_bottom + ($::env(TOP_SPINE) - [macro_height fakeram7_256x32]) / 2}]
 place_on_grid $record $record_x $record_y MY 0.048
 
-# every block boundary keeps a macro-free merge site of one channel either side in the spine
-proc block_boundary_x {column} {
-  return [expr {[column_x $column] - $::channel / 2}]
-}
 set merge_sites [list \
   "0/1 6/7" [block_boundary_x 1] \
   "1/2 5/6" [block_boundary_x 2] \

@@ -1,0 +1,306 @@
+source $::env(TOP_FLOW)/tile_latency.tcl
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+
+# Balance
+# Each tile's registers are clocked at its clock pin plus the latency in its view, the
+# top's registers at their own clock pins. The tree builder balances neither the
+# gated trees against the free one nor the tiles against either, and the free tree spreads
+# over 70 ps, so delay buffers are added where each branch and each leaf starts until
+# every leaf's mean arrival at SS meets the latest leaf's. A branch starts at a clock gate's
+# clock pin or at the input of a buffer that the register tap or the tile root drives, a
+# leaf at the input of the buffer or gate that drives the sinks.
+set tile_latency(slow) [tile_clock_latency $::env(TILE_LIB_SLOW)]
+set tile_latency(fast) [tile_clock_latency $::env(TILE_LIB_FAST)]
+set ::clock_hub [[$block findInst clock_tap] findITerm A]
+set_propagated_clock [all_clocks]
+
+proc branch_root {iterm} {
+  set hub_net [$::clock_hub getNet]
+  while 1 {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $net eq $hub_net || [[$driver getInst] getName] in {clock_tap clock_tiles}} {
+      return $iterm
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$driver getInst] findITerm CLK]
+    }
+    if {![string match BUF* $master]} {
+      return $iterm
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+proc leaf_root {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $iterm
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  }
+  return $iterm
+}
+
+# {branch {leaf {arrivals}}} at one corner, and the mean of lite_clk's registers
+proc clock_leaves {corner} {
+  upvar tile_latency tile_latency
+  estimate_parasitics -placement
+  set branches {}
+  set lite {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      if {$clock eq "lite_clk"} {
+        lappend lite $time
+        continue
+      }
+      if {$clock ne "clk"} continue
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "mf_tile"} {
+        set time [expr {$time + $tile_latency($corner)}]
+      }
+      set sink [sta::sta_to_db_pin $pin]
+      dict update branches [branch_root $sink] leaves {
+        dict lappend leaves [leaf_root $sink] $time
+      }
+    }
+  }
+  return [list $branches [expr {[llength $lite] ? [tcl::mathop::+ {*}$lite] / [llength $lite] : 0.0}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Delay buffers are made in the database, since insert_buffer crashes on these nets. A
+# branch takes the whole number of buffers nearest to its lag, and the delay of one buffer
+# is learnt from each round, starting from 30 ps.
+set ::delay_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set ::delay_buffers 0
+set stage 30.0
+proc delay_ahead_of {loads count} {
+  set block [ord::get_db_block]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    set net [[lindex $loads 0] getNet]
+    set name clock_delay_[incr ::delay_buffers]
+    set inst [odb::dbInst_create $block $::delay_buffer_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    set loads [list [$inst findITerm A]]
+  }
+}
+
+proc leaf_means {branches} {
+  set means {}
+  dict for {branch leaves} $branches {
+    dict for {leaf times} $leaves {
+      dict set means $leaf [mean $times]
+    }
+  }
+  return $means
+}
+
+# The latest leaf sets the target once, so that padding does not chase its own load. Each
+# branch is first padded until its latest leaf meets it, then each leaf on its own.
+lassign [clock_leaves slow] branches lite
+set latest [tcl::mathfunc::max {*}[dict values [leaf_means $branches]]]
+set padded 0
+dict for {branch leaves} $branches {
+  set count [expr {int(($latest - [tcl::mathfunc::max {*}[lmap {leaf times} $leaves {mean $times}]]) / $stage)}]
+  if {$count > 0} {
+    delay_ahead_of [list $branch] $count
+    incr padded
+  }
+}
+puts [format "cts_repair: %d branches padded towards %.1f ps" $padded $latest]
+lassign [clock_leaves slow] branches lite
+set before [leaf_means $branches]
+for {set round 0} {$round < 6} {incr round} {
+  set added {}
+  dict for {leaf time} $before {
+    set count [expr {round(($latest - $time) / $stage)}]
+    if {$count > 0} {
+      delay_ahead_of [list $leaf] $count
+      dict set added $leaf $count
+    }
+  }
+  puts [format "cts_repair: round %d, %d leaves, %d padded at %.1f ps a buffer" \
+    $round [dict size $before] [dict size $added] $stage]
+  if {![dict size $added]} break
+
+  # the delay of one buffer, from the leaves just padded
+  lassign [clock_leaves slow] branches lite
+  set after [leaf_means $branches]
+  set gained 0.0
+  set buffers 0
+  dict for {leaf count} $added {
+    if {[dict exists $after $leaf]} {
+      set gained [expr {$gained + [dict get $after $leaf] - [dict get $before $leaf]}]
+      incr buffers $count
+    }
+  }
+  if {$buffers} {
+    set stage [expr {max(10.0, $gained / $buffers)}]
+  }
+  set before $after
+}
+
+# SRAMs on the register tree
+# The SRAMs need about 50 ps of hold on every input, and the bank read into the far tiles
+# is the tightest path, so each SRAM is clocked ahead of the registers (sram_clock_lead).
+# Its clock pin (25 fF) gets a buffer of its own, fed from the nearest net below clock_tap
+# whose driver's output arrives within 20 ps of 35 ps more ahead, and which passes no clock
+# gate.
+set sram_lead $::sram_clock_lead
+set sram_buffer 35.0
+set tree {}
+set nets [list [$block findNet clock_tap_net]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  set arrival [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+  lappend tree [list $net $x $y $arrival]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      # the tree builder's dummy loads are buffers with a free output
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+}
+
+# clock_trunk.tcl left the SRAMs' clock pins free
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set srams 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "mf_tile" || [[$inst findITerm clk] getNet] ne "NULL"} continue
+  set iterm [$inst findITerm clk]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set candidates [lmap entry $tree {
+    lassign $entry net net_x net_y arrival
+    if {abs($arrival - ($latest - $sram_lead - $sram_buffer)) > 20} continue
+    list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net $arrival
+  }]
+  if {![llength $candidates]} {
+    utl::error FLW 932 "no net of the register tree near [expr {$latest - $sram_lead - $sram_buffer}] ps for [$inst getName]"
+  }
+  lassign [lindex [lsort -integer -index 0 $candidates] 0] distance net arrival
+  set buffer [odb::dbInst_create $block $::clock_buffer_master clock_sram_[incr srams]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block clock_sram_${srams}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  puts [format "cts_repair: %s/clk from %s at %.1f ps, %.1f um away" \
+    [$inst getName] [$net getName] $arrival [expr {$distance / double($dbu)}]]
+}
+
+# lite_clk's tree is padded at its root to the latest branch of clk
+set lite_net [[$block findBTerm s_axil_aclk] getNet]
+for {set round 0} {$round < 10} {incr round} {
+  set count [expr {round(($latest - $lite) / $stage)}]
+  if {$count <= 0} break
+  delay_ahead_of [lmap iterm [$lite_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] $count
+  lassign [clock_leaves slow] branches lite
+}
+puts [format "cts_repair: lite_clk at %.1f ps against %.1f ps" $lite $latest]
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# Insertion and skew over every register of clk, the tiles' own from the first to the last
+# by their view; the SRAMs, clocked early on purpose, apart
+set tile_paths(slow) [tile_clock_paths $::env(TILE_LIB_SLOW)]
+set tile_paths(fast) [tile_clock_paths $::env(TILE_LIB_FAST)]
+proc clock_spread {corner} {
+  upvar tile_paths tile_paths
+  set times {}
+  set srams {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $pins {
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {$cell eq "mf_tile"} {
+        foreach path $tile_paths($corner) {
+          lappend times [list [expr {$time + $path}] [get_full_name $pin]]
+        }
+      } elseif {[string match fakeram* $cell]} {
+        lappend srams [format %.1f $time]
+      } else {
+        lappend times [list $time [get_full_name $pin]]
+      }
+    }
+  }
+  set times [lsort -real -index 0 $times]
+  lassign [lindex $times 0] first first_pin
+  lassign [lindex $times end] last last_pin
+  puts [format "cts_repair: clk at %s, %d sinks, insertion %.1f ps (%s) to %.1f ps (%s), skew %.1f ps, SRAMs at %s ps" \
+    $corner [llength $times] $first $first_pin $last $last_pin [expr {$last - $first}] [join $srams ", "]]
+}
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  clock_spread $corner
+}
+
+# Port delays refer to a register at the mean clock arrival once the tree is built, so the
+# constraints are read again before setup and hold are repaired.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+
+# hold buffers move cells, so setup is repaired once more where they landed
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# repaired tree and timing
+foreach corner {slow fast} {
+  clock_spread $corner
+}
+report_clock_skew -setup -include_internal_latency
+report_clock_skew -hold -include_internal_latency
+report_clock_latency -include_internal_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew}
+report_checks -path_delay min -format full_clock_expanded
