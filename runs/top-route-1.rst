@@ -1,0 +1,79 @@
+top-route-1: the top with scan, its own clock trunk and routing
+===============================================================
+
+The top of commit 72463bd was taken from synthesis through scan insertion,
+placement, the clock tree and global route with the flow of commit 26d8911
+(``make top-gds``, six threads) on the routed tile's views of tile-route-2.
+
+.. image:: top-route-1.png
+
+The picture is the database after global route. Registers are coloured by
+submodule (the merge red, the window orange, pass control green, input cyan,
+records and the record FIFO purple); the eight tiles and four SRAMs are the
+hatched boxes.
+
+What changed since top-place-3
+------------------------------
+
+- Scan: 2,877 flops of the top are scan flops in four chains stitched by
+  placement, three on ``clk`` (933, 933 and 934 flops) and one on ``lite_clk``
+  (77), on ``scan_in[35:32]``, each with a buffer on its ``scan_out``. The 87
+  flops on ``tck`` stay out: the TAP's 69, which have the asynchronous
+  ``trst_n``, and the 18 of the MBIST status synchronizer. The stitch keeps the
+  first stage of the core reset synchronizer off the end of chain 32.
+- The flow reads ``enschede_mf_flow.sdc``, which leaves ``scan_en`` and
+  ``test_mode`` free, so that repair buffers the enable and fixes shift hold.
+- Setup repair after placement (``place_repair.tcl``) clocks the top's
+  registers 166.6 ps late, the mean latency of the tile's view, and the SRAMs
+  80 ps earlier than that, as the tree will.
+- Clock tree: three BUFx12f from the southwest corner up the west channel and
+  along the spine to a hub at the centre (216.3, 108.1 um), 320.9 um in all.
+  The hub drives the register tap and the tile branch (a halfway buffer, a
+  column buffer and one buffer a tile). The tree builder builds only the tap
+  net, the 43 gated nets, ``s_axil_aclk`` and ``tck``. Each SRAM has its own
+  buffer and is clocked about 80 ps ahead of the registers, which meets its
+  50 ps input hold without buffers. Delay buffers then balance every branch and
+  every leaf to the latest leaf's mean arrival (``cts_repair.tcl``).
+- The bank select gap is derived from the merge sites (14.50 um), because the
+  routed tile is 93.58 x 74.58 um against the placed view's 93.86 x 74.86, and
+  a fixed gap put a bank over a merge site.
+
+Figures
+-------
+
+Setup at SS, hold at FF, from the flow's reports (ps):
+
+=====================  =========  ======  ================  =========================================
+stage                  WNS        TNS     hold              other
+=====================  =========  ======  ================  =========================================
+placement              -127.3     -1,760  n/a               before the repair hook, ideal clocks
+placement, repaired    0.0        0       n/a               registers 166.6 ps late
+clock tree, repaired   -28.1      -290    +5.0              943 hold buffers
+global route           -48.8      -204    0 violations      overflow 0, 590,689 um, 95 hold buffers
+=====================  =========  ======  ================  =========================================
+
+Clock insertion from ``clk`` to every register, tiles counted from their first
+to last register through the view's latency: 474.6 to 523.2 ps at SS (skew
+48.7 ps), 292.8 to 341.6 ps at FF (skew 48.9 ps), against 595 ps and 100 ps.
+The SRAMs are clocked at 386 to 411 ps at SS.
+
+Global route used 17.5% of M2, 13.0% of M3, 19.5% of M4, 15.0% of M5, 24.5%
+of M6 and 2.0% of M7, with no overflow.
+
+The worst paths after global route all start at ``rec_tready`` (425 ps input
+budget) and end in ``u_result`` (``result_room`` -48.8 ps, ``result_idle``
+-32.6 ps, ``outstanding[8:4]`` -19.5 to -29.0 ps), through ten levels of logic.
+They lose about 90 ps to OCV on the reference clock path, which the capture
+path does not share. ``result_room`` launches its own paths with 143 ps to
+spare, so a later clock on these registers would close them. Next are
+``g_merge[1]`` group length -5.2 ps (tile ``run_exit``), tile 3 ``scan_in[2]``
+from its port -2.0 ps and the record FIFO SRAM's ``wd_in[0]`` -1.2 ps.
+
+Detailed route
+--------------
+
+The first detailed route ran 84 minutes on six threads and was stopped 80%
+through its second pass with 3,999 violations (13,650
+after the first pass, most on M2 at cell pins: end-of-line keep-out 4,209,
+recheck 2,057, shorts 850). It was restarted from the global route on twelve
+threads.
