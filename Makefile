@@ -135,10 +135,20 @@ ci-tile: tile-early floorplan-check
 ci-top: top-early
 
 # the routed tile and its views come first, so that the top reads them
-signoff: tile-views xcheck
-	$(MAKE) all
-	signoff run signoff/mf_tile.toml
-	signoff run signoff/enschede_mf.toml
+# Every level is rebuilt to GDS, the tile first so that the top reads its routed views,
+# and then sign-off and the own checks run. A failing check does not stop the others,
+# and the target fails at the end if any did.
+OWN_CHECKS = xcheck latency floorplan-check top-targets-check scan-shift ir-maps
+signoff:
+	$(MAKE) tile-views
+	$(MAKE) top-gds TILE_DEPS=
+	status=0; \
+	signoff run signoff/mf_tile.toml || status=1; \
+	signoff run signoff/enschede_mf.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check TILE_DEPS= TILE_TARGETS_STAGE=6_final TOP_TARGETS_STAGE=6_final || status=1; \
+	done; \
+	exit $$status
 
 # top floorplan, placement, congestion and bump list
 .PHONY: top-floorplan top-place top-place-report top-congestion top-bumps \

@@ -299,30 +299,38 @@ need about 1,010 tracks, 85% of all the tracks over it, strips included.
 Clock tree
 ----------
 
-``clk`` enters at the southwest corner from the chip's clock spine and runs on
-a trunk up the west channel to the spine, then east along the spine to its
-centre near x = 217 um. There it branches to the eight tile clock pins, at the
-centre of each tile's spine edge (x = 58.6, 164.0, 269.4 and 375.2 um), and to
-the spine's own registers.
+``clk`` enters at the southwest corner from the chip's clock spine. A trunk of
+three BUFx12f runs up the west channel to the spine and east along the spine
+to a hub at its centre (216.3, 108.1 um), 320.9 um in all. The hub drives two
+branches side by side. The tile branch has a halfway buffer, a buffer for each
+column and one buffer for each tile clock pin, at the centre of the tile's
+spine edge. The register tap feeds the tree that the tree builder grows for
+the spine's own registers, one tree for each of the 43 clock gates, and the
+``lite_clk`` and ``tck`` trees. Each SRAM has a buffer of its own and is
+clocked about 80 ps ahead of the registers, which meets the SRAMs' 50 ps input
+hold without hold buffers and gives the bank read into the far tiles the same
+80 ps.
 
-========================================  ===========  ===============
-segment                                   length (um)  insertion (ps)
-========================================  ===========  ===============
-west channel to the spine                 about 100
-spine to its centre                       about 200
-branches to tile pins and spine leaves    50 to 180
-**top part**                                           **about 300**
-tile, clock pin to registers                           about 250
-**port to every register**                             **about 550**
-========================================  ===========  ===============
+The tree builder does not balance the hand-built trunk against its own trees,
+nor the tiles against either, so the flow's clock script adds delay buffers
+where each branch and each leaf starts until every leaf's mean arrival at SS
+meets the latest one. A tile's registers count at its clock pin plus the
+latency that the tile's timing view gives (166.6 ps mean at SS in tile-route-2).
+``lite_clk`` is padded to the same mean arrival as ``clk``.
 
-Insertion must stay within 595 ps from the port to every register, tiles
-included, which leaves about 45 ps. Skew must stay within 100 ps across tiles
-and top. The branches to the inner columns are padded to the length of those
-to the outer columns, and the top's registers are balanced to the tile latency
-given by the tile's timing view. The ``lite_clk`` tree drives only the
-configuration registers at the west end and is padded to the same mean
-arrival as ``clk``.
+========================================  ===========  ==============  =======
+part, SS (ps)                             plan         top-route-1     limit
+========================================  ===========  ==============  =======
+trunk and branches, port to tile pin      about 300    320 to 345
+tile, clock pin to registers              about 250    153 to 180
+**port to every register**                about 550    474.6 to 523.2  595
+**skew across tiles and top**                          48.7            100
+========================================  ===========  ==============  =======
+
+At FF the same tree reads 292.8 to 341.6 ps, with 48.9 ps of skew. The figures
+of top-route-1 come from the flow after the tree and its repair, with the
+tiles taken from their views. The flat measurement over every register is
+``make clock-tree-report``.
 
 Power grid and IR drop
 ----------------------
@@ -342,7 +350,7 @@ M8, M9   not used                            power only, mesh of about 40% a rai
 =======  ==================================  ==========================================
 
 Bumps sit at 50 um pitch over the whole outline, alternating VDD and VSS. On
-433.62 x 216.81 um the grid has 8 x 4 = 32 bumps, 16 of each rail, centred at
+the 433.62 x 216.81 um outline of the first placements the grid has 8 x 4 = 32 bumps, 16 of each rail, centred at
 x = 41.81 + 50i and y = 33.41 + 50j um. Each bump feeds the M9 straps under it,
 and those points are the IR sources at the top.
 

@@ -9,13 +9,29 @@ match record a block. Input arrives on 64-bit AXI4-Stream, records leave on
 the block. It is built in ASAP7 for 1.06 GHz (943 ps) and is hardened as two
 levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
-![Top after placement, run top-place-3](runs/top-place-3.png)
+![Top after global route, run top-route-1](runs/top-route-1.png)
 
-The design is **not signed off**. The tile is routed to GDS and has run
-sign-off whole once (`SIGNOFF FAIL`, 22 checks passed); the top is placed and
-globally routed without overflow but has no clock tree, detailed routing or
-GDS yet. Every failing sign-off item and own check is listed with its figure in
+The design is **not signed off**. The tile passes sign-off whole
+(`SIGNOFF PASS mf_tile`, run tile-route-2). The top has scan chains, its own
+clock trunk and a global route without overflow (run top-route-1); its
+detailed route, GDS and sign-off are described in that run's record. Every
+failing sign-off item and own check is listed with its figure in
 `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 72463bd, with `TILE_BYTES` = 16. Later RTL changes
+need a reason from a report, a review or a failing test.
+
+| level | cells at synthesis | cells placed and routed | outline |
+|---|---|---|---|
+| `mf_tile` | 25,011 | 27,668 (tile-route-2) | 93.581 x 74.584 um, 6,980 um2 |
+| `enschede_mf`, own cells | 33,267 | see top-route-1 | 432.54 x 216.27 um, 93,546 um2, 2.000:1 |
+| all levels | 233,355 | | |
+
+The tile's core is sized for 52% utilization at the floorplan, from its
+synthesized area with the scan flops, and the top's outline follows from the
+tile, the 64.53 um spine and channels of at most 12 um.
 
 ## Targets and results
 
@@ -24,33 +40,40 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 
 | target | specification | measured | run, RTL commit |
 |---|---|---|---|
-| core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | -5.3 ps (sign-off, extracted) | tile-route-1, 32e6fb7 |
-| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -0.3 ps after placement and setup repair (-111.8 ps before), top registers taken 175 ps late as the tree will clock them | top-place-3, 4ba5d3b |
-| hold at FF, tile | >= 0 | +3.9 ps (sign-off) | tile-route-1, 32e6fb7 |
-| hold at FF, top | >= 0 | not run | |
-| AXI4-Lite and TCK clocks | 1,886 ps, 20 ns | +385 ps and +1,789 ps after placement | top-place-1, 32e6fb7 |
-| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | tile 206 ps, 13.6 ps (sign-off); top tree not built | tile-route-1 |
-| SLVT share | <= 28% in each tile and the top | tile 0%, top 0% | tile-route-1, top-place-1 |
-| tile utilization | 52% | sized at 52%; 54.2% placed, 55.9% routed | tile-place-1, tile-route-1 |
-| top aspect and channels | 2:1, <= 12 um | 433.62 x 216.81 um (2.000), 11.44 to 11.98 um | top-place-2 |
-| routing layers | tile M2 to M6, top to M7, M8 and M9 power | set in both flows; the tile's held by `scripts/check_floorplan.py` | |
-| global route overflow | 0 | tile 0, top 0 | tile-route-1, top-place-2 |
-| DRC | no class beyond a stock block's | tile: 0 router violations, sign-off drc passes | tile-route-1 |
-| IR drop, tile | 0.6% at the virus (3% at 1.25 x shared out) | 1.21% (sign-off) | tile-route-1 |
-| IR drop, top | 1.8% at the virus | 3.93% estimated at activity 1.0 on placement | ir-estimate-1 |
-| throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% | bench workload in CI trial ci2, 0f46101 |
-| latency to the eighth record | <= 14 cycles | 14 by construction, checked by an assertion in `mf_result`; 7 cycles from the first to the eighth record at the port | bench in CI trial ci2, 0f46101 |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, tile 29 of 30 and 18 of 20 | CI trial ci2, 0f46101 |
-| size | about 206,000 cells | 237,592 after placement (tile 25,216, top 35,864); T stays 16 | synth-count-1 |
+| core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | +9.87 ps (sign-off, extracted, after the route ECO) | tile-route-2, 72463bd |
+| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -48.8 ps after global route, on `rec_tready` into the record count | top-route-1, 72463bd |
+| hold at FF, tile | >= 0 | +4.6 ps (sign-off) | tile-route-2, 72463bd |
+| hold at FF, top | >= 0 | 0 violations after global route (flow) | top-route-1, 72463bd |
+| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | 474.6 to 523.2 ps, skew 48.7 ps at SS, after the tree (flow, tiles through their views) | top-route-1, 72463bd |
+| SLVT share | <= 28% in each tile and the top | tile 0% (routed), top 0% (global route), own check | tile-route-2, top-route-1 |
+| tile utilization | 52% | 52% at the floorplan, 54.5% placed, 56.8% routed (own check allows up to 56%, listed as a miss) | tile-route-2, 72463bd |
+| top aspect and channels | 2:1, <= 12 um | 432.54 x 216.27 um (2.000), widest channel 11.83 um, own check | top-route-1, 72463bd |
+| routing layers, pin sides | tile M2 to M6, top to M7, M8 and M9 power; streams, AXI4-Lite on the west edge | held by the own check on both levels | tile-route-2, top-route-1 |
+| global route overflow | 0 | tile 0, top 0 | tile-route-2, top-route-1 |
+| DRC | no class beyond a stock block's | tile: 0 router violations, sign-off drc passes | tile-route-2, 72463bd |
+| IR drop, tile | 0.6% at the virus (3% at 1.25 x, shared out) | virus 0.587% (VDD), sustained 0.267% (sign-off) | tile-route-2, 72463bd |
+| IR drop, top | 1.8% at the virus | 3.93% estimated at activity 1.0 on placement; sign-off not run | ir-estimate-1 |
+| throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | tile-route-2, 72463bd |
+| latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) | 72463bd |
+| coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | sign-off coverage, 72463bd |
+| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, tile 29 of 30 and 18 of 20 | sign-off mutants, 72463bd |
+| size | about 206,000 cells | 233,355 at synthesis; T stays 16 | tile-route-2, top-route-1 |
 
-The own checks beside sign-off are `make xcheck` (four-state reset check in
-Icarus: no control output unknown after reset, and the same run without reset
-fails), `scripts/check_floorplan.py` (the placed tile's utilization, core shape,
-pin side and order, routing layers, scan flops, chains and clock gates, with a
-bad configuration that must fail; the top is not held to it yet) and
-`make ir-estimate` (static IR on placed databases). Not yet written: the scan
-shift simulation through every chain, flat timing across the levels, and the
-clock insertion and skew measurement across tiles and top.
+## Own checks
+
+These cover what `signoff` does not measure. Each has been seen to fail on a
+bad input from `tests/cases/`.
+
+| make target | what it checks | result |
+|---|---|---|
+| `xcheck` | four-state Icarus run: no control output unknown after reset | passes; the run without reset fails |
+| `latency` | cycles from each pass's last window read to its last record | 14 against 14; fails at a limit of 13 |
+| `floorplan-check`, `top-targets-check` | utilization, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | tile routed fails on utilization (56.8%), all else passes; top passes through global route |
+| `scan-shift-tile`, `scan-shift-top` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | tile: 4 chains of 728 or 729 pass; top: 36 chains pass on the placed and clock-tree netlists, not run on a routed top |
+| `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | tile maps in `runs/`; the top's need its sign-off run |
+
+Not yet run on a routed top: flat timing across the levels and the clock
+insertion and skew measurement over every register.
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw passes
 with no margin (26 of 30). Its survivors are a stuck chip enable of the record
@@ -68,9 +91,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run` on both levels for the specification's lock, the design
-description and the testbench with mutants, the tile flow through placement
-with its checks, `signoff run --early` on both levels, and the floorplan check.
-`make signoff` rebuilds every level from this checkout and runs sign-off.
+description and the testbench with mutants and coverage, the tile flow through
+placement with its own target check, and `signoff run --early` on both levels.
+`make signoff` rebuilds every level from this checkout to GDS and runs
+sign-off and the own checks.
 
 Tools needed: `signoff` (the sign-off command, which judges every level),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
