@@ -272,3 +272,13 @@ record FIFO), readable through the TAP and the STATUS register. A request made
 while another is pending or running is ignored. While a request is pending,
 ``in_tready`` is low outside an open stream, so that a new stream waits for the
 run and cannot hold it off.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 72463bd with ``TILE_BYTES`` = 16. At that commit
+synthesis gives 25,011 cells for the tile and 33,267 of the top's own, 233,355
+in all. The tile's core is sized for 52% utilization at the floorplan, which
+gives a tile of 93.581 x 74.584 um and a top outline of 432.54 x 216.27 um
+(93,546 um2, 2:1). A later change to the RTL needs a reason from a report, a
+review or a failing test.
