@@ -1,6 +1,8 @@
 # bump feed points for the IR analysis come from flow/enschede_mf/bumps.toml (make top-bumps)
 include = ["signoff/enschede_mf.limits.toml", "flow/enschede_mf/bumps.toml"]
 design = "design.json"
+# the flat top with eight tiles runs several times longer than a tile in every tool
+patience = 3
 related_clocks = [["clk", "lite_clk"]]
 
 # scan ports outside shift, held to the input stream's budget
