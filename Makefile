@@ -138,7 +138,7 @@ ci-top: top-early
 # Every level is rebuilt to GDS, the tile first so that the top reads its routed views,
 # and then sign-off and the own checks run. A failing check does not stop the others,
 # and the target fails at the end if any did.
-OWN_CHECKS = xcheck latency floorplan-check top-targets-check scan-shift ir-maps
+OWN_CHECKS = xcheck latency floorplan-check top-targets-check scan-shift ir-maps flat-timing clock-tree-report
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) top-gds TILE_DEPS=
@@ -233,6 +233,49 @@ scan-shift-tile:
 
 scan-shift-top:
 	$(PYTHON_EXE) scripts/scan_shift.py $(SCAN_DIR)/top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+
+# flat timing and clock tree across the tiles and the top, in sta with one corner a session
+.PHONY: flat-timing clock-tree-report
+FLAT_DIR = build/flat_timing
+CLOCK_DIR = build/clock_tree
+FLAT_FROM ?= signoff
+FLAT_THREADS ?= 2
+FLAT_INPUTS_flow = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+  TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef
+# the development switches are cleared, so that no estimate passes here
+FLAT_ENV = FLAT_WITHOUT_SPEF= FLAT_SDC= CLOCK_TREE_LIMITS= $(FLAT_INPUTS_$(FLAT_FROM))
+FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
+
+# every mode at SS for setup and at FF for hold, then the tight SDC, which must fail on setup
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/*.result
+	status=0; \
+	for corner in SS FF; do for mode in func shift mbist; do \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT_DIR) $(FLAT_STA) scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|PASS|ESTIMATE) ' $(FLAT_DIR)/$${mode}_$$corner.log; \
+	  test -f $(FLAT_DIR)/$${mode}_$$corner.result || echo "$$mode $$corner no result FAIL" > $(FLAT_DIR)/$${mode}_$$corner.result; \
+	done; done; \
+	{ printf '%-6s %-6s %-5s %9s %10s %7s %s\n' mode corner check worst_ps tns_ps failing verdict; \
+	  cat $(FLAT_DIR)/func_SS.result $(FLAT_DIR)/shift_SS.result $(FLAT_DIR)/mbist_SS.result \
+	      $(FLAT_DIR)/func_FF.result $(FLAT_DIR)/shift_FF.result $(FLAT_DIR)/mbist_FF.result; } > $(FLAT_DIR)/summary.txt; \
+	cat $(FLAT_DIR)/summary.txt; \
+	exit $$status
+	$(FLAT_ENV) FLAT_CORNER=SS FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing_tight.sdc FLAT_OUT=$(FLAT_DIR)/tight \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/tight.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL func SS setup slack -' $(FLAT_DIR)/tight.log
+
+# insertion and skew of clk over every register, judged at SS, and the tight limits must fail
+clock-tree-report:
+	mkdir -p $(CLOCK_DIR)
+	$(FLAT_ENV) FLAT_CORNER=FF FLAT_OUT=$(CLOCK_DIR) $(FLAT_STA) scripts/clock_tree_report.tcl > $(CLOCK_DIR)/FF.log 2>&1
+	grep -E -A16 '^level ' $(CLOCK_DIR)/FF.log
+	$(FLAT_ENV) FLAT_CORNER=SS FLAT_OUT=$(CLOCK_DIR) $(FLAT_STA) scripts/clock_tree_report.tcl > $(CLOCK_DIR)/SS.log 2>&1; \
+	  status=$$?; grep -E -A16 '^level ' $(CLOCK_DIR)/SS.log; grep -E '^(FAIL|PASS) ' $(CLOCK_DIR)/SS.log; exit $$status
+	$(FLAT_ENV) FLAT_CORNER=SS FLAT_OUT=$(CLOCK_DIR)/tight CLOCK_TREE_LIMITS=tests/cases/clock_tree_tight_limits.tcl \
+	  $(FLAT_STA) scripts/clock_tree_report.tcl > $(CLOCK_DIR)/tight.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL clock tree at SS' $(CLOCK_DIR)/tight.log
 
 # IR maps of the virus run and of the sustained run at both levels, drawn from the
 # voltages of sign-off's ir check; the sustained run repeats power and IR on its workload.
