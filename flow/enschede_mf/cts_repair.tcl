@@ -274,22 +274,7 @@ foreach corner {slow fast} {
   clock_spread $corner
 }
 
-# Port delays refer to a register at the mean clock arrival once the tree is built, so the
-# constraints are read again before setup and hold are repaired.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-repair_timing_helper
-detailed_placement
-
-# hold buffers move cells, so setup is repaired once more where they landed
-estimate_parasitics -placement
-repair_timing_helper -setup
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+source [file join [file dirname [info script]] .. .. scripts tree_repair.tcl]
 
 # repaired tree and timing
 foreach corner {slow fast} {
