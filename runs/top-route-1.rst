@@ -7,7 +7,7 @@ placement, the clock tree and global route with the flow of commit 26d8911
 
 .. image:: top-route-1.png
 
-The picture is the database after global route. Registers are coloured by
+The picture is the routed database. Registers are coloured by
 submodule (the merge red, the window orange, pass control green, input cyan,
 records and the record FIFO purple); the eight tiles and four SRAMs are the
 hatched boxes.
@@ -69,11 +69,38 @@ spare, so a later clock on these registers would close them. Next are
 ``g_merge[1]`` group length -5.2 ps (tile ``run_exit``), tile 3 ``scan_in[2]``
 from its port -2.0 ps and the record FIFO SRAM's ``wd_in[0]`` -1.2 ps.
 
-Detailed route
---------------
+Detailed route and GDS
+----------------------
 
 The first detailed route ran 84 minutes on six threads and was stopped 80%
-through its second pass with 3,999 violations (13,650
-after the first pass, most on M2 at cell pins: end-of-line keep-out 4,209,
-recheck 2,057, shorts 850). It was restarted from the global route on twelve
-threads.
+through its second pass with 3,999 violations (13,650 after the first pass,
+most on M2 at cell pins: end-of-line keep-out 4,209, recheck 2,057, shorts
+850). It was run again from the global route on twelve threads: 9,393
+violations after the first pass, 1,852 after the second, 1,225 after the
+third, and one left after the stubborn-tile passes, in 81 minutes. The one is
+an M2 spacing marker at the pin of ``ram_wdata[179]`` on window bank 1
+(171.06, 119.92 um). Wire length is 522,592 um, and antenna checks found no
+violation.
+
+The route ECO (``scripts/route_eco.tcl``) read -23.6 ps of setup and -12.0 ps
+of hold on the extracted wires. It moved 760 cells from RVT to LVT for
+-18.6 ps: the rest is the ``rec_tready`` paths, whose cells were already fast.
+It does not repair hold, which needs new cells and wires. The final report
+then gave:
+
+=================================  =========================================
+figure                             value
+=================================  =========================================
+setup at SS                        -18.61 ps, TNS -214.9 ps
+hold at FF                         -11.99 ps, 22 endpoints, worst from
+                                   ``scan_in[34]`` into the first flop of a
+                                   top chain
+static IR in the flow              1.44% (the flow's own analysis)
+cells                              37,076, 38.6% LVT, 0% SLVT
+design area                        64,922 um2, 70% of the core
+=================================  =========================================
+
+The own target check passes on the routed top (``check_targets.py``: aspect
+2.000, widest channel 11.83 um, tile rows, macros and keep-outs, SRAM
+orientation, 300 pins on the west edge, clock entry, layers, SLVT 0%, 2,877
+scan flops in chains of 933, 933, 934 and 77).
