@@ -53,6 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by placement, so scan_out[35:32] are tied low in the RTL"
 
+# AXI4-Lite inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata*", "s_axil_wstrb*"]
+reason = "registers are 32-bit words, so the two low address bits are unused, and the registers hold fewer bits than a data word, so the other data and strobe bits are not read"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -71,12 +77,6 @@ scheme = "other"
 from = ["trst_n"]
 reason = "asynchronous TAP reset, released while tck is stopped; it reaches only TAP flops"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axil_aresetn"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops pass scan data through their scan inputs"
-
 # tck crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -86,9 +86,9 @@ reason = "MBIST request toggle from the TAP into the core through a two-flop syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.*"]
+from = ["u_mbist.*", "u_input.busy*"]
 to = ["u_mbist_status_sync.*"]
-reason = "MBIST status into the tck domain through two-flop synchronizers, stable while the TAP captures it"
+reason = "MBIST status and the busy bit into the tck domain through two-flop synchronizers, stable while the TAP captures them"
 
 # the virus run gives sign-off power and IR; -D workload=workload repeats both on the
 # sustained run for its IR map
