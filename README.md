@@ -9,14 +9,14 @@ match record a block. Input arrives on 64-bit AXI4-Stream, records leave on
 the block. It is built in ASAP7 for 1.06 GHz (943 ps) and is hardened as two
 levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
-![Top after global route, run top-route-1](runs/top-route-1.png)
+![Routed top, run top-route-1](runs/top-route-1.png)
 
 The design is **not signed off**. The tile passes sign-off whole
-(`SIGNOFF PASS mf_tile`, run tile-route-2). The top has scan chains, its own
-clock trunk and a global route without overflow (run top-route-1); its
-detailed route, GDS and sign-off are described in that run's record. Every
-failing sign-off item and own check is listed with its figure in
-`signoff/pending`.
+(`SIGNOFF PASS mf_tile`, run tile-route-2). The top is routed to GDS with its
+scan chains and its own clock trunk (run top-route-1), and its whole sign-off
+run fails on setup (-18.6 ps), hold, slew, one crossing, unread inputs and
+well taps. Every failing sign-off item and own check is listed with its figure
+in `signoff/pending`.
 
 ## RTL freeze
 
@@ -26,7 +26,7 @@ need a reason from a report, a review or a failing test.
 | level | cells at synthesis | cells placed and routed | outline |
 |---|---|---|---|
 | `mf_tile` | 25,011 | 27,668 (tile-route-2) | 93.581 x 74.584 um, 6,980 um2 |
-| `enschede_mf`, own cells | 33,267 | see top-route-1 | 432.54 x 216.27 um, 93,546 um2, 2.000:1 |
+| `enschede_mf`, own cells | 33,267 | 37,076 (top-route-1) | 432.54 x 216.27 um, 93,546 um2, 2.000:1 |
 | all levels | 233,355 | | |
 
 The tile's core is sized for 52% utilization at the floorplan, from its
@@ -41,18 +41,19 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 | target | specification | measured | run, RTL commit |
 |---|---|---|---|
 | core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | +9.87 ps (sign-off, extracted, after the route ECO) | tile-route-2, 72463bd |
-| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -48.8 ps after global route, on `rec_tready` into the record count | top-route-1, 72463bd |
+| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -18.6 ps (sign-off, 22 endpoints) after the route ECO, on `rec_tready` into the record count and a tile lead into the merge | top-route-1, 72463bd |
 | hold at FF, tile | >= 0 | +4.6 ps (sign-off) | tile-route-2, 72463bd |
-| hold at FF, top | >= 0 | 0 violations after global route (flow) | top-route-1, 72463bd |
-| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | 474.6 to 523.2 ps, skew 48.7 ps at SS, after the tree (flow, tiles through their views) | top-route-1, 72463bd |
-| SLVT share | <= 28% in each tile and the top | tile 0% (routed), top 0% (global route), own check | tile-route-2, top-route-1 |
+| hold at FF, top | >= 0 | -4.2 ps (sign-off, 13 scan input hops), -0.6 ps into `scan_out[35]` | top-route-1, 72463bd |
+| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | 455.8 to 512.7 ps, skew 56.9 ps at SS over all 26,112 registers, flat (`make clock-tree-report` on the routed netlists) | top-route-1, 72463bd |
+| SLVT share | <= 28% in each tile and the top | tile 0%, top 0% (routed, own check) | tile-route-2, top-route-1 |
 | tile utilization | 52% | 52% at the floorplan, 54.5% placed, 56.8% routed (own check allows up to 56%, listed as a miss) | tile-route-2, 72463bd |
 | top aspect and channels | 2:1, <= 12 um | 432.54 x 216.27 um (2.000), widest channel 11.83 um, own check | top-route-1, 72463bd |
 | routing layers, pin sides | tile M2 to M6, top to M7, M8 and M9 power; streams, AXI4-Lite on the west edge | held by the own check on both levels | tile-route-2, top-route-1 |
 | global route overflow | 0 | tile 0, top 0 | tile-route-2, top-route-1 |
-| DRC | no class beyond a stock block's | tile: 0 router violations, sign-off drc passes | tile-route-2, 72463bd |
+| flat timing | setup at SS, hold at FF, every mode | func and mbist -109.2 ps at SS on `scan_in` into tiles 2 and 3, shift +564.5 ps (`make flat-timing`) | top-route-1, 72463bd |
+| DRC | no class beyond a stock block's | tile: 0 router violations, sign-off drc passes; top: one M2 spacing marker left by the router at a window bank pin | tile-route-2, top-route-1 |
 | IR drop, tile | 0.6% at the virus (3% at 1.25 x, shared out) | virus 0.587% (VDD), sustained 0.267% (sign-off) | tile-route-2, 72463bd |
-| IR drop, top | 1.8% at the virus | 3.93% estimated at activity 1.0 on placement; sign-off not run | ir-estimate-1 |
+| IR drop, top | 1.8% at the virus | 1.44% in the flow's own analysis of the routed top; sign-off's figure is in top-route-1 when its run ends | top-route-1, 72463bd |
 | throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | tile-route-2, 72463bd |
 | latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) | 72463bd |
 | coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | sign-off coverage, 72463bd |
@@ -68,12 +69,10 @@ bad input from `tests/cases/`.
 |---|---|---|
 | `xcheck` | four-state Icarus run: no control output unknown after reset | passes; the run without reset fails |
 | `latency` | cycles from each pass's last window read to its last record | 14 against 14; fails at a limit of 13 |
-| `floorplan-check`, `top-targets-check` | utilization, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | tile routed fails on utilization (56.8%), all else passes; top passes through global route |
-| `scan-shift-tile`, `scan-shift-top` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | tile: 4 chains of 728 or 729 pass; top: 36 chains pass on the placed and clock-tree netlists, not run on a routed top |
-| `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | tile maps in `runs/`; the top's need its sign-off run |
-
-Not yet run on a routed top: flat timing across the levels and the clock
-insertion and skew measurement over every register.
+| `floorplan-check`, `top-targets-check` | utilization, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | tile routed fails on utilization (56.8%), all else passes; the routed top passes all 11 |
+| `scan-shift-tile`, `scan-shift-top` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains of the routed top pass (tiles 728 or 729 flops, top 933, 933, 934 and 77) |
+| `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | tile maps in `runs/`; the top's were not drawn in this pass |
+| `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | clock tree passes (512.7 ps, 56.9 ps); func and mbist setup fail at -109.2 ps |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw passes
 with no margin (26 of 30). Its survivors are a stuck chip enable of the record
