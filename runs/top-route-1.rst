@@ -104,3 +104,47 @@ The own target check passes on the routed top (``check_targets.py``: aspect
 2.000, widest channel 11.83 um, tile rows, macros and keep-outs, SRAM
 orientation, 300 pins on the west edge, clock entry, layers, SLVT 0%, 2,877
 scan flops in chains of 933, 933, 934 and 77).
+
+Sign-off
+--------
+
+``signoff run signoff/enschede_mf.toml`` ran whole on the routed top in all
+three modes (``build/signoff/enschede_mf``). Passed: lock, placement, size,
+design, grid, equiv, parasitics, corners, bench, exceptions, constrained, sdc,
+gatesim, macros, power, coverage (100% of lines and branches) and mutants (26
+of 30, 18 of 20). Failed:
+
+- slack: setup -18.6 ps at SS in func and mbist, 22 endpoints and -215 ps in
+  all, from ``g_tile[3]`` ``run_lead[70]`` into a merge group length and from
+  ``rec_tready``; hold -4.2 ps at FF on 13 scan input hops, -0.2 ps at TT on one,
+  and output hold -0.6 ps into ``scan_out[35]``.
+- electrical: 54 pins over the 320 ps slew limit at SS, worst 443 ps at
+  ``place8625``.
+- clocks: clock slew 89.7 ps against 60 ps at 6 of 2,964 clock pins at TT,
+  worst at ``u_result/u_record/emit_stream_end``.
+- crossings: the status bits of ``u_mbist`` reach the tck synchronizer through
+  decode and OR logic that can glitch, ``u_input.busy`` crossed without an
+  entry, and one reset entry matched nothing.
+- structure: 33 AXI4-Lite inputs that no register reads had no allow entry.
+- lvs: 1,056 n-wells reach no tap, the first at x = 374.27 um.
+
+The crossing of the status word is a design fault: the status needs a clk
+register ahead of its synchronizer. That is an RTL change after the freeze, and
+this run is its reason. The configuration now lists the busy bit and allows the
+unread inputs with their reason, and the reset entry that matched nothing is
+gone. The rest of the run (routing, drc, ir, rtl, levels, record) was still
+running when this record was written.
+
+Own checks on the routed top
+----------------------------
+
+- ``make scan-shift-top``: all 36 chains pass, lengths traced from the routed
+  netlists (tiles 728 or 729, top 933, 933, 934 and 77), no unknown output.
+- ``make clock-tree-report`` on the flow's netlists and SPEFs: insertion 455.8
+  to 512.7 ps at SS over all 26,112 registers, skew 56.9 ps (top 52.7 ps, each
+  tile 16.9 ps), against 595 and 100 ps. The SRAM clock pins arrive at 383 to
+  394 ps.
+- ``make flat-timing``: func and mbist setup -109.2 ps at SS (21 endpoints,
+  -434 ps) on ``scan_in`` ports into the first scan flops of tiles 2 and 3,
+  which the func constraints hold to the input stream's 380 ps while they are
+  idle; shift setup +564.5 ps. The FF sessions had not finished.
