@@ -118,3 +118,14 @@ is the standard-cell area reported by the placer.
      - 0 (router and sign-off drc)
      - 3,728 (cells)
      - tile-route-2.rst
+   * - top-route-1
+     - enschede_mf
+     - 72463bd
+     - GDS, route ECO and sign-off
+     - -18.6 (sign-off)
+     - -215 (sign-off)
+     - -4.2 (sign-off, FF)
+     - 0
+     - 1 (router)
+     - 64,922 (cells and macros)
+     - top-route-1.rst
