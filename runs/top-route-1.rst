@@ -127,13 +127,23 @@ of 30, 18 of 20). Failed:
   entry, and one reset entry matched nothing.
 - structure: 33 AXI4-Lite inputs that no register reads had no allow entry.
 - lvs: 1,056 n-wells reach no tap, the first at x = 374.27 um.
+- routing: the one M2 spacing marker that the router left.
+- ir: 2.68% on VDD and 2.38% on VSS at the virus against the top's 1.8%,
+  worst at (161.2, 82.9) um in the spine south of the banks, fed from the
+  bumps' points on the M9 straps. The flow's own analysis, fed differently,
+  read 1.44%.
+- rtl: the formal comparison of the netlist with the RTL finds 271 of 2,869
+  registers (merge group column and exit registers among them),
+  ``s_axil_rresp[1]`` and 6 address inputs of window bank 1 that differ, with
+  scan_en at 0. Equivalence of the netlists and every gate-level run pass, and
+  the cause has not been examined.
 
 The crossing of the status word is a design fault: the status needs a clk
 register ahead of its synchronizer. That is an RTL change after the freeze, and
 this run is its reason. The configuration now lists the busy bit and allows the
 unread inputs with their reason, and the reset entry that matched nothing is
-gone. The rest of the run (routing, drc, ir, rtl, levels, record) was still
-running when this record was written.
+gone. Of the run, drc, levels and record were still running when this record
+was written.
 
 Own checks on the routed top
 ----------------------------
@@ -147,4 +157,5 @@ Own checks on the routed top
 - ``make flat-timing``: func and mbist setup -109.2 ps at SS (21 endpoints,
   -434 ps) on ``scan_in`` ports into the first scan flops of tiles 2 and 3,
   which the func constraints hold to the input stream's 380 ps while they are
-  idle; shift setup +564.5 ps. The FF sessions had not finished.
+  idle; shift setup +564.5 ps. Hold at FF -17.4 ps in func (13 endpoints) and
+  -19.3 ps in shift (2); the mbist session at FF had not finished.

@@ -14,8 +14,9 @@ levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 The design is **not signed off**. The tile passes sign-off whole
 (`SIGNOFF PASS mf_tile`, run tile-route-2). The top is routed to GDS with its
 scan chains and its own clock trunk (run top-route-1), and its whole sign-off
-run fails on setup (-18.6 ps), hold, slew, one crossing, unread inputs and
-well taps. Every failing sign-off item and own check is listed with its figure
+run fails on setup (-18.6 ps), hold, slew, IR drop (2.68% against 1.8%), one
+crossing, unread inputs, well taps, one routing marker and the formal
+comparison with the RTL. Every failing sign-off item and own check is listed with its figure
 in `signoff/pending`.
 
 ## RTL freeze
@@ -53,7 +54,7 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 | flat timing | setup at SS, hold at FF, every mode | func and mbist -109.2 ps at SS on `scan_in` into tiles 2 and 3, shift +564.5 ps (`make flat-timing`) | top-route-1, 72463bd |
 | DRC | no class beyond a stock block's | tile: 0 router violations, sign-off drc passes; top: one M2 spacing marker left by the router at a window bank pin | tile-route-2, top-route-1 |
 | IR drop, tile | 0.6% at the virus (3% at 1.25 x, shared out) | virus 0.587% (VDD), sustained 0.267% (sign-off) | tile-route-2, 72463bd |
-| IR drop, top | 1.8% at the virus | 1.44% in the flow's own analysis of the routed top; sign-off's figure is in top-route-1 when its run ends | top-route-1, 72463bd |
+| IR drop, top | 1.8% at the virus | 2.68% VDD, 2.38% VSS (sign-off, virus); the flow's own analysis read 1.44% | top-route-1, 72463bd |
 | throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | tile-route-2, 72463bd |
 | latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) | 72463bd |
 | coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | sign-off coverage, 72463bd |
