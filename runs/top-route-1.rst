@@ -142,8 +142,20 @@ The crossing of the status word is a design fault: the status needs a clk
 register ahead of its synchronizer. That is an RTL change after the freeze, and
 this run is its reason. The configuration now lists the busy bit and allows the
 unread inputs with their reason, and the reset entry that matched nothing is
-gone. Of the run, drc, levels and record were still running when this record
-was written.
+gone. drc (on 194 of the 968 windows, markers only in rules that stock blocks
+also break), levels (the tile's PASS on the same GDS and RTL) and goals passed.
+record failed because ``runs/signoff.csv`` has no row for the top yet. The
+verdict: ``SIGNOFF FAIL enschede_mf``, 20 passed.
+
+The IR map of the virus run puts the worst drop in the bank select gap between
+the two window banks, south of the spine's centre line, where the bank
+multiplexers sit between macros that carry no M6 straps. Each step of the scale
+is 1.575 mV, an eighth of the top's 1.8% of 0.7 V.
+
+.. image:: top-route-1-ir-VDD.png
+
+The VSS map is ``top-route-1-ir-VSS.png``. The sustained run was not repeated
+at the top in this pass.
 
 Own checks on the routed top
 ----------------------------

@@ -16,7 +16,8 @@ The design is **not signed off**. The tile passes sign-off whole
 scan chains and its own clock trunk (run top-route-1), and its whole sign-off
 run fails on setup (-18.6 ps), hold, slew, IR drop (2.68% against 1.8%), one
 crossing, unread inputs, well taps, one routing marker and the formal
-comparison with the RTL. Every failing sign-off item and own check is listed with its figure
+comparison with the RTL (`SIGNOFF FAIL enschede_mf`, 20 passed, drc and the
+levels check among them). Every failing sign-off item and own check is listed with its figure
 in `signoff/pending`.
 
 ## RTL freeze
@@ -52,7 +53,7 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 | routing layers, pin sides | tile M2 to M6, top to M7, M8 and M9 power; streams, AXI4-Lite on the west edge | held by the own check on both levels | tile-route-2, top-route-1 |
 | global route overflow | 0 | tile 0, top 0 | tile-route-2, top-route-1 |
 | flat timing | setup at SS, hold at FF, every mode | func and mbist -109.2 ps at SS on `scan_in` into tiles 2 and 3, shift +564.5 ps (`make flat-timing`) | top-route-1, 72463bd |
-| DRC | no class beyond a stock block's | tile: 0 router violations, sign-off drc passes; top: one M2 spacing marker left by the router at a window bank pin | tile-route-2, top-route-1 |
+| DRC | no class beyond a stock block's | sign-off drc passes on both levels; the top's router left one M2 spacing marker at a window bank pin | tile-route-2, top-route-1 |
 | IR drop, tile | 0.6% at the virus (3% at 1.25 x, shared out) | virus 0.587% (VDD), sustained 0.267% (sign-off) | tile-route-2, 72463bd |
 | IR drop, top | 1.8% at the virus | 2.68% VDD, 2.38% VSS (sign-off, virus); the flow's own analysis read 1.44% | top-route-1, 72463bd |
 | throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | tile-route-2, 72463bd |
@@ -72,7 +73,7 @@ bad input from `tests/cases/`.
 | `latency` | cycles from each pass's last window read to its last record | 14 against 14; fails at a limit of 13 |
 | `floorplan-check`, `top-targets-check` | utilization, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | tile routed fails on utilization (56.8%), all else passes; the routed top passes all 11 |
 | `scan-shift-tile`, `scan-shift-top` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains of the routed top pass (tiles 728 or 729 flops, top 933, 933, 934 and 77) |
-| `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | tile maps in `runs/`; the top's were not drawn in this pass |
+| `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | tile maps of both runs and the top's virus map in `runs/`; the top's sustained run was not made |
 | `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | clock tree passes (512.7 ps, 56.9 ps); func and mbist setup fail at -109.2 ps |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw passes
