@@ -138,7 +138,7 @@ ci-top: top-early
 # Every level is rebuilt to GDS, the tile first so that the top reads its routed views,
 # and then sign-off and the own checks run. A failing check does not stop the others,
 # and the target fails at the end if any did.
-OWN_CHECKS = xcheck latency floorplan-check top-targets-check scan-shift ir-maps flat-timing clock-tree-report
+OWN_CHECKS = xcheck latency floorplan-check top-targets-check scan-shift ir-maps flat-timing clock-tree-report wells-check
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) top-gds TILE_DEPS=
@@ -323,3 +323,15 @@ ir-estimate:
 	  $(PYTHON_EXE) scripts/ir_map.py $(IR_DIR)/tile.$$net.voltage.csv $$volts 1.25 1.0 - $(IR_DIR)/tile_$$net.png && \
 	  $(PYTHON_EXE) scripts/ir_map.py $(IR_DIR)/top.$$net.voltage.csv $$volts 3.75 2.0 $(IR_DIR)/top.macros.txt $(IR_DIR)/top_$$net.png || exit 1; \
 	done
+
+# Sign-off's wells item at the top counts the tiles' n-wells but not their tap cells, so
+# this check stands in: every n-well of the top's GDS, tiles flattened, must touch a tap
+# cell, and a copy whose tile has lost its taps must fail.
+.PHONY: wells-check
+WELLS_DIR = $(CURDIR)/build/wells
+wells-check:
+	mkdir -p $(WELLS_DIR)
+	$(PYTHON_EXE) tests/cases/wells_damage.py $(TOP_RESULTS)/6_final.gds $(WELLS_DIR)/tile_without_taps.gds mf_tile
+	$(PYTHON_EXE) scripts/wells_check.py $(WELLS_DIR)/tile_without_taps.gds > $(WELLS_DIR)/bad.log; test $$? -eq 1
+	grep -q '^FAIL wells: [1-9]' $(WELLS_DIR)/bad.log
+	$(PYTHON_EXE) scripts/wells_check.py $(TOP_RESULTS)/6_final.gds
