@@ -118,7 +118,8 @@ floorplan-check: tile-place
 	$(TARGETS) tile $(TARGETS_WORK)/tile_bad.odb tests/cases/tile_bad_config.mk \
 	  > $(TARGETS_WORK)/tile_bad.log 2>&1; test $$? -eq 1
 	$(call require_failures,$(TARGETS_WORK)/tile_bad.log,tests/cases/tile_bad_failures.txt)
-	$(TARGETS) tile $(TARGETS_WORK)/tile.odb flow/mf_tile/config.mk
+	TARGETS_FLOORPLAN_ODB=$(TILE_RESULTS)/2_floorplan.odb TARGETS_LATER_ODBS="$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/6_final.odb" \
+	  $(TARGETS) tile $(TARGETS_WORK)/tile.odb flow/mf_tile/config.mk
 
 # the test command: function checks of both levels beside the tile flow and the top's synthesis
 ci:

@@ -10,8 +10,9 @@ CHAINS = 4
 CLOCK_PORTS = {"clk": "clk", "lite_clk": "s_axil_aclk", "tck": "tck"}
 ROW_UM = 0.27
 
-# sized to 52% at the floorplan, then repair and the clock tree add buffers (3.9 points by routing in tile-route-1), so up to 56% passes
-TILE_UTILIZATION_PCT = (52.0, 56.0)
+# The 52% is the floorplan's: the synthesized netlist with its scan flops fills 52% of the
+# core there. Repair and the clock tree add more later, which is printed and not judged.
+TILE_UTILIZATION_PCT = (51.5, 52.5)
 TILE_WIDER_THAN_TALL_UM = (17.0, 21.0)
 
 # name pattern, orientation and the side that the pins face
@@ -113,6 +114,7 @@ class Design:
             if not os.path.isfile(path):
                 raise FileNotFoundError(path)
         self.flow = settings(config)
+        self.path = database
         self.db = odb.dbDatabase.create()
         odb.read_db(self.db, database)
         chip = self.db.getChip()
@@ -312,18 +314,34 @@ def scan_chains(design, first_bit):
 
 # tile
 
+def core_utilization(database):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if not is_physical(inst.getMaster()))
+    return 100.0 * area / block.getCoreArea().area()
+
+
 def tile_utilization(design):
+    """Judged at the floorplan (TARGETS_FLOORPLAN_ODB, else the database given); later stages printed."""
     planned = float(design.setting("CORE_UTILIZATION"))
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in design.instances
-               if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
-    utilization = 100.0 * area / design.core.area()
+    floorplan = os.environ.get("TARGETS_FLOORPLAN_ODB")
+    utilization = core_utilization(floorplan) if floorplan else core_utilization(design.path)
     lower, upper = TILE_UTILIZATION_PCT
     problems = []
     if planned != 52.0:
         problems.append(f"CORE_UTILIZATION is {planned:g}, not 52")
     if not lower <= utilization <= upper:
-        problems.append(f"outside {lower:.0f} to {upper:.0f}%")
-    return verdict(problems, f"{utilization:.1f}% of the core, {planned:g}% set, {lower:.0f} to {upper:.0f}% allowed")
+        problems.append(f"outside {lower:g} to {upper:g}%")
+    later = []
+    for stage in os.environ.get("TARGETS_LATER_ODBS", "").split():
+        if os.path.isfile(stage):
+            later.append(f"{os.path.basename(stage)} {core_utilization(stage):.1f}%")
+    measured = f"{utilization:.1f}% of the core at the floorplan, {planned:g}% set, {lower:g} to {upper:g}% allowed"
+    if later:
+        measured += " (later: " + ", ".join(later) + ")"
+    return verdict(problems, measured)
 
 
 def tile_shape(design):
