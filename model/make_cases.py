@@ -200,6 +200,9 @@ def streams():
     case.stream(beats_from_bytes(tail, last_keep=0xA7), configure=(4, True))
     case.stream(beats_from_bytes(compressible(generator, 40), empty_last=True))
 
+    # runs of two on every cell, below MIN_LEN
+    pairs(case)
+
     # order of preference at equal lengths, then cells of the second half
     ties(case)
     cells(case, 2)
@@ -273,8 +276,9 @@ def patterns():
 
     case.stream(beats_from_bytes(bytes(history), empty_last=True))
 
-    # one cell of every tile a pass, first half
+    # one cell of every tile a pass, first half, then leads over every block edge
     cells(case, 1)
+    leads(case)
     return case
 
 
@@ -335,23 +339,24 @@ def planted(row, column, length, block):
 
 
 def cell_length(block, end_row, column):
-    # lengths rotate over the cells of a row, from 3 to the longest run that ends there
-    if end_row < 2:
-        return end_row + 1
+    # where the diagonal enters the chunk inside the block, the run covers column 0 so that the
+    # wrap add gives the value
+    if end_row > column:
+        lowest = max(3, column + 1)
+        return lowest + (column + block + end_row) % (end_row + 2 - lowest)
     return 3 + (column + block + end_row) % (end_row - 1)
 
 
 def cells(case, part):
     """Each pass ends the only long match of every block on one cell of its tile.
 
-    The two parts together visit half the columns of every row from 1 to 15 in every tile, the
-    parity alternating every two rows, so that every diagonal and both chunk-edge columns are
-    reached. A wrong run value or tree compare at a visited cell then shows in that block's
-    record, and a match that ends in the first columns of a chunk comes through the carry.
+    The two parts together give every tile its best on every cell of rows 2 to 15, the rows that
+    can hold a match of the minimum length. A cell whose diagonal entered the chunk at column 0
+    gets a run through that column, some with a carry from the chunk before, so the wrap add gives
+    the value.
     """
     generator = random.Random(9000 + part)
-    visited = [(end_row, column) for end_row in range(1, TILE_BYTES) for column in range(CHUNK_BYTES)
-               if column % 2 == (end_row + 1) // 2 % 2]
+    visited = [(end_row, column) for end_row in range(2, TILE_BYTES) for column in range(CHUNK_BYTES)]
     cell_count = len(visited)
     passes = cell_count // 2
     history = bytearray(random_bytes(generator, PASS_BYTES))
@@ -376,6 +381,76 @@ def cells(case, part):
                 break
         else:
             raise RuntimeError("no clean placement for pass %d" % pass_index)
+        history += rows
+    case.stream(beats_from_bytes(bytes(history)), configure=(MIN_LEN_RESET, True))
+
+
+def leads(case):
+    """Every pass carries a merged match over each of the seven block edges.
+
+    The lead of block b+1 starts in one of the columns whose diagonal leaves the chunk within the
+    block, and runs on into the next chunk, so every such column and lead length from 1 to 15 is
+    taken once by every tile. The exit part in block b varies in length, and the merged match is
+    block b's record, so a wrong lead or exit value shows there.
+    """
+    generator = random.Random(9200)
+    history = bytearray(random_bytes(generator, PASS_BYTES))
+    for lead in range(1, TILE_BYTES):
+        columns = [CHUNK_BYTES - entry for entry in range(1, min(lead, TILE_BYTES - 1) + 1)]
+        for step in range(len(columns)):
+            pass_index = len(history) // PASS_BYTES
+            valid_from = max(0, WINDOW_BYTES - len(history))
+            for attempt in range(200):
+                plants = []
+                wanted = []
+                for block in range(TILES - 1):
+                    column = columns[(step + block + 1) % len(columns)]
+                    lowest_exit = max(1, MIN_LEN_RESET - lead)
+                    exits = TILE_BYTES - lead - lowest_exit + 1
+                    exit_length = lowest_exit + (5 * step + 3 * block + lead) % exits
+                    length = exit_length + lead
+                    last_chunk = WINDOW_BYTES // CHUNK_BYTES - (1 if column + lead > CHUNK_BYTES else 0)
+                    lowest = max(valid_from + exit_length - column + CHUNK_BYTES - 1, 0) // CHUNK_BYTES
+                    chunk = generator.randrange(lowest, last_chunk)
+                    row = TILE_BYTES * (block + 1) - exit_length
+                    start = CHUNK_BYTES * chunk + column - exit_length
+                    plants.append((row, start, length))
+                    wanted.append(planted(row, start, length, block))
+                rows = plant_pass(generator, history, plants)
+                if rows is not None and pass_bests(history, rows)[:TILES - 1] == wanted:
+                    break
+            else:
+                raise RuntimeError("no clean placement for leads pass %d" % pass_index)
+            history += rows
+    case.stream(beats_from_bytes(bytes(history)), configure=(MIN_LEN_RESET, True))
+
+
+def pairs(case):
+    """Runs of two bytes on every cell of every tile, with no longer match in the pass.
+
+    Every record is then below MIN_LEN, so a trailing-ones term that lifts a run of one or two to
+    3 shows as a record of length 3. The stream opens with random bytes, whose passes check the
+    same for the runs of one that they hold.
+    """
+    generator = random.Random(9300)
+    history = bytearray(random_bytes(generator, WINDOW_BYTES))
+    for step in range(2 * CHUNK_BYTES):
+        pass_index = len(history) // PASS_BYTES
+        first_end = 1 + step % 2
+        for attempt in range(400):
+            plants = []
+            for block in range(TILES):
+                for number, end_row in enumerate(range(first_end, TILE_BYTES, 2)):
+                    column = (step // 2 + 5 * number + 11 * block) % CHUNK_BYTES
+                    chunk = generator.randrange(1, WINDOW_BYTES // CHUNK_BYTES)
+                    plants.append((TILE_BYTES * block + end_row - 1, CHUNK_BYTES * chunk + column - 1, 2))
+            rows = plant_pass(generator, history, plants)
+            if rows is None:
+                continue
+            if all(best is None or best[0] <= 2 for best in pass_bests(history, rows)):
+                break
+        else:
+            raise RuntimeError("no clean placement for pairs pass %d" % pass_index)
         history += rows
     case.stream(beats_from_bytes(bytes(history)), configure=(MIN_LEN_RESET, True))
 

@@ -3,7 +3,8 @@ import unittest
 
 from enschede_mf_model import (
     Beat, PassConfig, Record, beats_from_bytes, decode, pass_count, stream_bytes,
-    stream_records, PASS_BYTES, TILE_BYTES, WINDOW_BYTES)
+    stream_records, CHUNK_BYTES, PASS_BYTES, TILE_BYTES, TILES, WINDOW_BYTES)
+from make_cases import cell_length
 
 
 def random_without(generator, count, excluded):
@@ -197,6 +198,22 @@ class AgainstDefinition(unittest.TestCase):
         generator = random.Random(22)
         data = bytes(generator.randrange(4) for _ in range(WINDOW_BYTES + PASS_BYTES))
         self.check(data, 32)
+
+
+class CellSweep(unittest.TestCase):
+    def test_lengths_fit_the_block(self):
+        for block in range(TILES):
+            for end_row in range(2, TILE_BYTES):
+                for column in range(CHUNK_BYTES):
+                    length = cell_length(block, end_row, column)
+                    self.assertGreaterEqual(length, 3)
+                    self.assertLessEqual(length, end_row + 1)
+
+    def test_wrapped_cells_take_the_add(self):
+        for block in range(TILES):
+            for end_row in range(2, TILE_BYTES):
+                for column in range(end_row):
+                    self.assertGreater(cell_length(block, end_row, column), column)
 
 
 if __name__ == "__main__":

@@ -76,14 +76,28 @@ bad input from `tests/cases/`.
 | `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | tile maps of both runs and the top's virus map in `runs/`; the top's sustained run was not made |
 | `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | clock tree passes (512.7 ps, 56.9 ps); func and mbist setup fail at -109.2 ps |
 
-Known weaknesses of the testbench, from the mutant runs: the top's draw passes
-with no margin (26 of 30). Its survivors are a stuck chip enable of the record
-FIFO SRAM, which only adds idle reads, and three tile cells that the cell sweep
-of the patterns and streams runs does not reach (a run value in tile 1, a
-trailing-ones term in tile 3 and a lead term in tile 4). The bench sees only
-the best match of each block, so it reaches a tile's cells one pass at a time.
-The bypass of the record FIFO is checked only by the RTL latency assertion,
-because the last window read is not visible at the ports.
+Known weaknesses of the testbench, from the mutant runs: the top's draw
+catches 29 of 30. The bench sees only the best match of each block, so the
+patterns and streams runs sweep the tiles a pass at a time. Every cell of rows
+2 to 15 of every tile holds its block's best once, a cell whose diagonal
+entered the chunk at column 0 with a run over that column. Every lead that
+leaves the chunk inside the next block is taken once for each length from 1
+to 15, as part of a merged match that is the record of the block before. A
+pass of runs of two on every cell, with no longer match, checks that no run
+value is lifted to MIN_LEN. Leads that stay inside one chunk are reached only
+for the column and length pairs that other cases give (64 to 87 of 377 in
+each tile), and rows 0 and 1 show only through the carry at column 31 and the
+runs of two. The runs take 64 s in all.
+
+The survivor, the record FIFO SRAM's chip enable stuck at 1, is equivalent at
+the ports. Both the FIFO and the MBIST controller assert write enable only with
+chip enable, so the added cycles are reads and no word changes. Read data is
+used only in the cycle after a read that was asked for (the FIFO's pending
+read or the MBIST compare), and that read takes place with or without the
+fault. The extra reads change `rd_out` only in cycles in which nothing reads
+it, so they cost power alone. The bypass of the record FIFO is checked only by
+the RTL latency assertion, because the last window read is not visible at the
+ports.
 
 ## Using the repository
 
