@@ -304,6 +304,11 @@ IR_DIR = $(CURDIR)/build/ir
 IR_TILE_STAGE ?= 4_cts
 IR_TOP_VARIANT ?= base
 IR_TOP_RESULTS = $(TOP_WORK)/results/asap7/enschede_mf/$(IR_TOP_VARIANT)
+IR_TOP_STAGE ?= 3_place
+# sign-off's power per instance and the tile's sign-off power, where a run has made them;
+# otherwise every net toggles once a cycle
+IR_POWER ?= $(wildcard $(CURDIR)/build/signoff/enschede_mf/power/instances.tsv)
+IR_TILE_REPORT = $(wildcard $(CURDIR)/build/signoff/mf_tile/report.json)
 IR_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=2 IR_OUT=$(IR_DIR) openroad -no_init -exit scripts/ir_estimate.tcl
 
 # the databases are copied first, because the flows rewrite them while this runs
@@ -312,12 +317,12 @@ ir-estimate:
 	cp $(TILE_RESULTS)/$(IR_TILE_STAGE).odb $(IR_DIR)/tile.odb
 	cp $(TILE_RESULTS)/$(IR_TILE_STAGE).sdc $(IR_DIR)/tile.sdc
 	cp $(TILE_RESULTS)/mf_tile_typical.lib $(IR_DIR)/mf_tile_typical.lib
-	cp $(IR_TOP_RESULTS)/3_place.odb $(IR_DIR)/top.odb
-	cp $(IR_TOP_RESULTS)/3_place.sdc $(IR_DIR)/top.sdc
+	cp $(IR_TOP_RESULTS)/$(IR_TOP_STAGE).odb $(IR_DIR)/top.odb
+	cp $(IR_TOP_RESULTS)/$(IR_TOP_STAGE).sdc $(IR_DIR)/top.sdc
 	IR_LEVEL=tile IR_ODB=$(IR_DIR)/tile.odb IR_SDC=$(IR_DIR)/tile.sdc $(IR_RUN) > $(IR_DIR)/tile.log
-	IR_LEVEL=top IR_ODB=$(IR_DIR)/top.odb IR_SDC=$(IR_DIR)/top.sdc \
+	IR_LEVEL=top IR_ODB=$(IR_DIR)/top.odb IR_SDC=$(IR_DIR)/top.sdc IR_POWER=$(IR_POWER) \
 	  TILE_LIB=$(IR_DIR)/mf_tile_typical.lib BUMPS=flow/enschede_mf/bumps.toml \
-	  TILE_MW=$$(awk '$$1 == "Total" { print $$5 * 1000 }' $(IR_DIR)/tile.power.rpt) \
+	  TILE_MW=$$($(if $(IR_TILE_REPORT),$(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(IR_TILE_REPORT),awk '$$1 == "Total" { print $$5 * 1000 }' $(IR_DIR)/tile.power.rpt)) \
 	  $(IR_RUN) > $(IR_DIR)/top.log
 	for rail in VDD:0.70 VSS:0.0; do \
 	  net=$${rail%:*}; volts=$${rail#*:}; \
