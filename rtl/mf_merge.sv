@@ -36,9 +36,10 @@ module mf_merge
   logic [EDGE_BITS-1:0] group_exit_d [GROUPS];
 
   logic edge_clk;
-  logic [RUN_BITS-1:0] group_length [GROUPS];
-  logic [1:0] group_column [GROUPS];
-  logic [EDGE_BITS-1:0] group_exit [GROUPS];
+  // packed, since arrays of words become memories whose mapped registers take other names
+  logic [GROUPS-1:0][RUN_BITS-1:0] group_length;
+  logic [GROUPS-1:0][1:0] group_column;
+  logic [GROUPS-1:0][EDGE_BITS-1:0] group_exit;
 
   logic [RUN_BITS-1:0] quad_length [4];
   logic [GROUP_BITS+1:0] quad_column [4];

@@ -64,7 +64,8 @@ module mf_pass_control
 );
 
   // pass slot records
-  logic [COUNT_BITS-1:0] slot_count_q [SLOTS];
+  // packed, because as a memory its read port takes an unnamed copy of head_slot_q
+  logic [SLOTS-1:0][COUNT_BITS-1:0] slot_count_q;
   logic [SLOTS-1:0] slot_end_q;
   logic [SLOTS-1:0] slot_first_q;
   logic [SLOTS-1:0] slot_marker_q;

@@ -35,7 +35,7 @@ module mf_window
 
   logic [1:0] bank_ce_q;
   logic [1:0] bank_we_q;
-  logic [5:0] bank_addr_q [2];
+  logic [1:0][5:0] bank_addr_q;
 
   logic read_en_q;
   logic [6:0] read_slot_q;
