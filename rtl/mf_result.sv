@@ -72,6 +72,13 @@ module mf_result
   logic [COUNT_BITS-1:0] outstanding;
   logic [COUNT_BITS-1:0] outstanding_next;
   logic [COUNT_BITS-1:0] reserved;
+  (* keep *) logic [COUNT_BITS-1:0] outstanding_kept;
+  (* keep *) logic [COUNT_BITS-1:0] outstanding_sent;
+  (* keep *) logic room_kept;
+  (* keep *) logic room_sent;
+  (* keep *) logic idle_kept;
+  (* keep *) logic idle_sent;
+  logic record_leaves;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,8 +200,20 @@ module mf_result
   );
 
   // record reservation
+  // Both outcomes of the port handshake are formed from registered state, and rec_tready only
+  // selects between them in front of each register, because its input budget leaves no time
+  // for the count and the compares. The outcomes are kept as nets so that synthesis, which does
+  // not see the input delay, cannot fold the select back into the compares.
   assign reserved = (bcast_active && bcast_first) ? COUNT_BITS'(bcast_tag.blocks) : '0;
-  assign outstanding_next = outstanding + reserved + COUNT_BITS'(marker_request) - COUNT_BITS'(rec_tvalid && rec_tready);
+  assign outstanding_kept = outstanding + reserved + COUNT_BITS'(marker_request);
+  assign outstanding_sent = outstanding_kept - COUNT_BITS'(1);
+  assign room_kept = outstanding_kept <= COUNT_BITS'(ROOM_LIMIT);
+  assign room_sent = outstanding_sent <= COUNT_BITS'(ROOM_LIMIT);
+  assign idle_kept = outstanding_kept == '0;
+  assign idle_sent = outstanding_sent == '0;
+
+  assign record_leaves = rec_tvalid && rec_tready;
+  assign outstanding_next = record_leaves ? outstanding_sent : outstanding_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,8 +222,8 @@ module mf_result
       result_idle <= 1'b1;
     end else begin
       outstanding <= outstanding_next;
-      result_room <= outstanding_next <= COUNT_BITS'(ROOM_LIMIT);
-      result_idle <= outstanding_next == '0;
+      result_room <= record_leaves ? room_sent : room_kept;
+      result_idle <= record_leaves ? idle_sent : idle_kept;
     end
   end
 
@@ -260,7 +279,7 @@ module mf_result
       reserve_blocks: assert (!(bcast_active && bcast_first) || (bcast_tag.blocks != '0 && bcast_tag.blocks <= 4'(TILES)));
       marker_outside_pass: assert (!(marker_request && bcast_active));
       outstanding_bounded: assert (outstanding_next <= COUNT_BITS'(RECORD_WORDS));
-      outstanding_released: assert (!(rec_tvalid && rec_tready && outstanding == '0));
+      outstanding_released: assert (!(record_leaves && outstanding == '0));
     end
   end
 
