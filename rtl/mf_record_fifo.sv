@@ -44,7 +44,18 @@ module mf_record_fifo
   logic pop;
   logic insert;
   logic [31:0] insert_data;
-  logic [1:0] insert_slot;
+  (* keep *) logic [1:0] count_kept;
+  (* keep *) logic [1:0] count_popped;
+  (* keep *) logic valid_kept;
+  (* keep *) logic valid_popped;
+  (* keep *) logic [31:0] head_kept;
+  (* keep *) logic [31:0] head_popped;
+  (* keep *) logic [31:0] second_kept;
+  (* keep *) logic [31:0] second_popped;
+  (* keep *) logic head_load_kept;
+  (* keep *) logic second_load_kept;
+  (* keep *) logic third_load_kept;
+  (* keep *) logic third_load_popped;
   logic head_load;
   logic second_load;
   logic third_load;
@@ -101,29 +112,32 @@ module mf_record_fifo
   end
 
   // output queue
-  assign pop = rec_tvalid && rec_tready;
+  // The queue is updated for a kept and for a popped head alike, and rec_tready only selects
+  // between the two, because its input budget leaves no time for the slot decode. Both updates
+  // are kept as nets so that synthesis, which does not see the input delay, cannot merge them.
   assign insert = bypass || read_pending;
   assign insert_data = read_pending ? sram_rdata : record_data;
-  assign insert_slot = queue_count - 2'(pop);
-  assign queue_count_next = queue_count + 2'(insert) - 2'(pop);
 
-  always_comb begin
-    head_load = pop;
-    head_next = second_data;
-    second_load = pop;
-    second_next = third_data;
-    third_load = 1'b0;
-    if (insert && insert_slot == 2'd0) begin
-      head_load = 1'b1;
-      head_next = insert_data;
-    end
-    if (insert && insert_slot == 2'd1) begin
-      second_load = 1'b1;
-      second_next = insert_data;
-    end
-    if (insert && insert_slot == 2'd2)
-      third_load = 1'b1;
-  end
+  assign count_kept = queue_count + 2'(insert);
+  assign count_popped = count_kept - 2'd1;
+  assign valid_kept = count_kept != '0;
+  assign valid_popped = count_popped != '0;
+  assign head_load_kept = insert && queue_count == 2'd0;
+  assign second_load_kept = insert && queue_count == 2'd1;
+  assign third_load_kept = insert && queue_count == 2'd2;
+  assign third_load_popped = insert && queue_count == 2'd3;
+  assign head_kept = head_load_kept ? insert_data : second_data;
+  assign head_popped = second_load_kept ? insert_data : second_data;
+  assign second_kept = second_load_kept ? insert_data : third_data;
+  assign second_popped = third_load_kept ? insert_data : third_data;
+
+  assign pop = rec_tvalid && rec_tready;
+  assign queue_count_next = pop ? count_popped : count_kept;
+  assign head_load = pop || head_load_kept;
+  assign head_next = pop ? head_popped : head_kept;
+  assign second_load = pop || second_load_kept;
+  assign second_next = pop ? second_popped : second_kept;
+  assign third_load = pop ? third_load_popped : third_load_kept;
 
   // The head is reset so that rec_tlast is defined before the first record.
   mf_clock_gate u_head_gate (
@@ -168,7 +182,7 @@ module mf_record_fifo
       head_valid <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      head_valid <= queue_count_next != '0;
+      head_valid <= pop ? valid_popped : valid_kept;
     end
   end
 
