@@ -124,6 +124,7 @@ module enschede_mf
   logic mbist_request_tck;
   logic mbist_request_clk;
   logic [7:0] mbist_status;
+  logic [7:0] mbist_status_crossing;
   logic [8:0] status_word;
   logic [8:0] mbist_status_tck;
   logic mbist_running;
@@ -357,7 +358,7 @@ module enschede_mf
     .WIDTH(9)
   ) u_mbist_status_sync (
     .clk(tck),
-    .data_in(status_word),
+    .data_in({mbist_status_crossing, status_busy}),
     .data_out(mbist_status_tck)
   );
 
@@ -369,6 +370,7 @@ module enschede_mf
     .running(mbist_running),
     .done_pulse(mbist_done),
     .status(mbist_status),
+    .status_crossing(mbist_status_crossing),
     .bist_select(bist_select),
     .bist_ce_window0(bist_ce_window0),
     .bist_ce_window1(bist_ce_window1),

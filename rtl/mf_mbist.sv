@@ -6,6 +6,7 @@ module mf_mbist (
   output logic running,
   output logic done_pulse,
   output logic [7:0] status,
+  output logic [7:0] status_crossing,
   output logic bist_select,
   output logic bist_ce_window0,
   output logic bist_ce_window1,
@@ -182,5 +183,11 @@ module mf_mbist (
   assign running = (state != IDLE);
   assign done_pulse = (state == FINISH);
   assign status = {pending, fail, |fail, done, running};
+
+  // The tck synchronizer takes the status from this register alone, so that no glitch of the
+  // decode and OR logic above can be captured.
+  always_ff @(posedge clk) begin
+    status_crossing <= status;
+  end
 
 endmodule
