@@ -282,3 +282,25 @@ in all. The tile's core is sized for 52% utilization at the floorplan, which
 gives a tile of 93.581 x 74.584 um and a top outline of 432.54 x 216.27 um
 (93,546 um2, 2:1). A later change to the RTL needs a reason from a report, a
 review or a failing test.
+
+Two changes were made after the freeze, both for findings of run top-route-1.
+
+==================  ============================================  ======================================
+module              change                                        reason (run top-route-1)
+==================  ============================================  ======================================
+``mf_result``       Forms the record count, ``result_room`` and   slack: setup at SS from ``rec_tready``
+                    ``result_idle`` for both outcomes of the      (425 ps budget) through ten logic
+                    record handshake from registered state.       levels into ``result_room``,
+                    ``rec_tready`` with ``rec_tvalid`` only       ``result_idle`` and ``outstanding``,
+                    selects between them in front of each         -48.8 ps after global route
+                    register, and the port cycles are unchanged.
+``mf_record_fifo``  Forms the output queue's count, loads and     as above, for the same port
+                    data in the same way for a kept and a popped
+                    head.
+``mf_mbist``        Registers the MBIST status in ``clk``         crossings: the tck synchronizer
+                    (``status_crossing``).                        sampled decode and OR logic of
+                    ``u_mbist_status_sync`` samples only that     ``u_mbist``, which can glitch
+                    register and the busy flop, so MBIST_STATUS
+                    at the TAP follows one core cycle behind the
+                    STATUS register.
+==================  ============================================  ======================================
