@@ -48,7 +48,7 @@ module mf_result
   logic [5:1] active_pipe;
   logic [5:1] first_pipe;
   logic [5:1] marker_pipe;
-  logic [CHUNK_INDEX_BITS-1:0] index_pipe [1:4];
+  logic [4:1][CHUNK_INDEX_BITS-1:0] index_pipe;
   logic last_chunk;
   /* verilator lint_off UNUSEDSIGNAL */
   pass_tag_t pass_tag;

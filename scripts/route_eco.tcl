@@ -59,6 +59,10 @@ for {set round 0} {$round < 20 && $setup < $margin} {incr round} {
 }
 puts "route_eco: $swapped cells moved to LVT"
 
+# slew and capacitance on the extracted wires, for the record; a miss here goes back to
+# repair at global route
+report_check_types -max_slew -max_capacitance -violators
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]

@@ -3,6 +3,9 @@ source $::env(TOP_FUNC_SDC)
 # The flow leaves scan_en and test_mode free, so that repair buffers the scan enable and
 # fixes hold on the shift paths. Sign-off holds both by case analysis in each mode.
 unset_case_analysis [get_ports {test_mode scan_en}]
+# Both are static within each sign-off mode and change only between shift and capture,
+# so their paths get the whole cycle. With 300 ps of input delay, repair after the tree
+# chased the scan enable tree at 1,568 endpoints.
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 300 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]

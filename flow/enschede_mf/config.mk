@@ -82,8 +82,14 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/scripts/scan_stitch.tcl
 
 # setup repair with the top's registers clocked as late as the tiles' own
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
-export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 5
+
+# Margins for repair at the tree and at global route. Run top-route-1 came out 18.6 ps
+# short of setup and 4.2 ps short of hold at sign-off with 5 ps each, and 54 placement
+# buffers over the slew limit once their routed wires were extracted.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 # own trunk and tile branches, the register tree from the tree builder, then repair

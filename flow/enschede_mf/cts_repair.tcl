@@ -2,6 +2,47 @@ source $::env(TOP_FLOW)/tile_latency.tcl
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 
+# Long leaves
+# The trees below the clock gates are sparse, and the tree builder gave one leaf of the
+# record staging tree sinks 90 um from its buffer (90 ps of clock slew at TT in run
+# top-route-1). Sinks farther than leaf_reach from their buffer move to a copy of it,
+# placed at their centre and fed from the same net, so that they keep the leaf's depth.
+# Only register sinks move: the trunk and the tile branches are long on purpose.
+set leaf_reach 30.0
+set dbu [$block getDbUnitsPerMicron]
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set feed [[[$driver getInst] findITerm A] getNet]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(S?DFF|SDF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far] || $feed eq "NULL"} continue
+  set centre_x [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $far]))}]
+  set centre_y [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $far]))}]
+  set name clock_split_[incr split_leaves]
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+puts "cts_repair: $split_leaves clock leaves split beyond $leaf_reach um"
+
 # Balance
 # Each tile's registers are clocked at its clock pin plus the latency in its view, the
 # top's registers at their own clock pins. The tree builder balances neither the

@@ -94,6 +94,18 @@ set record_x [expr {$west_logic + [macro_width fakeram_256x64] + 0.54}]
 set record_y [expr {$::spine_bottom + ($::env(TOP_SPINE) - [macro_height fakeram7_256x32]) / 2}]
 place_on_grid $record $record_x $record_y MY 0.048
 
+# The router ran an M2 wire to 7 nm of window bank 1's obstruction (run top-route-1), so
+# M2 and M3 keep 0.2 um clear of every SRAM and its M4 pins are reached on M4 or from M5.
+set sram_clearance [expr {round(0.2 * $::dbu)}]
+foreach inst [list $bank0 $bank1 $stage $record] {
+  set box [$inst getBBox]
+  foreach layer {M2 M3} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] - $sram_clearance}] [expr {[$box yMin] - $sram_clearance}] \
+      [expr {[$box xMax] + $sram_clearance}] [expr {[$box yMax] + $sram_clearance}]
+  }
+}
+
 set merge_sites [list \
   "0/1 6/7" [block_boundary_x 1] \
   "1/2 5/6" [block_boundary_x 2] \
