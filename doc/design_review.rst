@@ -5,7 +5,8 @@ Before design work began, the plan was checked against the statement of work by
 working concrete cases through it. Each finding below was shown with a failing
 case, and the plan was changed as stated before any RTL was written. Findings
 DR-1 to DR-11 come from the first review, and R2-1 to R2-5 from a second
-reading of the corrected plan.
+reading of the corrected plan. F-1 to F-4 are design faults that sign-off found
+in the first routed top (run top-route-1), after the RTL freeze.
 
 Bench runs are runs of the top-level testbench selected with ``+test=NAME``.
 Flow runs are named by the stage that they reach. A flow run that has not been
@@ -157,3 +158,36 @@ made yet is named as the run that will cover the finding.
        nothing in flight. ``in_tready`` falls before the SRAM multiplexers
        switch.
      - tap_mbist
+   * - F-1
+     - ``rec_tready`` has a 425 ps input budget, and it passed ten logic
+       levels of ``mf_result`` into ``result_room``, ``result_idle`` and
+       ``outstanding``: -18.6 ps of setup at SS (sign-off slack).
+     - high
+     - Both outcomes of the record handshake are computed from registered
+       state, and the handshake drives only the last select in front of each
+       register. The record FIFO's output queue is built the same way.
+     - bench, mutants, latency, run top-route-2 (slack)
+   * - F-2
+     - The MBIST status reached the ``tck`` synchronizer through decode and OR
+       logic that can glitch (sign-off crossings).
+     - high
+     - The status word is registered in ``clk`` (``status_crossing``) ahead
+       of the synchronizer. The TAP sees it one cycle later.
+     - tap_mbist, run top-route-2 (crossings)
+   * - F-3
+     - Three unpacked register arrays (merge groups, window bank address,
+       slot counts) were inferred as memories and mapped back under other
+       names, so the formal comparison with the RTL matched 271 registers
+       to the wrong bits (sign-off rtl).
+     - medium
+     - The arrays are packed, and synthesis keeps every register's name.
+     - run top-route-2 (rtl)
+   * - F-4
+     - The buffers on the 1,024 bank pins in the bank select gap draw over
+       10 W/mm2 under M5 straps every 5.4 um: 2.68% of static drop at the
+       virus against 1.8% (sign-off ir).
+     - high
+     - M5 straps every 2.7 um, two more M6 pairs in each spine strip beside
+       the banks and three M7 pairs every 5.4 um. The flow's own estimate
+       reads 1.49% on the old layout with the new grid.
+     - run top-route-2 (ir)
