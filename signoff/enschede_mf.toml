@@ -5,7 +5,9 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "lite_clk"]]
 
-# scan ports outside shift, held to the input stream's budget
+# Scan ports carry data only in shift. In func and mbist they keep the input stream's
+# budget, and the SDC gives scan_in a second cycle, since scan_en low keeps every scan
+# flop on D.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist"]

@@ -36,11 +36,20 @@ set_input_delay {*}$core -min 0 [get_ports rec_tready]
 set_output_delay {*}$core -max 425 [get_ports {rec_tdata[*] rec_tlast rec_tvalid}]
 set_output_delay {*}$core -min 0 [get_ports {rec_tdata[*] rec_tlast rec_tvalid}]
 
-# scan ports, idle in this mode and held to the input stream's budget
+# scan ports
 set_input_delay {*}$core -max 380 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 380 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# The tester drives scan_in only in shift, and here scan_en is held low, so no scan flop
+# takes SI. A change on scan_in gets a second cycle for setup and keeps its hold edge.
+# Case analysis alone leaves these paths timed, because the kit's scan flops carry an SI
+# check without a condition beside the two that need SE high. Sign-off's rtl check of the
+# top and of the tile is the proof: with scan_en low it finds every register's next
+# state equal to the RTL's, and no register of the RTL reads scan_in.
+set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
 
 # axi4-lite
 set lite [at_mean_arrival lite_clk]

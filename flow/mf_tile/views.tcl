@@ -10,12 +10,13 @@ if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
 }
 
 # The constraints are read without the input driver, which write_timing_model would
-# count into every arc.
+# count into every arc. The flow's SDC leaves scan_en and test_mode free, so that the
+# view keeps their arcs for the top's shift mode.
 set ::tile_views 1
 if {$source ne "3_place"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(TILE_FUNC_SDC)
+read_sdc $::env(SDC_FILE)
 if {$source ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
@@ -24,5 +25,41 @@ if {$source ne "3_place"} {
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
 report_clock_latency -include_internal_latency
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# input slew
+# Every arc is a scalar. Setup is written at the slew limit that the view puts on its
+# inputs, the kit's own limit on the cells behind them, and hold at a sharp edge.
+set input_slew_limit 320
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk VDD VSS}} {
+    lappend data_inputs $port
+  }
+}
+set_input_transition -max $input_slew_limit $data_inputs
+set_input_transition -min 0 $data_inputs
+
+set lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $lib
+
+# The model carries no slew limit of its own, so the limit that its setup arcs were
+# written at is added to each data input.
+set channel [open $lib]
+set model [split [read $channel] "\n"]
+close $channel
+set limited {}
+set pin ""
+foreach line $model {
+  lappend limited $line
+  if {[regexp {^    pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {$pin ni {"" clk VDD VSS} && [string trim $line] eq "direction : input;"} {
+    lappend limited "      max_transition : $input_slew_limit;"
+    set pin ""
+  }
+}
+set channel [open $lib w]
+puts -nonewline $channel [join $limited "\n"]
+close $channel
+
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
