@@ -9,3 +9,8 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
+
+# Flat timing refers the port budgets to the mean arrival over every register, tiles
+# included, which sat about 17 ps after the top's own registers in run top-route-1, so
+# the scan outputs get 20 ps more hold to repair here.
+set_output_delay {*}$core -min -20 [get_ports {scan_out[*]}]
