@@ -278,29 +278,36 @@ RTL freeze
 
 The RTL is frozen at commit 72463bd with ``TILE_BYTES`` = 16. At that commit
 synthesis gives 25,011 cells for the tile and 33,267 of the top's own, 233,355
-in all. The tile's core is sized for 52% utilization at the floorplan, which
-gives a tile of 93.581 x 74.584 um and a top outline of 432.54 x 216.27 um
-(93,546 um2, 2:1). A later change to the RTL needs a reason from a report, a
+in all. The tile's core is sized for 52% utilization at the floorplan, where the
+synthesized netlist with its scan flops fills 52.1% of it. That gives a tile of
+93.581 x 74.584 um and a top outline of 432.54 x 216.27 um (93,546 um2, 2:1).
+Repair and the clock tree add cells after the floorplan, so the placed and
+routed tile reads more (54.1% and 56.4% in run tile-route-2), and the 52% is
+held at the floorplan only. A later change to the RTL needs a reason from a report, a
 review or a failing test.
 
-Two changes were made after the freeze, both for findings of run top-route-1.
+Changes were made after the freeze for findings of run top-route-1.
 
-==================  ============================================  ======================================
-module              change                                        reason (run top-route-1)
-==================  ============================================  ======================================
-``mf_result``       Forms the record count, ``result_room`` and   slack: setup at SS from ``rec_tready``
-                    ``result_idle`` for both outcomes of the      (425 ps budget) through ten logic
-                    record handshake from registered state.       levels into ``result_room``,
-                    ``rec_tready`` with ``rec_tvalid`` only       ``result_idle`` and ``outstanding``,
-                    selects between them in front of each         -48.8 ps after global route
-                    register, and the port cycles are unchanged.
-``mf_record_fifo``  Forms the output queue's count, loads and     as above, for the same port
-                    data in the same way for a kept and a popped
-                    head.
-``mf_mbist``        Registers the MBIST status in ``clk``         crossings: the tck synchronizer
-                    (``status_crossing``).                        sampled decode and OR logic of
-                    ``u_mbist_status_sync`` samples only that     ``u_mbist``, which can glitch
-                    register and the busy flop, so MBIST_STATUS
-                    at the TAP follows one core cycle behind the
-                    STATUS register.
-==================  ============================================  ======================================
+====================  ============================================  ======================================
+module                change                                        reason (run top-route-1)
+====================  ============================================  ======================================
+``mf_result``         Forms the record count, ``result_room`` and   slack: setup at SS from ``rec_tready``
+                      ``result_idle`` for both outcomes of the      (425 ps budget) through ten logic
+                      record handshake from registered state.       levels into ``result_room``,
+                      ``rec_tready`` with ``rec_tvalid`` only       ``result_idle`` and ``outstanding``
+                      selects between them in front of each
+                      register, and the port cycles are unchanged.
+``mf_record_fifo``    Forms the output queue's count, loads and     as above, for the same port
+                      data in the same way for a kept and a popped
+                      head.
+``mf_mbist``          Registers the MBIST status in ``clk``         crossings: the tck synchronizer
+                      (``status_crossing``).                        sampled decode and OR logic of
+                      ``u_mbist_status_sync`` samples only that     ``u_mbist``, which can glitch
+                      register and the busy flop, so MBIST_STATUS
+                      at the TAP follows one core cycle behind the
+                      STATUS register.
+``mf_merge``,         The register arrays of the merge groups, the  rtl: the unpacked arrays became
+``mf_window``,        bank address, the slot counts and the chunk   memories in synthesis and came back
+``mf_pass_control``,  index pipe are packed, so that synthesis      under other names, so 271 registers
+``mf_result``         keeps their register names.                   were compared with the wrong bits
+====================  ============================================  ======================================

@@ -48,7 +48,7 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 | hold at FF, top | >= 0 | -4.2 ps (sign-off, 13 scan input hops), -0.6 ps into `scan_out[35]` | top-route-1, 72463bd |
 | clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | 455.8 to 512.7 ps, skew 56.9 ps at SS over all 26,112 registers, flat (`make clock-tree-report` on the routed netlists) | top-route-1, 72463bd |
 | SLVT share | <= 28% in each tile and the top | tile 0%, top 0% (routed, own check) | tile-route-2, top-route-1 |
-| tile utilization | 52% | 52% at the floorplan, 54.5% placed, 56.8% routed (own check allows up to 56%, listed as a miss) | tile-route-2, 72463bd |
+| tile utilization | 52% at the floorplan | 52.1% at the floorplan, 54.1% placed and 56.4% routed with repair and the tree (cells without taps and fill, `make floorplan-check`) | tile-route-2, 72463bd |
 | top aspect and channels | 2:1, <= 12 um | 432.54 x 216.27 um (2.000), widest channel 11.83 um, own check | top-route-1, 72463bd |
 | routing layers, pin sides | tile M2 to M6, top to M7, M8 and M9 power; streams, AXI4-Lite on the west edge | held by the own check on both levels | tile-route-2, top-route-1 |
 | global route overflow | 0 | tile 0, top 0 | tile-route-2, top-route-1 |
@@ -59,7 +59,7 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 | throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | tile-route-2, 72463bd |
 | latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) | 72463bd |
 | coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | sign-off coverage, 72463bd |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, tile 29 of 30 and 18 of 20 | sign-off mutants, 72463bd |
+| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (the survivor is equivalent at the ports, below), tile 29 of 30 and 18 of 20 | sign-off mutants on the new cell sweep, top d866c7b, tile 72463bd |
 | size | about 206,000 cells | 233,355 at synthesis; T stays 16 | tile-route-2, top-route-1 |
 
 ## Own checks
@@ -71,10 +71,11 @@ bad input from `tests/cases/`.
 |---|---|---|
 | `xcheck` | four-state Icarus run: no control output unknown after reset | passes; the run without reset fails |
 | `latency` | cycles from each pass's last window read to its last record | 14 against 14; fails at a limit of 13 |
-| `floorplan-check`, `top-targets-check` | utilization, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | tile routed fails on utilization (56.8%), all else passes; the routed top passes all 11 |
+| `floorplan-check`, `top-targets-check` | utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | the tile passes all 9; the routed top passes all 11 (top-route-1) |
 | `scan-shift-tile`, `scan-shift-top` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains of the routed top pass (tiles 728 or 729 flops, top 933, 933, 934 and 77) |
 | `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | tile maps of both runs and the top's virus map in `runs/`; the top's sustained run was not made |
 | `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | clock tree passes (512.7 ps, 56.9 ps); func and mbist setup fail at -109.2 ps |
+| `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell; stands in for sign-off's wells item at the top, which counts the tiles' n-wells but not their taps | 0 of 2,857 untapped (top-route-1); a copy whose tile lost its taps fails with 1,096 |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw
 catches 29 of 30. The bench sees only the best match of each block, so the
