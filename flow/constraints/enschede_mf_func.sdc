@@ -48,8 +48,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # check without a condition beside the two that need SE high. Sign-off's rtl check of the
 # top and of the tile is the proof: with scan_en low it finds every register's next
 # state equal to the RTL's, and no register of the RTL reads scan_in.
-set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
-set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
+# The lite_clk chain is left out, since a multicycle into a clock of twice the period
+# moved its hold check a whole core cycle later.
+set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}] -to [get_clocks clk]
+set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}] -to [get_clocks clk]
 
 # axi4-lite
 set lite [at_mean_arrival lite_clk]
