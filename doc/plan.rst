@@ -374,6 +374,13 @@ platform's would give about 4% at the top, and the M8 and M9 mesh is sized
 for the virus density instead. The drop is expected to peak over the comparator arrays of
 T1 and T6, above the window banks.
 
+In the routed top of run top-route-1 the drop peaked instead in the bank
+select gap, where the buffers on the 1,024 bank pins draw over 10 W/mm2, at
+2.68% against 1.8%. The spine therefore carries two sets of 0.12 um M5 straps
+every 5.4 um (one rail every 2.7 um), two more M6 pairs in each spine strip
+beside the window banks, which cross no bank, and three M7 pairs every 5.4 um.
+Run top-route-2 read 1.35% with that grid.
+
 Vt mix
 ------
 

@@ -129,3 +129,14 @@ is the standard-cell area reported by the placer.
      - 1 (router)
      - 64,922 (cells and macros)
      - top-route-1.rst
+   * - top-route-2
+     - enschede_mf
+     - fc466ec
+     - GDS, route ECO and sign-off
+     - -49.1 (sign-off)
+     - -483 (sign-off)
+     - -1.1 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 65,031 (cells and macros)
+     - top-route-2.rst

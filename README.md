@@ -9,16 +9,19 @@ match record a block. Input arrives on 64-bit AXI4-Stream, records leave on
 the block. It is built in ASAP7 for 1.06 GHz (943 ps) and is hardened as two
 levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
-![Routed top, run top-route-1](runs/top-route-1.png)
+![Routed top, run top-route-2](runs/top-route-2.png)
 
 The design is **not signed off**. The tile passes sign-off whole
-(`SIGNOFF PASS mf_tile`, run tile-route-2). The top is routed to GDS with its
-scan chains and its own clock trunk (run top-route-1), and its whole sign-off
-run fails on setup (-18.6 ps), hold, slew, IR drop (2.68% against 1.8%), one
-crossing, unread inputs, well taps, one routing marker and the formal
-comparison with the RTL (`SIGNOFF FAIL enschede_mf`, 20 passed, drc and the
-levels check among them). Every failing sign-off item and own check is listed with its figure
-in `signoff/pending`.
+(`SIGNOFF PASS mf_tile`, run tile-route-2, repeated with the new testbench
+cases). The top was routed to GDS again after fixes for every miss of
+top-route-1 (run top-route-2). Its sign-off run passes the formal comparison
+with the RTL, crossings, structure, routing (no marker), IR drop (1.30%
+against 1.8%), bench, coverage, mutants and gatesim, and still misses setup
+(-49.1 ps on a tile lead into one merge group), hold (-1.1 ps on four hops),
+slew at eight tile inputs and buffers (up to 9 ps over 320 ps), and the wells
+item, which counts the tiles' n-wells without their taps (a fault of the
+command, with `make wells-check` standing in). Every failing sign-off item
+and own check is listed with its figure in `signoff/pending`.
 
 ## RTL freeze
 
@@ -28,7 +31,7 @@ need a reason from a report, a review or a failing test.
 | level | cells at synthesis | cells placed and routed | outline |
 |---|---|---|---|
 | `mf_tile` | 25,011 | 27,668 (tile-route-2) | 93.581 x 74.584 um, 6,980 um2 |
-| `enschede_mf`, own cells | 33,267 | 37,076 (top-route-1) | 432.54 x 216.27 um, 93,546 um2, 2.000:1 |
+| `enschede_mf`, own cells | 33,267 | 38,202 (top-route-2) | 432.54 x 216.27 um, 93,546 um2, 2.000:1 |
 | all levels | 233,355 | | |
 
 The tile's core is sized for 52% utilization at the floorplan, from its
@@ -43,24 +46,24 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 | target | specification | measured | run, RTL commit |
 |---|---|---|---|
 | core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | +9.87 ps (sign-off, extracted, after the route ECO) | tile-route-2, 72463bd |
-| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -18.6 ps (sign-off, 22 endpoints) after the route ECO, on `rec_tready` into the record count and a tile lead into the merge | top-route-1, 72463bd |
+| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -49.1 ps (sign-off, func and mbist, 5 endpoints) from a `g_tile[6]` lead through the merge into `g_merge[5]` group exit registers; the `rec_tready` paths of top-route-1 now pass | top-route-2, fc466ec |
 | hold at FF, tile | >= 0 | +4.6 ps (sign-off) | tile-route-2, 72463bd |
-| hold at FF, top | >= 0 | -4.2 ps (sign-off, 13 scan input hops), -0.6 ps into `scan_out[35]` | top-route-1, 72463bd |
-| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | 455.8 to 512.7 ps, skew 56.9 ps at SS over all 26,112 registers, flat (`make clock-tree-report` on the routed netlists) | top-route-1, 72463bd |
-| SLVT share | <= 28% in each tile and the top | tile 0%, top 0% (routed, own check) | tile-route-2, top-route-1 |
+| hold at FF, top | >= 0 | -1.1 ps (sign-off, 4 endpoints: three scan hops into the record staging and `bcast_tag[7]`) | top-route-2, fc466ec |
+| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | 472.0 to 524.2 ps, skew 52.2 ps at SS over all 26,116 registers, flat (`make clock-tree-report`, flow netlists and SPEFs) | top-route-2, fc466ec |
+| SLVT share | <= 28% in each tile and the top | tile 0%, top 0% (routed, own check) | tile-route-2, top-route-2 |
 | tile utilization | 52% at the floorplan | 52.1% at the floorplan, 54.1% placed and 56.4% routed with repair and the tree (cells without taps and fill, `make floorplan-check`) | tile-route-2, 72463bd |
-| top aspect and channels | 2:1, <= 12 um | 432.54 x 216.27 um (2.000), widest channel 11.83 um, own check | top-route-1, 72463bd |
-| routing layers, pin sides | tile M2 to M6, top to M7, M8 and M9 power; streams, AXI4-Lite on the west edge | held by the own check on both levels | tile-route-2, top-route-1 |
-| global route overflow | 0 | tile 0, top 0 | tile-route-2, top-route-1 |
+| top aspect and channels | 2:1, <= 12 um | 432.54 x 216.27 um (2.000), widest channel 11.83 um, own check | top-route-2, fc466ec |
+| routing layers, pin sides | tile M2 to M6, top to M7, M8 and M9 power; streams, AXI4-Lite on the west edge | held by the own check on both levels | tile-route-2, top-route-2 |
+| global route overflow | 0 | tile 0, top 0 | tile-route-2, top-route-2 |
 | flat timing | setup at SS, hold at FF, every mode | func and mbist -109.2 ps at SS on `scan_in` into tiles 2 and 3, shift +564.5 ps (`make flat-timing`) | top-route-1, 72463bd |
-| DRC | no class beyond a stock block's | sign-off drc passes on both levels; the top's router left one M2 spacing marker at a window bank pin | tile-route-2, top-route-1 |
+| DRC | no class beyond a stock block's | tile: sign-off drc passes; top: detailed route ended with no violation and sign-off routing passes, sign-off drc passes (0 markers outside the rules that stock blocks break) | tile-route-2, top-route-2 |
 | IR drop, tile | 0.6% at the virus (3% at 1.25 x, shared out) | virus 0.587% (VDD), sustained 0.267% (sign-off) | tile-route-2, 72463bd |
-| IR drop, top | 1.8% at the virus | 2.68% VDD, 2.38% VSS (sign-off, virus); the flow's own analysis read 1.44% | top-route-1, 72463bd |
-| throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | tile-route-2, 72463bd |
-| latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) | 72463bd |
-| coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | sign-off coverage, 72463bd |
-| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (the survivor is equivalent at the ports, below), tile 29 of 30 and 18 of 20 | sign-off mutants on the new cell sweep, top d866c7b, tile 72463bd |
-| size | about 206,000 cells | 233,355 at synthesis; T stays 16 | tile-route-2, top-route-1 |
+| IR drop, top | 1.8% at the virus | 1.30% VDD (9.12 mV), 1.35% VSS (9.42 mV), sign-off at the virus; the sustained run had not finished when this table was written | top-route-2, fc466ec |
+| throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | top-route-2, fc466ec |
+| latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) | fc466ec |
+| coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | sign-off coverage, top-route-2 (fc466ec) and tile (72463bd) |
+| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (the survivor is equivalent at the ports, below), tile 29 of 30 and 18 of 20 | sign-off mutants, top-route-2 (fc466ec) and tile (72463bd) |
+| size | about 206,000 cells | 218,823 placed and routed over both levels (sign-off), 233,355 at synthesis of 72463bd; T stays 16 | tile-route-2, top-route-2 |
 
 ## Own checks
 
@@ -71,11 +74,11 @@ bad input from `tests/cases/`.
 |---|---|---|
 | `xcheck` | four-state Icarus run: no control output unknown after reset | passes; the run without reset fails |
 | `latency` | cycles from each pass's last window read to its last record | 14 against 14; fails at a limit of 13 |
-| `floorplan-check`, `top-targets-check` | utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | the tile passes all 9; the routed top passes all 11 (top-route-1) |
-| `scan-shift-tile`, `scan-shift-top` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains of the routed top pass (tiles 728 or 729 flops, top 933, 933, 934 and 77) |
-| `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | tile maps of both runs and the top's virus map in `runs/`; the top's sustained run was not made |
-| `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | clock tree passes (512.7 ps, 56.9 ps); func and mbist setup fail at -109.2 ps |
-| `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell; stands in for sign-off's wells item at the top, which counts the tiles' n-wells but not their taps | 0 of 2,857 untapped (top-route-1); a copy whose tile lost its taps fails with 1,096 |
+| `floorplan-check`, `top-targets-check` | utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | the tile passes all 9; the routed top passes all 11 (top-route-2) |
+| `scan-shift-tile`, `scan-shift-top` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains of the routed top pass (top-route-2: tiles 728 or 729 flops, top 934, 935, 935 and 77) |
+| `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | tile maps of both runs and the top's virus map of top-route-2 in `runs/`; the top's sustained run had not finished when this table was written |
+| `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | clock tree passes (524.2 ps, 52.2 ps); func and mbist setup fail at -34.1 ps on the merge path, func hold at -1.1 ps (top-route-2) |
+| `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell; stands in for sign-off's wells item at the top, which counts the tiles' n-wells but not their taps | 0 of 2,857 untapped (top-route-2); a copy whose tile lost its taps fails with 1,096 |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw
 catches 29 of 30. The bench sees only the best match of each block, so the
