@@ -130,9 +130,12 @@ bank select gap again, now at 9.12 mV (1.30%). Each step of the scale is
 
 .. image:: top-route-2-ir-VDD.png
 
-The VSS map is ``top-route-2-ir-VSS.png``. The sustained workload's power and IR run
-(``-D workload=workload``) was started and had not finished when this record
-was written.
+The VSS map is ``top-route-2-ir-VSS.png``. The sustained workload's power and IR
+run (``-D workload=workload``, ``build/signoff/enschede_mf_sustained``) gave
+255.8 mW and 1.33% (9.35 mV on VSS, 9.02 mV on VDD). It is close to the virus
+figure because each tile counts with the 26.5 mW of its own virus run, which
+sign-off takes for a hard block. Its maps are
+``top-route-2-ir-sustained_VDD.png`` and ``top-route-2-ir-sustained_VSS.png``.
 
 Own checks on the routed top
 ----------------------------
@@ -146,8 +149,9 @@ Own checks on the routed top
 - ``make flat-timing`` (flow netlists and SPEFs): func and mbist setup -34.1 ps
   at SS (13 endpoints, the ``g_merge[5]`` paths), shift +769.9 ps; func hold
   -1.1 ps at FF (4 endpoints, the same as sign-off's). The ``scan_in`` paths
-  of top-route-1 (-109.2 ps) are gone. The shift and mbist sessions at FF had
-  not finished when this record was written.
+  of top-route-1 (-109.2 ps) are gone. Shift hold -0.8 ps at FF on one
+  endpoint. The mbist session at FF had not finished when this record was
+  written.
 
 Not done in this run
 --------------------

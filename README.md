@@ -58,7 +58,7 @@ recorded in `runs/` (`runs/index.rst` is the table of runs).
 | flat timing | setup at SS, hold at FF, every mode | func and mbist -109.2 ps at SS on `scan_in` into tiles 2 and 3, shift +564.5 ps (`make flat-timing`) | top-route-1, 72463bd |
 | DRC | no class beyond a stock block's | tile: sign-off drc passes; top: detailed route ended with no violation and sign-off routing passes, sign-off drc passes (0 markers outside the rules that stock blocks break) | tile-route-2, top-route-2 |
 | IR drop, tile | 0.6% at the virus (3% at 1.25 x, shared out) | virus 0.587% (VDD), sustained 0.267% (sign-off) | tile-route-2, 72463bd |
-| IR drop, top | 1.8% at the virus | 1.30% VDD (9.12 mV), 1.35% VSS (9.42 mV), sign-off at the virus; the sustained run had not finished when this table was written | top-route-2, fc466ec |
+| IR drop, top | 1.8% at the virus | 1.30% VDD (9.12 mV), 1.35% VSS (9.42 mV), sign-off at the virus; sustained 1.33% (9.35 mV, VSS) at 255.8 mW, with each tile counted at its virus power | top-route-2, fc466ec |
 | throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | top-route-2, fc466ec |
 | latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) | fc466ec |
 | coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | sign-off coverage, top-route-2 (fc466ec) and tile (72463bd) |
@@ -76,7 +76,7 @@ bad input from `tests/cases/`.
 | `latency` | cycles from each pass's last window read to its last record | 14 against 14; fails at a limit of 13 |
 | `floorplan-check`, `top-targets-check` | utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | the tile passes all 9; the routed top passes all 11 (top-route-2) |
 | `scan-shift-tile`, `scan-shift-top` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains of the routed top pass (top-route-2: tiles 728 or 729 flops, top 934, 935, 935 and 77) |
-| `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | tile maps of both runs and the top's virus map of top-route-2 in `runs/`; the top's sustained run had not finished when this table was written |
+| `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | maps of both runs at both levels in `runs/` (tile-route-2, top-route-2) |
 | `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | clock tree passes (524.2 ps, 52.2 ps); func and mbist setup fail at -34.1 ps on the merge path, func hold at -1.1 ps (top-route-2) |
 | `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell; stands in for sign-off's wells item at the top, which counts the tiles' n-wells but not their taps | 0 of 2,857 untapped (top-route-2); a copy whose tile lost its taps fails with 1,096 |
 
