@@ -67,7 +67,10 @@ already inside its side of each budget.
 Inputs are timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded by
 5 fF. A long route to a neighbour therefore needs a buffer near the pin.
 The scan ports keep the input stream's budget in functional mode, where they
-are idle.
+are idle. A change on ``scan_in`` there is given a second core cycle into the
+``clk`` chains, because ``scan_en`` low keeps every scan flop on its data
+input, so the tester and the chip's scan router may change ``scan_in`` at any
+time outside shift.
 
 Clocks
 ------
