@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# threads of each level's flow, pinned, since detailed routing differs with their number
+TILE_CORES ?= 6
+TOP_CORES ?= 12
 PYTHON_EXE ?= /opt/eda/bin/python3
 export FLOW_HOME PYTHON_EXE
 
@@ -8,17 +10,17 @@ export FLOW_HOME PYTHON_EXE
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # the flow's own makefile runs serially, since its floorplan step writes files that no rule names
-ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DONT_USE_CELLS="$(DONT_USE)"
 
 TILE_CONFIG = $(CURDIR)/flow/mf_tile/config.mk
 TILE_WORK = $(CURDIR)/build/flow_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/mf_tile/base
-TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
+TILE_FLOW = $(ORFS) NUM_CORES=$(TILE_CORES) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
 
 TOP_CONFIG = $(CURDIR)/flow/enschede_mf/config.mk
 TOP_WORK = $(CURDIR)/build/flow_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/enschede_mf/base
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
+TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 
 .PHONY: all signoff tile-synth tile-floorplan tile-place tile-cells tile-abstract tile-early \
         tile-cts tile-cts-views tile-grt tile-route tile-gds tile-views \
@@ -135,21 +137,12 @@ ci-tile: tile-early floorplan-check
 
 ci-top: top-early
 
-# the routed tile and its views come first, so that the top reads them
 # Every level is rebuilt to GDS, the tile first so that the top reads its routed views,
-# and then sign-off and the own checks run. A failing check does not stop the others,
-# and the target fails at the end if any did.
-OWN_CHECKS = xcheck latency floorplan-check top-targets-check scan-shift ir-maps flat-timing clock-tree-report wells-check
+# and then sign-off (plain with --record, and --release) and the own checks run, in the
+# order that scripts/signoff_all.sh gives, which lists the own checks. A failing check does not stop the others, and
+# the target fails at the end if any did.
 signoff:
-	$(MAKE) tile-views
-	$(MAKE) top-gds TILE_DEPS=
-	status=0; \
-	signoff run signoff/mf_tile.toml || status=1; \
-	signoff run signoff/enschede_mf.toml || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check TILE_DEPS= TILE_TARGETS_STAGE=6_final TOP_TARGETS_STAGE=6_final || status=1; \
-	done; \
-	exit $$status
+	scripts/signoff_all.sh
 
 # top floorplan, placement, congestion and bump list
 .PHONY: top-floorplan top-place top-place-report top-congestion top-bumps \

@@ -9,6 +9,10 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
+# Their setup paths are false in every sign-off mode, where case analysis holds both
+# constant; left in, the tiles' scan_en arcs (82 ps short in run top-route-2) were the worst
+# paths of every repair. Their hold paths stay.
+set_false_path -setup -from [get_ports {test_mode scan_en}]
 
 # Flat timing refers the port budgets to the mean arrival over every register, tiles
 # included, which sat about 17 ps after the top's own registers in run top-route-1, so

@@ -85,10 +85,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
 # Margins for repair at the tree and at global route. Run top-route-1 came out 18.6 ps
 # short of setup and 4.2 ps short of hold at sign-off with 5 ps each, and 54 placement
-# buffers over the slew limit once their routed wires were extracted.
+# buffers over the slew limit once their routed wires were extracted. Run top-route-2,
+# with 10 ps and a slew margin of 20%, came out 1.1 ps short of hold on four scan hops and
+# had 8 pins up to 329 ps, buffers driving 120 to 160 um of routed wire.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
-export SLEW_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 
 # clock tree

@@ -5,12 +5,17 @@ set block [ord::get_db_block]
 # Long leaves
 # The trees below the clock gates are sparse, and the tree builder gave one leaf of the
 # record staging tree sinks 90 um from its buffer (90 ps of clock slew at TT in run
-# top-route-1). Sinks farther than leaf_reach from their buffer move to a copy of it,
-# placed at their centre and fed from the same net, so that they keep the leaf's depth.
+# top-route-1). Sinks farther than leaf_reach from their buffer move to copies of it,
+# placed at their centres and fed from the same net, so that they keep the leaf's depth.
 # Only register sinks move: the trunk and the tile branches are long on purpose.
 set leaf_reach 30.0
 set dbu [$block getDbUnitsPerMicron]
 set split_leaves 0
+proc distance {a b} {
+  lassign [[$a getInst] getLocation] ax ay
+  lassign [[$b getInst] getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -26,19 +31,38 @@ foreach net [$block getNets] {
     }
   }
   if {![llength $far] || $feed eq "NULL"} continue
-  set centre_x [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $far]))}]
-  set centre_y [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $far]))}]
-  set name clock_split_[incr split_leaves]
-  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
-  $buffer setLocation $centre_x $centre_y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $output
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $output
+  # The far sinks can lie on both sides of the buffer (one copy at their common centre
+  # left a sink 92 um away in run top-route-2), so they are taken in clusters: the sink
+  # farthest from the buffer and every far sink within leaf_reach of it, until none is left.
+  set far [lmap pair [lsort -integer -decreasing -index 0 [lmap iterm $far {list [distance $iterm $driver] $iterm}]] {
+    lindex $pair 1
+  }]
+  while {[llength $far]} {
+    set seed [lindex $far 0]
+    set cluster {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance $iterm $seed] <= $leaf_reach * $dbu} {
+        lappend cluster $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set centre_x [expr {round([tcl::mathop::+ {*}[lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $cluster]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}[lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $cluster]))}]
+    set name clock_split_[incr split_leaves]
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $output
+    }
   }
 }
 puts "cts_repair: $split_leaves clock leaves split beyond $leaf_reach um"
@@ -158,13 +182,40 @@ proc leaf_means {branches} {
   return $means
 }
 
+# Useful skew
+# The tile exit and lead outputs reach the merge group registers through sixteen logic
+# levels, which missed setup by up to 49.1 ps at SS in run top-route-2 (g_tile[6] into
+# g_merge[5]), while the merge's own second stage held 9 to 61 ps and the paths out of its
+# result registers at least 142 ps (16.5 ps for g_merge[0], into the record FIFO SRAM).
+# So each merge but the first is clocked later as a whole, at both of its clock gates: the
+# tile-to-group stage gains the delay, its second stage keeps its slack and the paths out
+# of it give the delay up. A branch whose clock gate instance matches a pattern is padded
+# to the latest leaf plus its delay (ps).
+set ::useful_skew [list \
+  {u_result/g_merge\[5\].u_merge/*} 70.0 \
+  {u_result/g_merge\[[1-6]\].u_merge/*} 50.0]
+proc branch_lateness {branch} {
+  # the database keeps the brackets of instance names escaped
+  set name [string map {\\ {}} [[$branch getInst] getName]]
+  foreach {pattern delay} $::useful_skew {
+    if {[string match $pattern $name]} {
+      return $delay
+    }
+  }
+  return 0.0
+}
+
 # The latest leaf sets the target once, so that padding does not chase its own load. Each
 # branch is first padded until its latest leaf meets it, then each leaf on its own.
 lassign [clock_leaves slow] branches lite
 set latest [tcl::mathfunc::max {*}[dict values [leaf_means $branches]]]
 set padded 0
 dict for {branch leaves} $branches {
-  set count [expr {int(($latest - [tcl::mathfunc::max {*}[lmap {leaf times} $leaves {mean $times}]]) / $stage)}]
+  set delay [branch_lateness $branch]
+  if {$delay > 0} {
+    puts [format "cts_repair: %s clocked %.1f ps late" [[$branch getInst] getName] $delay]
+  }
+  set count [expr {int(($latest + $delay - [tcl::mathfunc::max {*}[lmap {leaf times} $leaves {mean $times}]]) / $stage)}]
   if {$count > 0} {
     delay_ahead_of [list $branch] $count
     incr padded
@@ -173,10 +224,23 @@ dict for {branch leaves} $branches {
 puts [format "cts_repair: %d branches padded towards %.1f ps" $padded $latest]
 lassign [clock_leaves slow] branches lite
 set before [leaf_means $branches]
+# each leaf's target, from its branch
+proc leaf_targets {branches latest} {
+  set targets {}
+  dict for {branch leaves} $branches {
+    set delay [branch_lateness $branch]
+    foreach leaf [dict keys $leaves] {
+      dict set targets $leaf [expr {$latest + $delay}]
+    }
+  }
+  return $targets
+}
+set targets [leaf_targets $branches $latest]
 for {set round 0} {$round < 6} {incr round} {
   set added {}
   dict for {leaf time} $before {
-    set count [expr {round(($latest - $time) / $stage)}]
+    set target [expr {[dict exists $targets $leaf] ? [dict get $targets $leaf] : $latest}]
+    set count [expr {round(($target - $time) / $stage)}]
     if {$count > 0} {
       delay_ahead_of [list $leaf] $count
       dict set added $leaf $count
