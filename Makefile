@@ -210,6 +210,18 @@ xcheck:
 latency:
 	scripts/latency.sh
 
+# Every match bit and run counter of the tiles must toggle in each cycle of the virus
+# run's window. The sustained run, measured the same way, must fail, and a run that
+# can't be measured exits with 2, which is no such failure.
+.PHONY: virus-toggle
+TOGGLE_DIR = $(CURDIR)/build/virus_toggle
+virus-toggle:
+	mkdir -p $(TOGGLE_DIR)
+	$(PYTHON_EXE) scripts/virus_toggle.py workload > $(TOGGLE_DIR)/workload.log; status=$$?; \
+	  cat $(TOGGLE_DIR)/workload.log; test $$status -eq 1
+	grep -q '^TOGGLE FAIL workload: ' $(TOGGLE_DIR)/workload.log
+	$(PYTHON_EXE) scripts/virus_toggle.py virus
+
 # scan shift through every chain of the routed netlists; the tile's netlist with one SI
 # left open must fail on its trace, and with one SE tied low on its simulation
 .PHONY: scan-shift scan-shift-tile scan-shift-top
@@ -290,6 +302,18 @@ ir-maps:
 	    done; \
 	  done; \
 	done
+
+# Sign-off holds each level to its own share and never adds them. Here the worst drops
+# of tile and top at the virus are added per rail, taken at 1.25 times the power and
+# held to 3%. The hand-written pair of reports must fail on VDD.
+.PHONY: ir-budget
+IR_BUDGET_DIR = $(CURDIR)/build/ir_budget
+ir-budget:
+	mkdir -p $(IR_BUDGET_DIR)
+	$(PYTHON_EXE) scripts/ir_budget.py tests/cases/ir_budget_bad_tile.json tests/cases/ir_budget_bad_top.json \
+	  > $(IR_BUDGET_DIR)/bad.log; status=$$?; cat $(IR_BUDGET_DIR)/bad.log; test $$status -eq 1
+	grep -qE '^VDD +0\.5500 +1\.9500 +2\.5000 +3\.1250 +FAIL$$' $(IR_BUDGET_DIR)/bad.log
+	$(PYTHON_EXE) scripts/ir_budget.py build/signoff/mf_tile/report.json build/signoff/enschede_mf/report.json
 
 # early static IR estimate on the placed tile and top, with maps in build/ir
 .PHONY: ir-estimate

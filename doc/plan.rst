@@ -355,9 +355,14 @@ x = 41.81 + 50i and y = 33.41 + 50j um. Each bump feeds the M9 straps under it,
 and those points are the IR sources at the top.
 
 The limit is a static drop of 3% per rail at 1.25 times the power-virus power.
-Static drop scales with current, so the analysis runs the virus itself against
-3% / 1.25 = 2.4%. The drops of the two levels add, and the budget is split
-between them.
+The grid is a resistive network and the cells draw their current at the
+nominal supply, so the static drop is proportional to the power. The analysis
+therefore runs the virus itself against 3% / 1.25 = 2.4%. A cell in a tile
+sees the top's drop at the tile's M6 pins and the tile's own drop below them,
+so the drops of the two levels add and the 2.4% is split between them. The top
+takes three quarters because it carries the current of all eight tiles and the
+SRAMs from the bumps down to M7, while a tile draws about a tenth of the virus
+power from pins over its own outline.
 
 =====  ======  ==================  ==============================================
 level  budget  at 0.63 V           measured from
@@ -366,6 +371,11 @@ tile   0.6%    3.8 mV              the tile's M6 power pins
 top    1.8%    11.3 mV             the bumps to the tile pins and the top's cells
 total  2.4%    15.1 mV
 =====  ======  ==================  ==============================================
+
+Sign-off holds each level to its own share only. ``make ir-budget`` adds the
+worst tile drop and the worst top drop of each rail at the virus, multiplies
+the sum by 1.25 and holds it to 3%. The worst points of the two levels need
+not coincide, so the sum is an upper bound on the drop at any cell.
 
 The analysis counts 6 mW for each window bank and 3 mW for each other SRAM on
 top of its Liberty power, 18 mW in all. The virus is estimated at about 220 mW
@@ -379,7 +389,15 @@ select gap, where the buffers on the 1,024 bank pins draw over 10 W/mm2, at
 2.68% against 1.8%. The spine therefore carries two sets of 0.12 um M5 straps
 every 5.4 um (one rail every 2.7 um), two more M6 pairs in each spine strip
 beside the window banks, which cross no bank, and three M7 pairs every 5.4 um.
-Run top-route-2 read 1.35% with that grid.
+Run top-route-2 read 1.35% with that grid. With the tile of run tile-route-2
+the two levels add up as follows, against the limit of 3%.
+
+====  ======  ======  ======  ==========
+rail  tile    top     sum     sum x 1.25
+====  ======  ======  ======  ==========
+VDD   0.587%  1.303%  1.890%  2.363%
+VSS   0.496%  1.346%  1.842%  2.302%
+====  ======  ======  ======  ==========
 
 Vt mix
 ------

@@ -273,6 +273,33 @@ while another is pending or running is ignored. While a request is pending,
 ``in_tready`` is low outside an open stream, so that a new stream waits for the
 run and cannot hold it off.
 
+Power-virus workload
+--------------------
+
+The virus run of the testbench (``+test=virus``) gives the activity for
+sign-off power and IR drop. Its stream alternates groups of 32 bytes of 0x00
+and 0xFF, so each tile holds a block of one value while the window chunks
+alternate between the two. Over the window that the run prints
+(``FIGURE virus_from_ns`` to ``FIGURE virus_to_ns``) the shares below are
+counted between consecutive cycles.
+
+============================  ===========================================  ========
+share                         signals at T = 16                            required
+============================  ===========================================  ========
+match bits that toggle        ``match`` of each tile, 4,096 bits           100%
+run counters that change      ``value_q`` of ``mf_tile_runs``, 4,096       100%
+                              counters of 1 to 5 bits
+run counter bits that toggle  the same counters, 13,824 bits               reported
+============================  ===========================================  ========
+
+The requirement binds the share of run counters whose value changes and not
+the share of their bits, because a run counter is zero whenever its match bit
+is clear, so with the match bit toggling it alternates between zero and its
+run, which sets all of its bits only where the run is all ones. The check
+``make virus-toggle`` measures the three shares from a dump of these signals.
+The sustained workload (``+test=workload``) is measured over its own window in
+the same way and must fail.
+
 RTL freeze
 ----------
 

@@ -129,7 +129,9 @@ def workload():
 
 def virus():
     case = Case("virus")
-    data = bytes(0x00 if (i // 32) % 2 == 0 else 0xFF for i in range(40 * PASS_BYTES))
+    # two passes beyond the last one that the bench times, so that the tiles stay busy to
+    # the end of the measured window
+    data = bytes(0x00 if (i // 32) % 2 == 0 else 0xFF for i in range(42 * PASS_BYTES))
     case.stream(beats_from_bytes(data))
     return case
 

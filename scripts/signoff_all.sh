@@ -34,11 +34,11 @@ wait $tile
 # the top's sign-off reads the tile's; the checks that read neither run beside it
 step top-signoff signoff run signoff/enschede_mf.toml -j 8 --record &
 top=$!
-for check in xcheck latency floorplan-check top-targets-check scan-shift wells-check; do
+for check in xcheck latency virus-toggle floorplan-check top-targets-check scan-shift wells-check; do
   step "$check" make "$check" $make_args
 done
 wait $top
-for check in flat-timing clock-tree-report ir-maps "$@"; do
+for check in flat-timing clock-tree-report ir-maps ir-budget "$@"; do
   step "$check" make "$check" $make_args
 done
 step top-release signoff run signoff/enschede_mf.toml -j 12 --release --out build/signoff/enschede_mf_release

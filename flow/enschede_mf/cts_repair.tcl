@@ -190,10 +190,12 @@ proc leaf_means {branches} {
 # So each merge but the first is clocked later as a whole, at both of its clock gates: the
 # tile-to-group stage gains the delay, its second stage keeps its slack and the paths out
 # of it give the delay up. A branch whose clock gate instance matches a pattern is padded
-# to the latest leaf plus its delay (ps).
+# to the latest leaf plus its delay (ps). The delays are bounded by the skew of 100 ps over
+# tiles and top, since the tiles at the ends of the spine are clocked about 30 ps before
+# the latest leaf (70 ps on g_merge[5] gave 111.5 ps at SS on the placed top).
 set ::useful_skew [list \
-  {u_result/g_merge\[5\].u_merge/*} 70.0 \
-  {u_result/g_merge\[[1-6]\].u_merge/*} 50.0]
+  {u_result/g_merge\[5\].u_merge/*} 50.0 \
+  {u_result/g_merge\[[1-6]\].u_merge/*} 35.0]
 proc branch_lateness {branch} {
   # the database keeps the brackets of instance names escaped
   set name [string map {\\ {}} [[$branch getInst] getName]]
