@@ -202,6 +202,64 @@ top-bumps: top-floorplan
 	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_OUT=flow/enschede_mf/bumps.toml \
 	  openroad -no_init -exit scripts/top_bumps.tcl
 
+# Hand-off views of both levels from the databases that sign-off read, with sign-off's
+# extraction. The tile's Liberty views and abstract are those that the top was signed off
+# with. The top's are written one corner a session, since with several corners loaded
+# every view gets the slow clock to output. Its configuration names no typical libraries,
+# so that session is given them.
+.PHONY: views
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_THREADS ?= 4
+SIGNOFF_DIR = $(CURDIR)/build/signoff
+TOP_VIEWS = $(ORFS) NUM_CORES=$(VIEWS_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/enschede_mf/views.tcl \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(TILE_VIEWS)/mf_tile_typical.lib'
+VIEWS_TOP_SESSION = flow/enschede_mf/views.tcl on $(SIGNOFF_DIR)/enschede_mf/layout/final.odb \
+  (sign-off's export of $(TOP_RESULTS)/6_final.odb)
+VIEWS_REPORTS = $(SIGNOFF_DIR)/mf_tile/report.json $(SIGNOFF_DIR)/enschede_mf/report.json
+VIEWS_MANIFEST = $(PYTHON_EXE) scripts/views_manifest.py
+# a view and its source, noted for the manifest: level, name, source
+view_source = printf '%s\t%s\n' $(2) "$(3)" >> $(VIEWS_DIR)/$(1)/sources.txt
+view_copy = cp $(3) $(VIEWS_DIR)/$(1)/$(2) && $(call view_source,$(1),$(2),$(3))
+
+views:
+	rm -rf $(VIEWS_DIR)/mf_tile $(VIEWS_DIR)/enschede_mf $(VIEWS_DIR)/logs
+	mkdir -p $(VIEWS_DIR)/mf_tile $(VIEWS_DIR)/enschede_mf $(VIEWS_DIR)/logs
+
+	$(call view_copy,mf_tile,mf_tile.gds,$(TILE_RESULTS)/6_final.gds)
+	$(call view_copy,mf_tile,mf_tile.lef,$(TILE_RESULTS)/mf_tile.lef)
+	$(call view_copy,mf_tile,mf_tile.v,$(TILE_RESULTS)/6_final.v)
+	for corner in slow typical fast; do \
+	  $(call view_copy,mf_tile,mf_tile_$$corner.lib,$(TILE_RESULTS)/mf_tile_$$corner.lib) || exit 1; \
+	done
+	for corner in SS TT FF; do \
+	  $(call view_copy,mf_tile,mf_tile_$$corner.spef,$(SIGNOFF_DIR)/mf_tile/parasitics/$$corner.spef) || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(call view_copy,mf_tile,mf_tile_$$mode.sdc,flow/constraints/mf_tile_$$mode.sdc) || exit 1; \
+	done
+	$(VIEWS_MANIFEST) $(VIEWS_DIR)/mf_tile $(CURDIR) $(VIEWS_REPORTS)
+
+	$(call view_copy,enschede_mf,enschede_mf.gds,$(TOP_RESULTS)/6_final.gds)
+	$(call view_copy,enschede_mf,enschede_mf.v,$(TOP_RESULTS)/6_final.v)
+	for corner in SS TT FF; do \
+	  $(call view_copy,enschede_mf,enschede_mf_$$corner.spef,$(SIGNOFF_DIR)/enschede_mf/parasitics/$$corner.spef) || exit 1; \
+	done
+	for mode in func shift mbist; do \
+	  $(call view_copy,enschede_mf,enschede_mf_$$mode.sdc,flow/constraints/enschede_mf_$$mode.sdc) || exit 1; \
+	done
+	for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%:*}; extraction=$(SIGNOFF_DIR)/enschede_mf/parasitics/$${pair#*:}.spef; \
+	  log=$(VIEWS_DIR)/logs/enschede_mf_$$corner.log; \
+	  test -f $$extraction || { echo "$$extraction is missing"; exit 1; }; \
+	  $(TOP_VIEWS) CORNERS=$$corner VIEWS_ODB=$(SIGNOFF_DIR)/enschede_mf/layout/final.odb \
+	    VIEWS_SPEF=$$extraction VIEWS_OUT=$(VIEWS_DIR)/enschede_mf \
+	    RUN_LOG_NAME_STEM=views_$$corner > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  $(call view_source,enschede_mf,enschede_mf_$$corner.lib,$(VIEWS_TOP_SESSION) with $$extraction); \
+	done
+	$(call view_source,enschede_mf,enschede_mf.lef,$(VIEWS_TOP_SESSION))
+	$(VIEWS_MANIFEST) $(VIEWS_DIR)/enschede_mf $(CURDIR) $(VIEWS_REPORTS)
+
 # own checks that signoff does not make
 .PHONY: xcheck latency
 xcheck:

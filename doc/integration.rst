@@ -2,11 +2,84 @@ Enschede-MF integration
 =======================
 
 Enschede-MF is delivered as one hard block, ``enschede_mf``, with an outline of
-433.62 x 216.81 um. It contains eight placed copies of the hardened tile ``mf_tile``
-and four SRAMs. All signal pins are on the west edge, and ``clk`` and
-``s_axil_aclk`` enter at the southwest corner. Supply comes from bumps over
+432.54 x 216.27 um. It contains eight placed copies of the hardened tile
+``mf_tile`` and four SRAMs. All signal pins are on the west edge, and ``clk``
+and ``s_axil_aclk`` enter at the southwest corner. Supply comes from bumps over
 the whole outline. Port functions and the register map are given in the
 interface, and record and stream rules in the specification.
+
+The block is not yet signed off. The tile passes sign-off (run tile-route-2).
+Sign-off of the top in run top-route-2 is open on setup (-49.1 ps at SS in func
+and mbist), hold (-1.1 ps at FF on four endpoints), clock slew at one pin,
+slew at eight pins and the wells item, as listed in ``signoff/pending``. The
+views and figures below come from those two runs.
+
+Hand-off views
+--------------
+
+``make views`` copies or writes the views of both levels into
+``build/views/mf_tile`` and ``build/views/enschede_mf``, from the databases
+that sign-off read and from the extraction made by sign-off. Each folder has a
+``manifest.txt`` that gives every file with its size, digest and source, and
+the sign-off verdict of each level. The target fails when an input is missing
+or when a database differs from the one that sign-off recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - view
+     - corner or mode
+     - how it was made
+   * - GDS
+     - none
+     - The final layout of each level from the flow. The top contains the
+       tiles. The ``fakeram`` SRAMs have no layout in the kit, so their cells
+       are empty in the GDS of the top.
+   * - LEF abstract
+     - none
+     - Written for the top by ``flow/enschede_mf/views.tcl`` from the routed
+       database (``write_abstract_lef -bloat_occupied_layers``), with the
+       signal pins on M4, supply pins on the M9 straps only and obstructions
+       over the outline on M1 to M9. The tile abstract is the one that the top
+       was built and signed off with.
+   * - Verilog netlist
+     - none
+     - The final netlist of each level from the flow, scan stitched. The top
+       instantiates ``mf_tile`` and the SRAMs as cells.
+   * - Liberty
+     - slow (SS), typical (TT), fast (FF)
+     - ``write_timing_model``, one corner loaded in each OpenROAD session so
+       that the fast view keeps the fast clock to output. The top views are
+       written by ``flow/enschede_mf/views.tcl`` from the routed database as
+       sign-off exported it, with the sign-off SPEF of that corner. The tile
+       views are written by ``flow/mf_tile/views.tcl`` from an extraction that
+       equals that of sign-off except for its date. Both read the func
+       constraints without ``set_driving_cell``, with ``scan_en`` and
+       ``test_mode`` left free.
+   * - SPEF
+     - SS, TT, FF
+     - The extraction made by sign-off. ASAP7 has one set of extraction rules,
+       so the three files of a level are the same.
+   * - SDC
+     - func, shift, mbist (the tile has func and shift)
+     - The committed constraints of each mode, copied.
+
+Every setup arc of the Liberty views is written at an input slew of 320 ps
+and every hold arc at a sharp edge, and each data input carries a
+``max_transition`` of 320 ps. The views carry no derate, because
+``write_timing_model`` leaves the derates of the SDC out, so the on-chip
+variation of the chip must be applied to the arcs of the block. Arcs through
+the SRAMs rest on their typical-only Liberty views and are estimates.
+``rst_n``, ``s_axil_aresetn`` and ``trst_n`` have setup arcs only.
+``s_axil_wdata[31:6]`` and ``s_axil_wstrb[3:1]`` have no arcs, since no
+register reads them.
+
+The abstract carries no antenna values, so nets that the chip routes to the
+pins must be checked for antennas in the merged GDS. The SDC files source
+``/opt/signoff/sdc.tcl``, the helper of the sign-off installation that defines
+``at_mean_arrival``, and the mbist SDC reads the func SDC by its path in the
+repository, so they must be read from the root of a checkout.
 
 Ports and budgets
 -----------------
@@ -40,7 +113,7 @@ on either side.
      - 425 ps
      - 425 ps
    * - ``s_axil_*``
-     - lite_clk
+     - ``lite_clk``
      - 1886 ps
      - 940 ps
      - 940 ps
@@ -50,7 +123,7 @@ on either side.
      - 8 ns
      - 8 ns
    * - every port in scan shift
-     - ``clk``, lite_clk
+     - ``clk``, ``lite_clk``
      - 5 ns
      - 2 ns
      - 2 ns
@@ -60,9 +133,8 @@ to settle ``in_tdata`` at the block's pins, and ``in_tready`` is settled at
 943 - 380 = 563 ps, leaving it 380 ps to its register. On the record stream
 ``rec_tdata`` is settled at 518 ps and ``rec_tready`` must arrive within
 425 ps. These figures hold only if the neighbour's registers see the same
-mean clock edge as the block's port registers, which is the reference that the
-chip's clock tree must give. The block's own 30 ps setup uncertainty is
-already inside its side of each budget.
+mean clock edge as the block's port registers (see Clocks). The block's own
+30 ps setup uncertainty is already inside its side of each budget.
 
 Inputs are timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded by
 5 fF. A long route to a neighbour therefore needs a buffer near the pin.
@@ -72,76 +144,244 @@ are idle. A change on ``scan_in`` there is given a second core cycle into the
 input, so the tester and the chip's scan router may change ``scan_in`` at any
 time outside shift.
 
+Pin map
+-------
+
+Every signal pin is a 0.24 x 0.024 um rectangle on M4 at x = 0, on the M4
+track grid. The positions below are pin centres in the LEF of run top-route-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - pins, south to north
+     - y (um)
+     - pitch (um)
+   * - ``clk``, ``s_axil_aclk``
+     - 1.500, 2.460
+     - 0.96
+   * - ``rst_n``, ``test_mode``, ``scan_en``, then ``scan_in[c]`` and
+       ``scan_out[c]`` in pairs for c = 0 to 15 and 32 to 35
+     - 7.980 to 48.300
+     - 0.96
+   * - ``in_tdata[63:0]``, ``in_tkeep[7:0]``, ``in_tlast``, ``in_tvalid``,
+       ``in_tready``, the AXI4-Lite control signals in alphabetical order
+       (``s_axil_aresetn`` to ``s_axil_wvalid``), ``s_axil_araddr[11:0]``,
+       ``s_axil_awaddr[11:0]``, ``s_axil_bresp[1:0]``,
+       ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``,
+       ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``rec_tdata[31:0]``,
+       ``rec_tlast``, ``rec_tvalid``, ``rec_tready``
+     - 76.860 to 139.068
+     - 0.288
+   * - ``scan_in[c]`` and ``scan_out[c]`` in pairs for c = 16 to 31
+     - 144.396 to 174.156
+     - 0.96
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - 175.116 to 179.916
+     - 0.96
+
+Buses run with the most significant bit to the south. The stream and AXI4-Lite
+pins face the west end of the spine, where the staging and record SRAMs and the
+configuration logic sit. The scan pins of the south tiles (chains 0 to 15) and
+of the top (32 to 35) lie beside tile 0, those of the north tiles beside tile
+7.
+
 Clocks
 ------
 
 ``clk`` comes from the chip's clock spine to the pin at the southwest corner.
 Inside the block a trunk runs up the west channel and along the central spine
-to the tiles and the top's registers. The insertion delay from the pin to the
-registers is planned at about 550 ps and is at most 595 ps, and the Liberty
-view of the block carries it as the latency of the ``clk`` pin. The chip's tree
-must reach the ``clk`` pin that much earlier than the neighbours' registers, so
-that the neighbours and the block's port registers share one mean edge.
+to the tiles and the top's registers. Over all 26,116 registers, tiles
+included, the insertion from the pin at SS is 472.0 to 524.2 ps, a skew of
+52.2 ps, against the specification's 595 ps and 100 ps (``make
+clock-tree-report``, run top-route-2).
+
+The port budgets count from the mean arrival at the port registers, which
+sign-off measured as below with the pin driven by ``BUFx2_ASAP7_75t_R`` (run
+top-route-2). The clock tree of the chip must reach each clock pin that much
+earlier than the registers of the neighbours, so that they and the port
+registers share one mean edge. The port registers lie within 16 ps of the
+mean at every corner.
+
+==============  ==============  ========  ========  ========
+clock           port registers  SS (ps)   TT (ps)   FF (ps)
+==============  ==============  ========  ========  ========
+``clk``         357             481.3     364.7     298.3
+``lite_clk``    69              431.6     299.9     225.9
+``tck``         22              86.1      61.4      47.5
+==============  ==============  ========  ========  ========
+
+The Liberty views hold the tree of each clock pin as its clock tree path,
+counted without a driver on the pin. At SS the rising edge of ``clk`` reaches
+the top's registers and SRAMs 353.8 to 507.7 ps after the pin. The SRAMs are
+clocked earliest, ahead of the registers that feed them (379.4 to 394.4 ps in
+the flat report above), and each tile adds its own tree behind its clock pin.
 
 ``s_axil_aclk`` carries ``lite_clk``, which is ``clk`` divided by 2. Its rising
 edges must fall on rising edges of ``clk`` at the block's pins, because paths
-between the two clocks are timed inside the block with no offset and the
-block pads its ``lite_clk`` tree to the mean arrival of ``clk``. Any phase
+between the two clocks are timed inside the block with no offset. Any phase
 error between the two pins adds directly to those paths. ``tck`` is
-asynchronous to both and runs at 20 ns.
-
-In scan shift the tester drives ``clk`` and ``s_axil_aclk`` at 200 MHz.
+asynchronous to both and runs at 20 ns. In scan shift the tester drives
+``clk`` and ``s_axil_aclk`` in phase at 200 MHz.
 
 Resets
 ------
 
 All three resets are asynchronous inputs, active low. ``rst_n`` and
-``s_axil_aresetn`` are sampled by three-flop synchronizers made of plain flops,
-so their clocks must run while they are asserted.
+``s_axil_aresetn`` are each sampled by a synchronizer of three plain flops in
+their own domain, so their clocks must run while they are asserted. The
+second flop closes the ports of the domain and the third resets its logic.
 
-==================  ================  ==============================================
-reset               clock             requirement
-==================  ================  ==============================================
-``rst_n``           ``clk``           low across at least two rising edges of
-                                      ``clk``
-``s_axil_aresetn``  ``s_axil_aclk``   low across at least two rising edges of
-                                      ``s_axil_aclk``
-``trst_n``          none              asynchronous, resets the TAP only
-==================  ================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
 
-At power-up all three are asserted with both clocks running and may be
-released in any order. After a release the logic leaves reset on the third or
-fourth rising edge of its clock, and the ports of that domain open in the same
-cycle. A transfer may be offered in that cycle. Configuration that differs from
-the reset values must be written through AXI4-Lite before the first stream,
-because a pass samples the registers when it starts. Each reset may also be
-asserted alone at any time, with the effects given in the specification's
-Resets section.
+   * - reset
+     - clock
+     - sequence
+   * - ``rst_n``
+     - ``clk``
+     - Must be low across at least two rising edges of ``clk``. Counting from
+       the first edge that samples the low, ``in_tready`` and ``rec_tvalid``
+       are low after the second edge and the logic is reset at the fourth.
+       Counting from the first edge that samples the release, the ports open
+       after the third edge, so the fourth can take the first beat. The tiles
+       leave reset two edges after the top's logic, before any pass can
+       start.
+   * - ``s_axil_aresetn``
+     - ``s_axil_aclk``
+     - The same sequence on ``lite_clk`` edges, for ``s_axil_awready``,
+       ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+       ``s_axil_rvalid``.
+   * - ``trst_n``
+     - none
+     - Puts the TAP into Test-Logic-Reset with IDCODE selected at once. It must
+       be released while ``tck`` is stopped, at least one ``tck`` period
+       before the next rising edge, because the release reaches the TAP flops
+       without a synchronizer.
+
+At power-up all three are asserted with ``clk`` and ``s_axil_aclk`` running
+and may be released in any order. A transfer may be offered as soon as its
+port opens. Configuration that differs from the reset values must be written
+through AXI4-Lite before the first stream, because a pass samples the
+registers when it starts. Each reset may also be asserted alone at any time,
+with the effects given in the specification's Resets section.
+
+Power and bumps
+---------------
+
+Bumps sit at 50 um pitch over the whole outline, 8 columns by 4 rows,
+alternating VDD and VSS. The IR analysis of the block places them at x = 41.27
++ 50i and y = 33.135 + 50j um from the origin of the block, so the bump grid of
+the chip must land on those points. Each bump is taken as a pad 16 um wide that
+feeds every M9 strap of its net under it, at its centre and 6 um north and
+south of it. The M9 straps run north to south, 0.48 um wide and 1.2 um apart on
+each net, with the first VSS strap at x = 1.14 um and the first VDD strap at x
+= 1.74 um. They are the supply pins of the abstract.
+
+Sign-off puts the power at the virus workload at 269.9 mW at TT, 385.6 mA on
+each net at 0.7 V (run top-route-2). The table gives the current of each bump
+in mA, summed over the grid resistors at its feed points in the static IR
+analysis of sign-off. These are estimates, because the power of the SRAMs is
+taken from their typical-only Liberty views and the fixed figures of the
+specification, and each tile counts with the power of its own virus run (26.5
+mW).
+
+=========  =========  =========  =========  =========  =========  =========  =========  =========
+y \\ x     41.27      91.27      141.27     191.27     241.27     291.27     341.27     391.27
+=========  =========  =========  =========  =========  =========  =========  =========  =========
+183.135    VSS 27.7   VDD 21.7   VSS 25.2   VDD 22.8   VSS 21.6   VDD 22.9   VSS 19.9   VDD 24.8
+133.135    VDD 35.1   VSS 19.1   VDD 30.7   VSS 27.1   VDD 20.0   VSS 20.6   VDD 14.9   VSS 23.5
+83.135     VSS 35.5   VDD 20.0   VSS 34.5   VDD 29.4   VSS 21.1   VDD 20.8   VSS 15.8   VDD 23.8
+33.135     VDD 28.5   VSS 21.6   VDD 26.7   VSS 23.9   VDD 23.1   VSS 23.9   VDD 20.5   VSS 24.6
+=========  =========  =========  =========  =========  =========  =========  =========  =========
+
+The mean is 24.1 mA a bump. The largest currents, up to 35.5 mA, flow at
+x = 41.27 and 141.27 um in the two middle rows, which lie over the spine.
+
+The specification allows 3% static drop per rail at 1.25 times the virus
+power, so the block is analysed at the virus with 2.4%. The drops of the two
+levels add, so the share is 0.6% inside a tile, from its M6 pins, and 1.8% in
+the top, from the bumps to the tile pins and the cells of the top. The drop
+in the chip up to the bumps is not part of it.
+
+===========  =======  =============  =============  ==============
+level        share    VDD            VSS            run
+===========  =======  =============  =============  ==============
+``mf_tile``  0.6%     0.587%         0.496%         tile-route-2
+top          1.8%     1.30%          1.35%          top-route-2
+===========  =======  =============  =============  ==============
+
+The top's figures are estimates, for the SRAM power given above.
+
+The block routes signals on M2 to M7 (the tiles on M2 to M6) and uses M8 and
+M9 for power only. It obstructs all layers over its outline, and no chip
+signal may cross it.
+
+Modes
+-----
+
+=========  =============  ===========  ===============================================
+mode       ``test_mode``  ``scan_en``  clocks
+=========  =============  ===========  ===============================================
+func       0              0            ``clk`` 943 ps, ``lite_clk`` 1886 ps divided
+                                       from it, ``tck`` 20 ns
+shift      1              1            ``clk`` and ``s_axil_aclk`` 5 ns in phase,
+                                       ``tck`` 20 ns
+mbist      0              0            as func
+=========  =============  ===========  ===============================================
+
+``test_mode`` opens every clock gate. In mbist the SRAM wrappers are switched
+to the BIST side by the state of the controller, so the mode has no case value
+of its own and times the functional and BIST paths into the SRAMs together.
+``test_mode`` and ``scan_en`` must be held at 0 in functional use. Capture
+(``test_mode`` 1, ``scan_en`` 0) has no sign-off mode, so capture at speed is
+not timed.
 
 Scan
 ----
 
 The block has 36 scan chains, four in each tile and four in the top. Each chain
-holds flops of one clock domain, and no chain has a lockup latch. The TAP's
-flops are not scanned. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1,
-and ``test_mode`` opens every clock gate.
+holds flops of one clock domain, and no chain has a lockup latch. The TAP's 69
+flops and the 18 flops of its status synchronizer are on ``tck`` and are not
+scanned. The scan flops have only an inverted output, so a chain with an odd
+number of inversions delivers the complement of its input. Lengths and
+polarity below are those of the routed netlists of run top-route-2, traced by
+``make scan-shift``, in which all 36 chains passed.
 
-=======================================  ======================================
-ports                                    chain
-=======================================  ======================================
-``scan_in[4t+k]``, ``scan_out[4t+k]``    chain k of tile t (``g_tile[t].u_tile``),
-                                         t = 0 to 7, k = 0 to 3
-``scan_in[35:32]``, ``scan_out[35:32]``  chains 0 to 3 of the top
-=======================================  ======================================
+===========================  =========================  ============  ======  ===========
+ports                        chain                      clock         flops   scan_out
+===========================  =========================  ============  ======  ===========
+``scan_in[4t+k]``, k = 0, 2  chain k of tile t,         ``clk``       728     true
+                             ``g_tile[t].u_tile``
+``scan_in[4t+k]``, k = 1, 3  chain k of tile t          ``clk``       729     inverted
+``scan_in[32]``              top chain 0                ``clk``       934     true
+``scan_in[33]``              top chain 1                ``clk``       935     inverted
+``scan_in[34]``              top chain 2                ``clk``       935     inverted
+``scan_in[35]``              top chain 3                ``lite_clk``  77      inverted
+===========================  =========================  ============  ======  ===========
 
-``test_mode`` and ``scan_en`` must be held at 0 in functional use.
+A chain ends at the ``scan_out`` bit of the same index as its ``scan_in`` bit,
+and t runs from 0 to 7. A full load takes 935 shift cycles, 4.7 us at 200 MHz.
 
 JTAG
 ----
 
 The block has its own IEEE 1149.1 TAP with a 4-bit instruction register. Its
-``tdi`` and ``tdo`` can be chained with the other TAPs of the chip. ``tdo`` changes on
-the falling edge of ``tck``, and ``tdo_en`` is high in Shift-IR and Shift-DR.
+``tdi`` and ``tdo`` can be chained with the other TAPs of the chip. ``tdo``
+changes on the falling edge of ``tck``, and ``tdo_en`` is high in Shift-IR and
+Shift-DR. Capture-IR loads 0001, data registers shift least significant bit
+first, and every code not listed selects BYPASS.
+
+=============  ======  ======  ============================================
+instruction    code    length  data register
+=============  ======  ======  ============================================
+IDCODE         0001    32      captures the IDCODE, selected after
+                               Test-Logic-Reset
+MBIST_CTRL     0010    1       Update-DR with 1 requests an MBIST run
+MBIST_STATUS   0011    9       captures the MBIST status bits
+BYPASS         1111    1       captures 0
+=============  ======  ======  ============================================
 
 =======  ==================  ==========  ======================================
 bits     field               value       note
@@ -156,43 +396,45 @@ The IDCODE is ``0x04D46001`` as delivered. The manufacturer field is the
 ``IDCODE_VALUE`` constant of package ``mf_pkg``. Setting it means rebuilding
 the top level.
 
-Power and layers
-----------------
+MBIST
+-----
 
-Bumps sit at 50 um pitch over the whole outline, alternating VDD and VSS. The
-block's IR analysis places them on a grid of 8 x 4 bumps at x = 41.81 + 50i and
-y = 33.41 + 50j um from the block's origin, so the chip's bump grid must land on
-those points. Each bump feeds the M9 power straps under it. The power-virus
-load is estimated at about 220 mW, roughly 20 mA for each VDD bump.
+MBIST applies March C- to all four SRAMs at core speed, in the mbist mode with
+``clk`` running. A run is requested and read through the TAP:
 
-The block routes signals on M1 to M7 (the tiles on M1 to M6) and uses M8 and
-M9 for power only. It obstructs all layers over its outline, and no chip
-signal may cross it. The block's IR budget is 2.4% of the supply on the virus, split
-as 0.6% in a tile and 1.8% in the top. The chip's drop up to the bumps is not
-part of it.
+1. Load MBIST_CTRL into the instruction register, shift a 1 into its data
+   register and go through Update-DR. The request crosses into ``clk`` through a
+   two-flop synchronizer.
+2. The request is held until the engine is idle: no open stream, staging
+   SRAM and record FIFO empty, and no pass or record in flight. While it is
+   pending, ``in_tready`` is low outside an open stream, so a stream that is
+   under way finishes first and a new one waits.
+3. The run takes 2,563 ``clk`` cycles from its start (2.42 us at 943 ps, about
+   121 ``tck`` cycles). ``in_tready`` stays low throughout.
+4. Load MBIST_STATUS and shift out its 9 bits until done is set. The STATUS
+   register (offset 0x00C) holds the same bits on AXI4-Lite, and the TAP sees
+   them about one ``clk`` cycle and two ``tck`` edges later.
+5. A run has passed when the status reads 0x004 (done only). The run then
+   empties the window and clears the staging and record FIFO pointers, so the
+   next beat starts a new stream.
 
-Hand-off views
---------------
+=====  ==================  ======================================================
+bit    name                meaning
+=====  ==================  ======================================================
+0      busy                a stream is open or a pass or record is in flight
+1      running             the run is under way
+2      done                the last run has finished
+3      fail                some SRAM failed the last run
+4      fail window bank 0
+5      fail window bank 1
+6      fail staging
+7      fail record FIFO
+8      pending             a request waits for the engine to be idle
+=====  ==================  ======================================================
 
-``make views`` builds the hand-off views under ``build/`` from the routed
-databases, and ``make signoff`` rebuilds every level from a clean checkout to
-GDS and runs sign-off.
-
-===============  =========================  =============================================
-view             levels                     content
-===============  =========================  =============================================
-GDS              ``mf_tile``,               full layout, the top with the tiles merged
-                 ``enschede_mf``
-LEF              ``enschede_mf``            outline, pins on the west edge, obstructions
-                                            on M1 to M9, power pins on M9
-Liberty          ``enschede_mf``            timing model with the ``clk`` pin latency
-Verilog netlist  ``mf_tile``,               gate-level, scan stitched
-                 ``enschede_mf``
-SPEF             ``mf_tile``,               extracted parasitics
-                 ``enschede_mf``
-SDC              ``enschede_mf``            one file each for ``func``, ``shift`` and
-                                            ``mbist``, with the port budgets above
-===============  =========================  =============================================
-
-The SRAM Liberty views are typical only and carry a 10% derate. Timing of
-paths through the SRAMs in the block's Liberty view is therefore an estimate.
+Done and the fail bits hold until the next run starts or ``rst_n`` is
+asserted. A request made while another is pending or running is ignored.
+``rst_n`` drops a run or a pending request and clears the status, while
+``trst_n`` lets a run under way complete. In the testbench (``tap_mbist``,
+sign-off bench of run top-route-2) done was seen 2,560 cycles after running,
+with the status at 0x004.

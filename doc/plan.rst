@@ -365,11 +365,11 @@ SRAMs from the bumps down to M7, while a tile draws about a tenth of the virus
 power from pins over its own outline.
 
 =====  ======  ==================  ==============================================
-level  budget  at 0.63 V           measured from
+level  budget  at 0.70 V           measured from
 =====  ======  ==================  ==============================================
-tile   0.6%    3.8 mV              the tile's M6 power pins
-top    1.8%    11.3 mV             the bumps to the tile pins and the top's cells
-total  2.4%    15.1 mV
+tile   0.6%    4.2 mV              the tile's M6 power pins
+top    1.8%    12.6 mV             the bumps to the tile pins and the top's cells
+total  2.4%    16.8 mV
 =====  ======  ==================  ==============================================
 
 Sign-off holds each level to its own share only. ``make ir-budget`` adds the

@@ -38,7 +38,7 @@ for check in xcheck latency virus-toggle floorplan-check top-targets-check scan-
   step "$check" make "$check" $make_args
 done
 wait $top
-for check in flat-timing clock-tree-report ir-maps ir-budget "$@"; do
+for check in flat-timing clock-tree-report ir-maps ir-budget views "$@"; do
   step "$check" make "$check" $make_args
 done
 step top-release signoff run signoff/enschede_mf.toml -j 12 --release --out build/signoff/enschede_mf_release

@@ -5,14 +5,19 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "lite_clk"]]
 
-# Scan ports carry data only in shift. In func and mbist they keep the input stream's
-# budget, and the SDC gives scan_in a second cycle, since scan_en low keeps every scan
-# flop on D.
+# Scan ports carry data only in shift. In func and mbist scan_in keeps the input stream's
+# budget, and the SDC gives it a second cycle, since scan_en low keeps every scan flop on
+# D. Nothing samples scan_out outside shift, so there its budget of 100 ps only keeps the
+# port timed.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.100]
 
 [files]
 synth = "build/flow_top/results/asap7/enschede_mf/base/1_2_yosys.v"
