@@ -138,11 +138,12 @@ mean clock edge as the block's port registers (see Clocks). The block's own
 
 Inputs are timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded by
 5 fF. A long route to a neighbour therefore needs a buffer near the pin.
-The scan ports keep the input stream's budget in functional mode, where they
-are idle. A change on ``scan_in`` there is given a second core cycle into the
-``clk`` chains, because ``scan_en`` low keeps every scan flop on its data
-input, so the tester and the chip's scan router may change ``scan_in`` at any
-time outside shift.
+Outside shift the scan ports are idle. ``scan_in`` keeps the input stream's
+budget there and is given a second core cycle into the ``clk`` chains, because
+``scan_en`` low keeps every scan flop on its data input, so the tester and the
+chip's scan router may change ``scan_in`` at any time outside shift. Nothing
+samples ``scan_out`` outside shift, so its budget there is 100 ps, which only
+keeps the port timed.
 
 Pin map
 -------

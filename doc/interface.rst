@@ -58,6 +58,42 @@ port                dir    width  clock        function
 Address and data widths of AXI4-Lite are 12 and 32 bits. AWPROT and ARPROT are
 not present.
 
+Port timing
+-----------
+
+A budget counts from the mean arrival of the port's clock at the block's port
+registers. An input must be settled by its budget after that edge. The
+receiver of an output keeps its budget, so the block settles the output by the
+period less the budget. Every minimum budget is 0 ps. Inputs are timed as
+driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded by 5 fF. The budgets are
+those of ``flow/constraints`` and ``signoff/enschede_mf.toml``, and the
+integration notes (Ports and budgets) show them from the neighbour's side.
+
+============================================  ============  =========  =========  ======
+ports                                         clock         input      output     shift
+============================================  ============  =========  =========  ======
+``in_tdata``, ``in_tkeep``, ``in_tlast``,     ``clk``       380 ps     380 ps     2 ns
+``in_tvalid`` in, ``in_tready`` out
+``rec_tready`` in, ``rec_tdata``,             ``clk``       425 ps     425 ps     2 ns
+``rec_tlast``, ``rec_tvalid`` out
+``scan_in`` in, ``scan_out`` out              ``clk``       380 ps     100 ps     2 ns
+AXI4-Lite channels (``s_axil_*`` other than   ``lite_clk``  940 ps     940 ps     2 ns
+the clock and reset)
+``tms``, ``tdi`` in, ``tdo``, ``tdo_en`` out  ``tck``       8 ns       8 ns       8 ns
+``scan_en``, ``test_mode``                    ``clk``       held at 0             2 ns
+============================================  ============  =========  =========  ======
+
+The input and output columns hold in func and mbist. The shift column holds
+for inputs and outputs alike, with ``clk`` and ``s_axil_aclk`` in phase at
+5 ns and ``tck`` at 20 ns.
+
+The scan ports carry data only in shift. In func and mbist a change on
+``scan_in`` is given a second core cycle into the chains on ``clk`` (0 to 34),
+because ``scan_en`` low keeps every scan flop on its data input. Chain 35 on
+``lite_clk`` has no second cycle. Nothing samples ``scan_out`` outside shift,
+so its budget of 100 ps there only keeps the port timed. The three resets are
+asynchronous and carry no budget.
+
 Register map
 ------------
 
@@ -81,16 +117,17 @@ bits read 0 and ignore writes.
 Responses and ordering
 ----------------------
 
-- A write takes effect only when ``s_axil_wstrb[0]`` is set. A write with
-  ``s_axil_wstrb[0]`` clear changes nothing and answers OKAY. A write to
-  MIN_LEN with a value outside 3 to 2T leaves the register unchanged and
-  answers SLVERR. A write to a read-only register answers SLVERR. An address
-  outside the map answers DECERR, and reads there return 0.
+- A write takes effect only when ``s_axil_wstrb[0]`` is set. A write to CTRL
+  or MIN_LEN with ``s_axil_wstrb[0]`` clear changes nothing and answers OKAY.
+  A write to MIN_LEN with a value outside 3 to 2T leaves the register
+  unchanged and answers SLVERR. A write to a read-only register answers
+  SLVERR whatever its strobes. An address outside the map answers DECERR, and
+  reads there return 0.
 - Addresses are decoded on bits 11:2, and bits 1:0 are ignored.
 - AW and W may arrive in either order or together. The slave holds one write
   and one read at a time.
-- A read and a write of the same register accepted in the same ``lite_clk``
-  cycle: the read returns the value before the write.
+- When a read and a write of the same register are accepted in the same
+  ``lite_clk`` cycle, the read returns the value before the write.
 - A pass that starts on the ``clk`` edge at which CTRL or MIN_LEN changes
   samples the old value.
 
@@ -109,8 +146,9 @@ record FIFO write and read      one access a cycle, writes first; with the FIFO
                                 empty a record bypasses it to the output queue
 MBIST request against traffic   held until the engine is idle (specification,
                                 MBIST); ``in_tready`` stays low while it runs
-``rst_n`` during a beat         the beat is not taken: ``in_tready`` is low in
-                                the cycle before the logic enters reset
+``rst_n`` during a beat         the beat is not taken, because ``in_tready``
+                                is low from the cycle before the logic enters
+                                reset
 ==============================  =============================================
 
 JTAG TAP
@@ -132,8 +170,10 @@ BYPASS        1111  1        captures 0
 Tile ports
 ----------
 
-The tile is ``mf_tile``. Every input is captured by a register and every
-output is driven by a register. Widths use T = ``TILE_BYTES``.
+The tile is ``mf_tile``. Every output is driven by a register. Every input
+other than ``test_mode`` and ``scan_en`` is captured by a register or, for
+``blk_load`` and ``chunk_first``, by the enable latch of a clock gate. Widths
+use T = ``TILE_BYTES``.
 
 =====================  ===  =====  ===============================================
 port                   dir  width  function
@@ -165,3 +205,10 @@ A chunk on ``chunk_*`` in cycle k has its leads and exits on ``run_exit`` and
 ``run_lead`` in cycle k+3 and its best on ``run_best_*`` in cycle k+4. A block
 loaded in cycle k is compared from a ``chunk_first`` in cycle k+1 or later. A
 load in the same cycle as ``chunk_first`` is for the following pass.
+
+In func every port but ``clk``, ``test_mode`` and ``scan_en`` has a budget of
+700 ps at the tile's port registers, counted as for the top (Port timing),
+which leaves the tile 140 ps of the 620 ps stage across its edge (plan, Timing
+budgets). ``test_mode`` and ``scan_en`` are held at 0 there. In shift every
+port but ``clk`` has 2 ns at 5 ns. The budgets are those of ``flow/constraints/mf_tile_func.sdc``,
+``flow/constraints/mf_tile_shift.sdc`` and ``signoff/mf_tile.toml``.

@@ -4,28 +4,29 @@ Enschede-MF implementation plan
 Enschede-MF is built as eight copies of one hardened tile, ``mf_tile``, placed
 in two rows of four along a central spine that holds the four SRAMs and the
 top's own logic. Each cycle the top reads one 32-byte window chunk and
-broadcasts it to all eight tiles. Each tile compares it with its own 16 input bytes
-and returns its best run and the runs that leave its block. The top joins runs
-across the seven block boundaries, keeps the best per block and sends the
+broadcasts it to all eight tiles. Each tile compares it with its own 16 input
+bytes and returns its best run and the runs that leave its block. The top joins
+runs across the seven block boundaries, keeps the best per block and sends the
 records. Behaviour at the ports is given in the specification and the
 interface.
 
-The figures below are estimates until placement, routing and IR runs give
-measured ones. A figure that depends on an SRAM path rests on the SRAMs'
-typical-only Liberty views and stays an estimate after the runs.
+Each measured figure names the run that made it, and the runs are recorded in
+``runs/``. The SRAMs have typical-only Liberty views, so every figure that
+rests on their timing or power is an estimate and is marked as one.
 
 Units
 -----
 
-The table gives the plan's estimate at ``TILE_BYTES`` = 16 beside the count
-of the first synthesis (runs tile-place-1 and top-place-1, recorded with the
-choice of T in the runs folder). The tile's split by unit comes from a
-hierarchical synthesis, which keeps module edges and counts about 30% more
-than the flat netlist that is built.
+The table gives the plan's estimate at ``TILE_BYTES`` = 16 beside the first
+count. For the tile that is the flat synthesis of run tile-place-1, split by
+unit through a hierarchical synthesis, which keeps module edges and counts
+about 30% more than the flat netlist. For the top it is the placed netlist of
+run top-place-1, which includes 2,676 buffers that the flow added (run record
+synth-count-1).
 
-=========================  ================================================  =====  ===========  ===============
-unit                       modules                                           level  plan         first synthesis
-=========================  ================================================  =====  ===========  ===============
+=========================  ================================================  =====  ===========  ===========
+unit                       modules                                           level  plan         first count
+=========================  ================================================  =====  ===========  ===========
 compare array              ``mf_tile_compare``                               tile   9,000        6,623
 diagonal runs and edges    ``mf_tile_runs``, ``mf_tile_edges``               tile   6,000        11,323
 max tree                   ``mf_tile_max``                                   tile   8,000        13,718
@@ -40,13 +41,26 @@ test                       ``mf_mbist``, ``mf_tap``, synchronizers           top
 flow buffers                                                                 top                 2,676
 **top's own logic**                                                                 **19,500**   **35,864**
 **total**                  eight tiles and the top                                  **211,500**  **237,592**
-=========================  ================================================  =====  ===========  ===============
+=========================  ================================================  =====  ===========  ===========
 
-The design is therefore about 236,000 cells rather than 206,000. T=12 would
-give about 175,000, further from the planned size, so T stays at 16. The run
-merge is the largest unit of the top: 224 five-bit adders and 224 six-bit
-compare-selects, sized by the flow for the 620 ps boundary stage. Its exit and
-lead inputs come straight from the tiles' output registers.
+The run merge is the largest unit of the top. Each of its seven boundaries
+has 32 five-bit adders and 31 six-bit compare-selects (224 and 217 in all),
+which the flow sizes for the 620 ps boundary stage. Its exit and lead inputs
+come straight from the tiles' output registers. T=12 would give about 175,000
+cells (run synth-t12), further from the planned 206,000 than T=16, so T stays
+at 16.
+
+The design as built counts as follows. Synthesis is that of the frozen RTL
+(specification, RTL freeze), and the placed and routed counts include the
+cells that repair and the clock tree add.
+
+===================  ===========  ==============  ==============================
+level                plan         synthesis       placed and routed
+===================  ===========  ==============  ==============================
+``mf_tile``          24,000       25,011          27,668 (tile-route-2)
+top's own logic      19,500       33,267          38,202 (top-route-2)
+**total**            **211,500**  **233,355**     **259,546**
+===================  ===========  ==============  ==============================
 
 Memories
 --------
@@ -82,10 +96,10 @@ Pipeline and latency
 --------------------
 
 Cycle 0 is the cycle in which a bank registers the address of chunk 127, the
-last chunk of a pass. The specification's latency bound is 14 cycles from there
-to the pass's record at the port without backpressure. All eight records become final only
-after the last chunk and the port moves one record a cycle. The bound is
-therefore counted to the eighth record.
+last chunk of a pass. The specification's latency bound is 14 cycles from
+there to the pass's record at the port without backpressure. All eight records
+become final only after the last chunk and the port moves one record a cycle.
+The bound is therefore counted to the eighth record.
 
 =====  ==========================================================  ==================
 cycle  stage                                                       placed in
@@ -96,8 +110,9 @@ cycle  stage                                                       placed in
        register
 3      lead completion (leads of chunk c leave with chunk c+1,     tile
        exits delayed to match), max tree first half
-4      max tree second half, merge add and first compare level     tile, merge sites
-5      merge second level                                          merge sites
+4      max tree second half, merge add and first two compare       tile, merge sites
+       levels
+5      last three merge compare levels                             merge sites
 6      best per block                                              spine
 7      record of block 0 at the port (``rec_tvalid``)              record stage
 14     record of block 7 at the port                               record stage
@@ -117,8 +132,8 @@ clock          port              period                     tree
 =============  ================  =========================  ================================
 ``clk``        ``clk``           943 ps, 5 ns in shift      trunk from the southwest corner,
                                                             tiles and spine balanced
-``lite_clk``   ``s_axil_aclk``   1,886 ps, 5 ns in shift    small tree, padded to the mean
-                                                            arrival of ``clk``
+``lite_clk``   ``s_axil_aclk``   1,886 ps, 5 ns in shift    small tree, padded at its root
+                                                            towards the latest leaf of ``clk``
 ``tck``        ``tck``           20 ns                      TAP only, not balanced
 =============  ================  =========================  ================================
 
@@ -149,34 +164,46 @@ Modes section.
 Floorplan
 ---------
 
-The tile holds about 25,000 cells of about 0.14 um2 on average and is planned
-at 52% utilization. The utilization is low because the compare array is bound
-by wires rather than cells. The hardened tile is 93.86 x 74.86 um. Two tile
-rows and the spine set the height of the top, its width is twice that, and the
-spine of 64.53 um is the tallest that keeps the outline at 2:1 with channels
-below 12 um. The sizes below are those of the placed top in run top-place-2.
+The tile holds about 25,000 cells of about 0.14 um2 on average and is sized
+for 52% utilization at the floorplan. The utilization is low because the
+compare array is bound by wires rather than cells. ``flow/mf_tile/size.tcl``
+takes the synthesized area with its scan flops and makes the core 19 um wider
+than tall, which is what a 2:1 top needs once four tile widths carry the
+channels and two tile heights the spine. The routed tile of run tile-route-2
+is 93.581 x 74.584 um, and the figures it reached are given in the
+specification (RTL freeze).
+
+``scripts/top_outline.py`` derives the outline from the tile. The height is
+two tile rows, the 64.53 um spine and two edges of 1.28 um, rounded up to the
+0.27 um row. The width is twice the height, rounded down to the 0.054 um site.
+The spine is the tallest that keeps the nominal channel at about 11.6 um
+(11.64 um here), so that the snap of the tiles to the 0.432 um grid widens
+no channel beyond 12 um. The sizes below are those of the routed top of run
+top-route-2.
 
 ===================================  =========================
 dimension                            um
 ===================================  =========================
-west channel (pins and clock trunk)  11.66
-four tile columns                    4 x 93.86 = 375.44
-three channels between columns       11.55, 11.55 and 11.98
-east margin                          11.44
-**width**                            **433.62**
+west channel (pins and clock trunk)  11.664
+four tile columns                    4 x 93.581 = 374.324
+three channels between columns       11.827, 11.395 and 11.827
+east margin                          11.503
+**width**                            **432.54**
 south margin                         1.08
-two tile rows                        2 x 74.86 = 149.72
-south row to spine                   0.20
+two tile rows                        2 x 74.584 = 149.168
+south row to spine                   0.206
 spine                                64.53
-north margin                         1.28
-**height**                           **216.81**
+spine to north row                   0
+north margin                         1.286
+**height**                           **216.27**
 ===================================  =========================
 
-The outline is 433.62 x 216.81 um (0.094 mm2), exactly 2:1, and no channel is
-wider than 12 um. The channels start equal at 11.64 um and differ by the
-0.432 um grid on which the tiles are placed, which keeps their M5 pins on the
-top's tracks. The spine is centred on the die with both edges on the row grid,
-and the margins of 1.08 and 1.28 um leave the tile rows inside the core.
+The outline is 432.54 x 216.27 um (93,545 um2), exactly 2:1, and the widest
+channel is 11.83 um (own target check of run top-route-2). The tiles are placed
+on the 0.432 um grid, which keeps their M5 pins on the top's tracks, and the
+north tiles, whose pins R180 mirrors, sit 0.005 um west of the south ones for
+the same reason. The spine is centred on the die with both edges on the row
+grid, and the core (1.08 um in from the die edge) holds both tile rows.
 
 Blocks snake so that block b and b+1 are always neighbours: T0 to T3 run west
 to east in the south row and T4 to T7 east to west in the north row. The north
@@ -184,64 +211,68 @@ tiles are rotated by 180 degrees (R180). This puts their pins on the spine edge
 and, because the north row runs east to west, also points their lead pins
 toward the previous block.
 
-======  ================  ========================  ==========================
-column  x (um)            south row, R0,            north row, R180,
-                          y 1.08 to 75.94 um        y 140.67 to 215.53 um
-======  ================  ========================  ==========================
-0       11.66 to 105.52   T0                        T7
-1       117.07 to 210.93  T1                        T6
-2       222.48 to 316.34  T2                        T5
-3       328.32 to 422.18  T3                        T4
-======  ================  ========================  ==========================
+======  ==================  ========================  ==========================
+column  x (um), south row   south row, R0,            north row, R180,
+                            y 1.08 to 75.664 um       y 140.40 to 214.984 um
+======  ==================  ========================  ==========================
+0       11.664 to 105.245   T0                        T7
+1       117.072 to 210.653  T1                        T6
+2       222.048 to 315.629  T2                        T5
+3       327.456 to 421.037  T3                        T4
+======  ==================  ========================  ==========================
 
-The tile brings all its 754 signal pins out on its spine edge, against 977
-alternate M5 tracks on 93.86 um. From west to east in R0 they are the lead
-outputs (``run_lead``, 160 bits) from 1 um off the west end, the block-load
-inputs, the first half of the chunk inputs, the clock at 46.90 um, the second
+The tile brings all its 754 signal pins out on its spine edge, against 975
+alternate M5 tracks on 93.581 um. From west to east in R0 they are the lead
+outputs (``run_lead``, 160 bits) from 1.02 um off the west end, the block-load
+inputs, the first half of the chunk inputs, the clock at 46.81 um, the second
 half of the chunk inputs and the chunk controls, the best outputs, scan, test
-mode and reset, and the exit outputs (``run_exit``, 160 bits), which end 1 um
-from the east end. Lead bit j and exit bit j run in the same direction, so in
-both rows exit pin j of block b and lead pin j of block b+1 stand the same
-distance apart for every j.
+mode and reset, and the exit outputs (``run_exit``, 160 bits), which end
+1.03 um from the east end. Lead bit j and exit bit j run in the same
+direction, so in both rows exit pin j of block b and lead pin j of block b+1
+stand the same distance apart for every j.
 
 The window banks sit back to back under tile column 1 (T1 and T6), bank 0
-mirrored (MY) so that both pin edges face a gap of 15.1 um between them. The
-gap holds the logic on the 1,024 bank pins: the bank select, the chunk assembly
-for window writes, the BIST write gating and the MBIST compare of the bank read
+mirrored (MY) so that both pin edges face the gap between them. The gap holds
+the logic on the 1,024 bank pins: the bank select, the chunk assembly for
+window writes, the BIST write gating and the MBIST compare of the bank read
 data. With a gap of 11.7 um that logic spilled out of it and its wires
-overflowed M6 over the banks. The pair spans x = 123.11 to 204.75 um, centred
-on column 1, and y = 85.01 to 131.81 um, which leaves a strip of 8.9 um above
-and below it in the spine. The broadcast then reaches the centre of column 3
-in about 210 um. The staging SRAM (x = 14.26 to 30.98 um) and the record FIFO
-(x = 31.12 to 39.48 um, MY) sit at the west end of the spine with their pins
-facing the port logic, beside the AXI4-Lite, TAP and BIST logic.
+overflowed M6 over the banks (run top-place-2), so ``floorplan.tcl`` makes the
+gap as wide as the merge sites beside the pair allow, 14.28 um as placed. The
+pair spans x = 123.54 to 204.32 um, centred on column 1, and y = 84.72 to
+131.52 um, which leaves strips of 8.85 um below and 8.88 um above it in the
+spine. The broadcast then reaches the centre of column 3 in about 210 um. The
+staging SRAM (x = 14.26 to 30.98 um) and the record FIFO (x = 31.12 to
+39.48 um, MY) sit at the west end of the spine with their pins facing the port
+logic, beside the AXI4-Lite, TAP and BIST logic.
 
-Each block boundary has a merge site in the spine, one channel either side of
-the boundary, which no macro covers. The exit pins of block b and the lead pins
-of block b+1 lie in groups of 15.3 um at the ends of the tiles' spine edges, on
-either side of the merge site, and reach it by short vertical hops.
+Each block boundary has a merge site in the spine, one nominal channel
+(11.64 um) either side of the boundary, which no macro covers. The exit pins of
+block b and the lead pins of block b+1 lie in groups of 15.3 um at the ends of
+the tiles' spine edges, on either side of the merge site, and reach it by
+short vertical hops.
 
 ==========  ================  ==================  ==================
 boundary    merge site x      exit pins x (um)    lead pins x (um)
             (um)
 ==========  ================  ==================  ==================
-0/1         99.7 to 122.9     T0, 89.2 to 104.5   T1, 118.1 to 133.4
-6/7         99.7 to 122.9     T6, 118.1 to 133.4  T7, 89.2 to 104.5
-1/2         205.1 to 228.3    T1, 194.7 to 209.9  T2, 223.5 to 238.8
-5/6         205.1 to 228.3    T5, 223.5 to 238.8  T6, 194.7 to 209.9
-2/3         310.9 to 334.1    T2, 300.1 to 315.3  T3, 329.3 to 344.6
-4/5         310.9 to 334.1    T4, 329.3 to 344.6  T5, 300.1 to 315.3
-3/4         410.6 to 433.6    T3, 405.9 to 421.2  T4, 405.9 to 421.2
+0/1         99.6 to 122.9     T0, 89.0 to 104.2   T1, 118.1 to 133.4
+6/7         99.6 to 122.9     T6, 118.1 to 133.4  T7, 89.0 to 104.2
+1/2         204.6 to 227.9    T1, 194.4 to 209.6  T2, 223.1 to 238.3
+5/6         204.6 to 227.9    T5, 223.1 to 238.3  T6, 194.4 to 209.6
+2/3         310.0 to 333.3    T2, 299.3 to 314.6  T3, 328.5 to 343.7
+4/5         310.0 to 333.3    T4, 328.5 to 343.7  T5, 299.3 to 314.6
+3/4         409.4 to 432.5    T3, 404.7 to 420.0  T4, 404.7 to 420.0
 ==========  ================  ==================  ==================
 
-The groups of T1 and T6 lie beside the banks: the leads of T1 and the exits of
-T6 overlap bank 0 in x by up to 10.2 um, and the exits of T1 and the leads of
-T6 overlap bank 1 by up to 10.1 um. Their vectors run in the strips beside the
+The groups of T1 and T6 lie beside the banks. The leads of T1 and the exits of
+T6 overlap bank 0 in x by up to 9.8 um, and the exits of T1 and the leads of
+T6 overlap bank 1 by up to 10.0 um. Their vectors run in the strips beside the
 pair, and none crosses the centre line of a bank.
 
-All signal pins of the top are on the west edge, within the 64.5 um of the
-spine where possible. The 300 signal ports need far fewer than the 1,340 M4
-tracks there. ``clk`` and ``s_axil_aclk`` enter at the southwest corner.
+All signal pins of the top are on the west edge, within the 64.53 um of the
+spine where possible. The 300 signal ports need far fewer than the 1,344 M4
+tracks there. ``clk`` and ``s_axil_aclk`` enter at the southwest corner. The
+pin map is given in the integration notes (Pin map).
 
 East-west tracks over the banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,11 +297,11 @@ M8     horizontal  0.080
 M9     vertical    0.080
 =====  ==========  ==========
 
-A 46.8 um bank has 46.8 / 0.064 = 731 M6 tracks over it. No M6 strap is run
-over the banks. Their M4 rails are fed from M5 straps, which are joined to the
-M7 straps by via stacks that take about 40 M6 tracks. About 690 tracks are
-usable. The two 8.9 um strips beside the pair add about 2 x (184 M4 + 138 M6)
-tracks, of which about 500 remain after the spine's own straps.
+A 46.8 um bank has 46.8 / 0.064 = 731 M6 tracks over it. Four M6 strap pairs
+of the spine's grid (10.8 um pitch) cross each bank and take about 12 tracks
+each, so about 680 tracks are usable. The strips of 8.85 and 8.88 um beside
+the pair add 369 M4 and 276 M6 tracks, and the three strap pairs in each strip
+take about 70 of them, which leaves about 570.
 
 ===============================================  ===========  ===========
 east-west wires                                  over bank 0  over bank 1
@@ -286,15 +317,17 @@ exit and lead vectors                            0            0
 **total**                                        **691**      **563**
 ===============================================  ===========  ===========
 
-Over bank 0 the total equals the M6 tracks alone. Only the broadcast, the
-block-load bus and the results are routed over the banks (551 tracks, 80% of
-M6) and the narrow groups use the strips. With the strips, bank 0 is at about
-58% of about 1,190 tracks. The exit and lead vectors (7 x 2 x 32 x 5 = 2,240
-bits) cross no bank, because the pin plan and the R180 north row put each
-vector beside its merge site. Mirroring the north row about the x axis alone
-would leave the lead pins of T6 at its west end and its exit pins at its east
-end, so its 320 exit and lead bits would cross both banks. Bank 0 would then
-need about 1,010 tracks, 85% of all the tracks over it, strips included.
+Over bank 0 the total is about the usable M6 tracks alone. Only the broadcast,
+the block-load bus and the results are routed over the banks (551 tracks, 81%
+of the usable M6), and the narrow groups use the strips. With the strips, bank
+0 is at about 55% of about 1,250 tracks. The exit and lead vectors (7 x 2 x 32
+x 5 = 2,240 bits) cross no bank, because the pin plan and the R180 north row
+put each vector beside its merge site. Mirroring the north row about the x
+axis alone would leave the lead pins of T6 at its west end and its exit pins
+at its east end, so its 320 exit and lead bits would cross both banks. Bank 0
+would then need about 1,010 tracks, 81% of all the tracks over it, strips
+included. The routed top of run top-route-2 has no global-route overflow and
+no detailed-route violation.
 
 Clock tree
 ----------
@@ -309,28 +342,49 @@ the spine's own registers, one tree for each of the 43 clock gates, and the
 ``lite_clk`` and ``tck`` trees. Each SRAM has a buffer of its own and is
 clocked about 80 ps ahead of the registers, which meets the SRAMs' 50 ps input
 hold without hold buffers and gives the bank read into the far tiles the same
-80 ps.
+80 ps. In the routed top of run top-route-2 the SRAM clock pins see the edge
+at 379.4 to 394.4 ps at SS, 78 to 93 ps before the earliest register (``make
+clock-tree-report``).
 
 The tree builder does not balance the hand-built trunk against its own trees,
-nor the tiles against either, so the flow's clock script adds delay buffers
-where each branch and each leaf starts until every leaf's mean arrival at SS
-meets the latest one. A tile's registers count at its clock pin plus the
-latency that the tile's timing view gives (166.6 ps mean at SS in tile-route-2).
-``lite_clk`` is padded to the same mean arrival as ``clk``.
+nor the tiles against either, so the flow's clock script
+(``flow/enschede_mf/cts_repair.tcl``) adds delay buffers where each branch and
+each leaf starts until every leaf's mean arrival at SS meets the latest one.
+A tile's registers count at its clock pin plus the latency that the tile's
+timing view gives (166.6 ps mean at SS in tile-route-2). ``lite_clk`` is
+padded at its root towards the same target.
 
-========================================  ===========  ==============  =======
-part, SS (ps)                             plan         top-route-1     limit
-========================================  ===========  ==============  =======
+The merges other than the first are clocked later on purpose. A tile's exit
+and lead outputs reach the merge group registers through sixteen logic levels,
+which missed setup by up to 49.1 ps at SS in run top-route-2 (``g_tile[6]``
+into ``g_merge[5]``). The merge's second stage kept 9 to 61 ps there, and the
+paths out of its result registers at least 142 ps. The clock script therefore
+pads both clock gates of ``g_merge[1]`` to ``g_merge[6]`` to 35 ps after the
+latest leaf, and those of ``g_merge[5]`` to 50 ps. The stage from the tiles
+gains that time and the paths out of the merge give it up. ``g_merge[0]``
+stays on time because its result path into the record FIFO SRAM had only
+16.5 ps to spare. The delays are bounded by the skew limit of 100 ps over
+tiles and top, because the tiles at the ends of the spine are clocked about
+30 ps before the latest leaf. Run top-route-2 was built before this change, so
+its figures below do not include it.
+
+========================================  ===========  ==============  ===============  =======
+part, SS (ps)                             plan         top-route-1     top-route-2,     limit
+                                                                       flat
+========================================  ===========  ==============  ===============  =======
 trunk and branches, port to tile pin      about 300    320 to 345
 tile, clock pin to registers              about 250    153 to 180
-**port to every register**                about 550    474.6 to 523.2  595
-**skew across tiles and top**                          48.7            100
-========================================  ===========  ==============  =======
+**port to every register**                about 550    474.6 to 523.2  472.0 to 524.2   595
+**skew across tiles and top**                          48.7            52.2             100
+========================================  ===========  ==============  ===============  =======
 
-At FF the same tree reads 292.8 to 341.6 ps, with 48.9 ps of skew. The figures
-of top-route-1 come from the flow after the tree and its repair, with the
-tiles taken from their views. The flat measurement over every register is
-``make clock-tree-report``.
+The figures of top-route-1 come from the flow after the tree and its repair,
+with the tiles taken from their views. At FF that tree read 292.8 to 341.6 ps,
+with 48.9 ps of skew. The flat figures of top-route-2 come from ``make
+clock-tree-report`` on the flow's netlists and parasitics, over all 26,116
+registers with the tiles' own. The top's own registers spread over 51.1 ps and
+each tile's over 16.9 ps. At FF the same report reads 281.0 to 341.4 ps, with
+60.4 ps of skew.
 
 Power grid and IR drop
 ----------------------
@@ -340,19 +394,22 @@ layer    tile                                top
 =======  ==================================  ==========================================
 M1, M2   rails                               rails in the spine
 M3, M4   signals                             signals, SRAM rails on M4
-M5       signals, vertical straps            signals, vertical straps in the spine and
-                                             over the SRAMs
-M6       signals, horizontal straps, power   signals, horizontal straps in the spine
-         pins                                except over the window banks
-M7       not used                            signals, vertical straps joined to the tile
-                                             M6 pins
+M5       signals, vertical straps every      signals, vertical straps in the spine and
+         4.32 um                             channels and over the SRAMs, one rail
+                                             every 2.7 um
+M6       signals, horizontal straps every    signals, horizontal straps every 10.8 um in
+         5.4 um, power pins                  the spine, over the window banks too, and
+                                             two more pairs in each strip beside them
+M7       not used                            signals, three strap pairs every 5.4 um,
+                                             joined to the tile M6 pins
 M8, M9   not used                            power only, mesh of about 40% a rail
 =======  ==================================  ==========================================
 
 Bumps sit at 50 um pitch over the whole outline, alternating VDD and VSS. On
-the 433.62 x 216.81 um outline of the first placements the grid has 8 x 4 = 32 bumps, 16 of each rail, centred at
-x = 41.81 + 50i and y = 33.41 + 50j um. Each bump feeds the M9 straps under it,
-and those points are the IR sources at the top.
+the 432.54 x 216.27 um outline the grid has 8 x 4 = 32 bumps, 16 of each rail,
+centred at x = 41.27 + 50i and y = 33.135 + 50j um
+(``flow/enschede_mf/bumps.toml``). Each bump feeds the M9 straps under it, and
+those points are the IR sources at the top.
 
 The limit is a static drop of 3% per rail at 1.25 times the power-virus power.
 The grid is a resistive network and the cells draw their current at the
@@ -378,19 +435,24 @@ the sum by 1.25 and holds it to 3%. The worst points of the two levels need
 not coincide, so the sum is an upper bound on the drop at any cell.
 
 The analysis counts 6 mW for each window bank and 3 mW for each other SRAM on
-top of its Liberty power, 18 mW in all. The virus is estimated at about 220 mW
-(2.6 W/mm2), roughly 20 mA for each VDD bump. A mesh as sparse as the
-platform's would give about 4% at the top, and the M8 and M9 mesh is sized
-for the virus density instead. The drop is expected to peak over the comparator arrays of
-T1 and T6, above the window banks.
+top of its Liberty power, 18 mW in all. Before layout the virus was estimated
+at about 220 mW (2.6 W/mm2). Sign-off of run top-route-2 puts it at 269.9 mW at
+TT (2.9 W/mm2), 242.2 mW of it in the tiles and SRAMs, which is about 24 mA for
+each bump. That figure is an estimate, because the SRAM power comes from their
+typical-only views and the fixed figures above. A mesh as sparse as the
+platform's would give about 4% at the top, and the M8 and M9 mesh is sized for
+the virus density instead.
 
-In the routed top of run top-route-1 the drop peaked instead in the bank
-select gap, where the buffers on the 1,024 bank pins draw over 10 W/mm2, at
-2.68% against 1.8%. The spine therefore carries two sets of 0.12 um M5 straps
-every 5.4 um (one rail every 2.7 um), two more M6 pairs in each spine strip
-beside the window banks, which cross no bank, and three M7 pairs every 5.4 um.
-Run top-route-2 read 1.35% with that grid. With the tile of run tile-route-2
-the two levels add up as follows, against the limit of 3%.
+The drop was expected to peak over the comparator arrays of T1 and T6. In the
+routed top of run top-route-1 it peaked instead in the bank select gap, where
+the buffers on the 1,024 bank pins draw over 10 W/mm2, at 2.68% against 1.8%.
+The spine therefore carries two sets of 0.12 um M5 straps every 5.4 um (one
+rail every 2.7 um), two more M6 pairs in each spine strip beside the window
+banks and three M7 pairs every 5.4 um. With that grid run top-route-2 read
+1.30% on VDD, again worst at the south end of the gap, and 1.35% on VSS. The
+top's figures are estimates, because they include the SRAM power. The tile of
+run tile-route-2 holds no SRAM and read 0.587% and 0.496%. ``make ir-budget``
+adds the two levels as follows, against the limit of 3%.
 
 ====  ======  ======  ======  ==========
 rail  tile    top     sum     sum x 1.25
@@ -403,10 +465,12 @@ Vt mix
 ------
 
 SLVT cells may make up at most 28% of the cells in each tile and in the top.
-Synthesis maps to RVT, and timing repair moves cells to LVT and then SLVT only
-on failing paths. The share is counted after each repair step. The paths
-expected to need SLVT are the diagonal carry, the broadcast into the far tiles
-and the exit and lead hop into the merge.
+Both flows give synthesis and repair the RVT and LVT libraries only
+(``ASAP7_USE_VT``), so no SLVT cell is used. Synthesis mapped about 18% of
+the tile's cells and 38% of the top's to LVT (runs tile-route-2 and
+top-route-2), and repair and the route ECO move the cells of failing paths
+from RVT to LVT. The routed tile of run tile-route-2 has 14.0% LVT and the
+routed top of run top-route-2 35.9%, with 0% SLVT at both levels.
 
 Timing budgets
 --------------
@@ -428,10 +492,17 @@ derate on unshared clock branches                            about -20
 **stage budget**                           **about 740**     **about 620**
 =========================================  ================  ================
 
-The broadcast is the tightest boundary path. It starts at the bank's clock to
+Of the boundary stage the tile keeps 140 ps and the top 480 ps, which the
+tile's port budgets of 700 ps express (interface, Tile ports). The broadcast
+was planned as the tightest boundary path. It starts at the bank's clock to
 output of 218 ps in the typical Liberty view, counted as 240 ps with the 10%
-derate on the SRAMs, instead of at a flop, and it ends in the far tiles, which
-have both the latest clock and the latest data. The exit and lead hop back to
-the merge is the other path at risk. The pin plan keeps it to a short vertical
-wire, and the merge site then holds only the 5-bit add and the first compare
-level.
+derate on the SRAMs (an estimate), instead of at a flop, and it ends in the far
+tiles, which have both the latest clock and the latest data. The exit and lead
+hop back to the merge is the other path at risk. The pin plan keeps it to a
+short vertical wire, and the merge site holds the 5-bit add and the first two
+compare levels.
+
+In run top-route-2 the broadcast met setup at SS, a result that rests on the
+SRAM view and is an estimate. The hop into the merge missed by 49.1 ps at SS
+(``g_tile[6]`` into ``g_merge[5]``), with the tile's output arc at 379.7 ps,
+and the merges are now clocked later for it (Clock tree).

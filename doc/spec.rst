@@ -128,10 +128,11 @@ of the pass are written into slots base to base+T/4-1 in free cycles of their
 banks, each after the pass has read that slot, and base then advances by T/4.
 A slot that has not been written in the current stream is broadcast as invalid.
 
-The staging SRAM is single ported. It holds 256 div 2T pass slots (16 at
-T=16), and every pass, short or full, and every marker takes one slot. It serves, in this order of priority, window-write reads, block-load
-reads and input writes. ``in_tready`` is low in a cycle in which the staging
-port is taken or the staging SRAM is full.
+The staging SRAM is single ported. It holds 256 div 2T pass slots (16 at T=16),
+and every pass, short or full, and every marker takes one slot. It serves, in
+this order of priority, window-write reads, block-load reads and input writes.
+``in_tready`` is low in a cycle in which the staging port is taken or the
+staging SRAM is full.
 
 A pass starts only when its bytes are staged and loaded into the tiles' next
 block registers, and when the record FIFO can take its records: entries in use
@@ -151,8 +152,8 @@ cycle  stage
 2      compare, run values and diagonal carry into the run register
 3      lead completion (leads of chunk c leave with chunk c+1, exits delayed
        to match), max tree first half
-4      max tree second half, merge add and first compare level
-5      merge second level
+4      max tree second half, merge add and first two compare levels
+5      last three merge compare levels
 6      best per block
 7      record of block 0 at the port (``rec_tvalid``)
 14     record of block 7 at the port
@@ -305,36 +306,48 @@ RTL freeze
 
 The RTL is frozen at commit 72463bd with ``TILE_BYTES`` = 16. At that commit
 synthesis gives 25,011 cells for the tile and 33,267 of the top's own, 233,355
-in all. The tile's core is sized for 52% utilization at the floorplan, where the
-synthesized netlist with its scan flops fills 52.1% of it. That gives a tile of
-93.581 x 74.584 um and a top outline of 432.54 x 216.27 um (93,546 um2, 2:1).
-Repair and the clock tree add cells after the floorplan, so the placed and
-routed tile reads more (54.1% and 56.4% in run tile-route-2), and the 52% is
-held at the floorplan only. A later change to the RTL needs a reason from a report, a
-review or a failing test.
+in all. The tile's core is sized for 52% utilization at the floorplan, where
+the synthesized netlist with its scan flops fills 52.1% of it. That gives a
+tile of 93.581 x 74.584 um and a top outline of 432.54 x 216.27 um (93,545 um2,
+2:1). Repair and the clock tree add cells after the floorplan, so the placed
+and routed tile reads more (54.1% and 56.4% in run tile-route-2), and the 52%
+is held at the floorplan only. A later change to the RTL needs a reason from a
+report, a review or a failing test.
 
-Changes were made after the freeze for findings of run top-route-1.
+The changes below were made after the freeze for findings of run top-route-1,
+and run top-route-2 was built with all of them (RTL of commit fc466ec). Each
+keeps the behaviour at the ports cycle for cycle, except that the MBIST status
+reaches the TAP one core cycle later.
 
-====================  ============================================  ======================================
-module                change                                        reason (run top-route-1)
-====================  ============================================  ======================================
-``mf_result``         Forms the record count, ``result_room`` and   slack: setup at SS from ``rec_tready``
-                      ``result_idle`` for both outcomes of the      (425 ps budget) through ten logic
-                      record handshake from registered state.       levels into ``result_room``,
-                      ``rec_tready`` with ``rec_tvalid`` only       ``result_idle`` and ``outstanding``
-                      selects between them in front of each
-                      register, and the port cycles are unchanged.
-``mf_record_fifo``    Forms the output queue's count, loads and     as above, for the same port
-                      data in the same way for a kept and a popped
-                      head.
-``mf_mbist``          Registers the MBIST status in ``clk``         crossings: the tck synchronizer
-                      (``status_crossing``).                        sampled decode and OR logic of
-                      ``u_mbist_status_sync`` samples only that     ``u_mbist``, which can glitch
-                      register and the busy flop, so MBIST_STATUS
-                      at the TAP follows one core cycle behind the
-                      STATUS register.
-``mf_merge``,         The register arrays of the merge groups, the  rtl: the unpacked arrays became
-``mf_window``,        bank address, the slot counts and the chunk   memories in synthesis and came back
-``mf_pass_control``,  index pipe are packed, so that synthesis      under other names, so 271 registers
-``mf_result``         keeps their register names.                   were compared with the wrong bits
-====================  ============================================  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - module
+     - change
+     - reason (run top-route-1)
+   * - ``mf_result``
+     - Forms the record count, ``result_room`` and ``result_idle`` for both
+       outcomes of the record handshake from registered state. ``rec_tready``
+       with ``rec_tvalid`` only selects between them in front of each
+       register, and the port cycles are unchanged.
+     - slack: setup at SS from ``rec_tready`` (425 ps budget) through ten
+       logic levels into ``result_room``, ``result_idle`` and
+       ``outstanding``
+   * - ``mf_record_fifo``
+     - Forms the output queue's count, loads and data in the same way for a
+       kept and a popped head.
+     - as above, for the same port
+   * - ``mf_mbist``, ``enschede_mf``
+     - Registers the MBIST status in ``clk`` (``status_crossing``).
+       ``u_mbist_status_sync`` samples only that register and the busy flop,
+       so the MBIST bits of MBIST_STATUS follow those of the STATUS register
+       one core cycle later.
+     - crossings: the tck synchronizer sampled decode and OR logic of
+       ``u_mbist``, which can glitch
+   * - ``mf_merge``, ``mf_window``, ``mf_pass_control``, ``mf_result``
+     - The register arrays of the merge groups, the bank address, the slot
+       counts and the chunk index pipe are packed, so that synthesis keeps
+       their register names.
+     - rtl: the unpacked arrays became memories in synthesis and came back
+       under other names, so 271 registers were compared with the wrong bits
