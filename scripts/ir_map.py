@@ -14,6 +14,8 @@ import klayout.lay as lay
 voltage_path, nominal, step_mv, bin_um, boxes_path, out_png = sys.argv[1:]
 nominal = float(nominal)
 step_mv = float(step_mv)
+# the legend gives each step in percent of the 0.7 V supply too, for either rail
+supply_mv = 700.0
 bin_um = float(bin_um)
 
 # blue to red, one colour a step
@@ -69,9 +71,14 @@ labels = layout.layer(102, 0)
 for step, layer in enumerate(steps):
     x0 = die.left + step * legend_width
     top.shapes(layer).insert(db.DBox(x0, legend_y, x0 + legend_width * 0.9, legend_y + legend_height))
-    text = db.DText(f"{step * step_mv:g} mV", x0, legend_y - legend_height * 0.2)
+    text = db.DText(f"{step * step_mv:.3g} mV\n{100 * step * step_mv / supply_mv:.3g}%", x0,
+                    legend_y - legend_height * 0.2)
     text.valign = db.VAlign.VAlignTop
     top.shapes(labels).insert(text)
+
+# room for the two lines of each label, on a layer that is not drawn
+padding = layout.layer(103, 0)
+top.shapes(padding).insert(db.DBox(die.left, legend_y - 2.5 * legend_height, die.right, legend_y))
 
 # worst point
 marker = layout.layer(101, 0)
@@ -105,4 +112,5 @@ box = top.dbbox()
 width = 1000
 height = max(200, int(width * box.height() / box.width()))
 view.save_image(out_png, width, height)
-print(f"{out_png}: worst {peak[0]:.2f} mV at {peak[1]:.1f} {peak[2]:.1f} um, steps of {step_mv} mV")
+print(f"{out_png}: worst {peak[0]:.2f} mV ({100 * peak[0] / supply_mv:.3f}%) at {peak[1]:.1f} {peak[2]:.1f} um, "
+      f"steps of {step_mv} mV")
