@@ -54,25 +54,8 @@ set_input_transition -min 0 $data_inputs
 set lib $::env(VIEWS_OUT)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner $lib
 
-# the model carries no slew limit of its own, so each data input gets the one above
-set data_names [lmap port $data_inputs {get_full_name $port}]
-set channel [open $lib]
-set model [split [read $channel] "\n"]
-close $channel
-set limited {}
-set pin ""
-foreach line $model {
-  lappend limited $line
-  if {[regexp {^    pin\("([^"]+)"\)} $line -> name]} {
-    set pin $name
-  } elseif {$pin in $data_names && [string trim $line] eq "direction : input;"} {
-    lappend limited "      max_transition : $input_slew_limit;"
-    set pin ""
-  }
-}
-set channel [open $lib w]
-puts -nonewline $channel [join $limited "\n"]
-close $channel
+source [file join [file dirname [info script]] .. .. scripts views_slew.tcl]
+limit_input_slew $lib [lmap port $data_inputs {get_full_name $port}] $input_slew_limit
 
 # The abstract is the same at every corner, so one session writes it. The grid declares
 # no supply pins, and the abstract would then give every rail, strap and via of VDD and

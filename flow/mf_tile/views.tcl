@@ -42,24 +42,7 @@ set_input_transition -min 0 $data_inputs
 set lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner $lib
 
-# The model carries no slew limit of its own, so the limit that its setup arcs were
-# written at is added to each data input.
-set channel [open $lib]
-set model [split [read $channel] "\n"]
-close $channel
-set limited {}
-set pin ""
-foreach line $model {
-  lappend limited $line
-  if {[regexp {^    pin\("([^"]+)"\)} $line -> name]} {
-    set pin $name
-  } elseif {$pin ni {"" clk VDD VSS} && [string trim $line] eq "direction : input;"} {
-    lappend limited "      max_transition : $input_slew_limit;"
-    set pin ""
-  }
-}
-set channel [open $lib w]
-puts -nonewline $channel [join $limited "\n"]
-close $channel
+source [file join [file dirname [info script]] .. .. scripts views_slew.tcl]
+limit_input_slew $lib [lmap port $data_inputs {get_full_name $port}] $input_slew_limit
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
