@@ -344,12 +344,21 @@ clock-tree-report:
 # IR maps of the virus run and of the sustained run at both levels, drawn from the
 # voltages of sign-off's ir check; the sustained run repeats power and IR on its workload.
 # The steps are an eighth of each level's share of the drop (0.6% and 1.8% of 0.7 V).
-.PHONY: ir-maps
+# IR_SUSTAINED_DEPS may be emptied where the sustained runs were made beside sign-off.
+.PHONY: ir-maps ir-sustained ir-sustained-tile ir-sustained-top
 IR_MAPS = $(CURDIR)/build/ir_maps
-ir-maps:
+IR_SUSTAINED_DEPS ?= ir-sustained
+
+ir-sustained: ir-sustained-tile ir-sustained-top
+
+ir-sustained-tile:
+	signoff run signoff/mf_tile.toml -D workload=workload -j 2 --only power,ir --out build/signoff/mf_tile_sustained
+
+ir-sustained-top:
+	signoff run signoff/enschede_mf.toml -D workload=workload -j 2 --only power,ir --out build/signoff/enschede_mf_sustained
+
+ir-maps: $(IR_SUSTAINED_DEPS)
 	mkdir -p $(IR_MAPS)
-	signoff run signoff/mf_tile.toml -D workload=workload --only power,ir --out build/signoff/mf_tile_sustained
-	signoff run signoff/enschede_mf.toml -D workload=workload --only power,ir --out build/signoff/enschede_mf_sustained
 	for level in mf_tile:0.525:1.0 enschede_mf:1.575:2.0; do \
 	  name=$${level%%:*}; rest=$${level#*:}; step=$${rest%%:*}; bin=$${rest#*:}; \
 	  for run in $$name $${name}_sustained; do \
