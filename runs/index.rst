@@ -140,3 +140,25 @@ is the standard-cell area reported by the placer.
      - 0 (router)
      - 65,031 (cells and macros)
      - top-route-2.rst
+   * - release-1.0
+     - mf_tile
+     - 776737e
+     - rebuilt from an empty build, sign-off and release run
+     - +9.87 (sign-off)
+     - 0 (sign-off)
+     - +4.56 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 3,727.6 (cells)
+     - release-1.0.rst
+   * - release-1.0
+     - enschede_mf
+     - 776737e
+     - rebuilt from an empty build, sign-off and release run
+     - -33.6 (sign-off)
+     - -411 (sign-off)
+     - +9.59 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 65,221 (cells and macros)
+     - release-1.0.rst

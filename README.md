@@ -9,30 +9,44 @@ match record a block. Input arrives on 64-bit AXI4-Stream, records leave on
 the block. It is built in ASAP7 for 1.06 GHz (943 ps) and is hardened as two
 levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
-![Routed top, run top-route-2](runs/top-route-2.png)
+![Routed top, release 1.0](runs/release-1.0.png)
 
-The design is **not signed off**. The tile passes sign-off whole
-(`SIGNOFF PASS mf_tile`, run tile-route-2, repeated with the new testbench
-cases). The top was routed to GDS again after fixes for every miss of
-top-route-1 (run top-route-2). Its sign-off run passes the formal comparison
-with the RTL, crossings, structure, routing (no marker), IR drop (1.30%
-against 1.8%), bench, coverage, mutants and gatesim, and still misses setup
-(-49.1 ps on a tile lead into one merge group), hold (-1.1 ps on four hops),
-slew at eight tile inputs and buffers (up to 9 ps over 320 ps), and the wells
-item, which counts the tiles' n-wells without their taps (a fault of the
-command, with `make wells-check` standing in). Every failing sign-off item
-and own check is listed with its figure in `signoff/pending`.
+## Release 1.0
+
+Release 1.0 is the commit that first records run release-1.0. Both levels were rebuilt from an empty build
+folder to GDS and judged by `signoff` and the own checks in run release-1.0
+(`runs/release-1.0.rst`).
+
+The tile is signed off: `SIGNOFF PASS mf_tile` (27 passed), and its release
+run passes too (`--release`, 28 passed). The top is **not signed off**. Its
+run ends `SIGNOFF OPEN enschede_mf` (27 passed; open: lvs, slack). Two items
+stay open, both in `signoff/pending`:
+
+- setup at SS in func and mbist, -33.6 ps on 33 endpoints (-410.5 ps in
+  all), from the `run_lead` outputs of `g_tile[1]` through sixteen logic
+  levels into the group registers of `g_merge[0]`, the one merge that is not
+  clocked later (its result registers have too little slack to the record
+  FIFO SRAM to give any up);
+- the wells item of lvs, which counts the tiles' n-wells but not the tap cells
+  inside them, a fault of the command (retried with signoff 1.6d), with
+  `make wells-check` standing in (no untapped n-well).
+
+Every other check of the top passes, among them hold, clock slew and skew,
+slew, IR drop, routing, DRC, crossings, the formal comparison with the RTL,
+bench, coverage and mutants. The top's release run fails on the same two items,
+as it must while anything is open.
 
 ## RTL freeze
 
 The RTL is frozen at commit 72463bd, with `TILE_BYTES` = 16. Later RTL changes
-need a reason from a report, a review or a failing test.
+need a reason from a report, a review or a failing test, and are listed in the
+specification's RTL freeze section.
 
 | level | cells at synthesis | cells placed and routed | outline |
 |---|---|---|---|
-| `mf_tile` | 25,011 | 27,668 (tile-route-2) | 93.581 x 74.584 um, 6,980 um2 |
-| `enschede_mf`, own cells | 33,267 | 38,202 (top-route-2) | 432.54 x 216.27 um, 93,546 um2, 2.000:1 |
-| all levels | 233,355 | | |
+| `mf_tile` | 25,011 | 27,668 (release-1.0) | 93.581 x 74.584 um, 6,980 um2 |
+| `enschede_mf`, own cells | 33,080 | 40,399 (release-1.0) | 432.54 x 216.27 um, 93,545 um2, 2.000:1 |
+| all levels | 233,168 | 218,823 (sign-off, release-1.0) | |
 
 The tile's core is sized for 52% utilization at the floorplan, from its
 synthesized area with the scan flops, and the top's outline follows from the
@@ -40,45 +54,53 @@ tile, the 64.53 um spine and channels of at most 12 um.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit of its RTL. Runs are
-recorded in `runs/` (`runs/index.rst` is the table of runs).
+Every figure comes from run release-1.0 (`runs/release-1.0.rst`), whose
+sign-off rows are in `runs/signoff.csv`.
 
-| target | specification | measured | run, RTL commit |
-|---|---|---|---|
-| core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | +9.87 ps (sign-off, extracted, after the route ECO) | tile-route-2, 72463bd |
-| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | -49.1 ps (sign-off, func and mbist, 5 endpoints) from a `g_tile[6]` lead through the merge into `g_merge[5]` group exit registers; the `rec_tready` paths of top-route-1 now pass | top-route-2, fc466ec |
-| hold at FF, tile | >= 0 | +4.6 ps (sign-off) | tile-route-2, 72463bd |
-| hold at FF, top | >= 0 | -1.1 ps (sign-off, 4 endpoints: three scan hops into the record staging and `bcast_tag[7]`) | top-route-2, fc466ec |
-| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | 472.0 to 524.2 ps, skew 52.2 ps at SS over all 26,116 registers, flat (`make clock-tree-report`, flow netlists and SPEFs) | top-route-2, fc466ec |
-| SLVT share | <= 28% in each tile and the top | tile 0%, top 0% (routed, own check) | tile-route-2, top-route-2 |
-| tile utilization | 52% at the floorplan | 52.1% at the floorplan, 54.1% placed and 56.4% routed with repair and the tree (cells without taps and fill, `make floorplan-check`) | tile-route-2, 72463bd |
-| top aspect and channels | 2:1, <= 12 um | 432.54 x 216.27 um (2.000), widest channel 11.83 um, own check | top-route-2, fc466ec |
-| routing layers, pin sides | tile M2 to M6, top to M7, M8 and M9 power; streams, AXI4-Lite on the west edge | held by the own check on both levels | tile-route-2, top-route-2 |
-| global route overflow | 0 | tile 0, top 0 | tile-route-2, top-route-2 |
-| flat timing | setup at SS, hold at FF, every mode | func and mbist -109.2 ps at SS on `scan_in` into tiles 2 and 3, shift +564.5 ps (`make flat-timing`) | top-route-1, 72463bd |
-| DRC | no class beyond a stock block's | tile: sign-off drc passes; top: detailed route ended with no violation and sign-off routing passes, sign-off drc passes (0 markers outside the rules that stock blocks break) | tile-route-2, top-route-2 |
-| IR drop, tile | 0.6% at the virus (3% at 1.25 x, shared out) | virus 0.587% (VDD), sustained 0.267% (sign-off) | tile-route-2, 72463bd |
-| IR drop, top | 1.8% at the virus | 1.30% VDD (9.12 mV), 1.35% VSS (9.42 mV), sign-off at the virus; sustained 1.33% (9.35 mV, VSS) at 255.8 mW, with each tile counted at its virus power | top-route-2, fc466ec |
-| throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | top-route-2, fc466ec |
-| latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) | fc466ec |
-| coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | sign-off coverage, top-route-2 (fc466ec) and tile (72463bd) |
-| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (the survivor is equivalent at the ports, below), tile 29 of 30 and 18 of 20 | sign-off mutants, top-route-2 (fc466ec) and tile (72463bd) |
-| size | about 206,000 cells | 218,823 placed and routed over both levels (sign-off), 233,355 at synthesis of 72463bd; T stays 16 | tile-route-2, top-route-2 |
+| target | specification | measured |
+|---|---|---|
+| core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | +9.87 ps (sign-off) |
+| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | **-33.6 ps** (sign-off, func and mbist, 33 endpoints) from `g_tile[1]` leads through the merge into `g_merge[0]`; shift +773.4 ps |
+| hold at FF | >= 0 | tile +4.56 ps, top +9.59 ps (sign-off, every mode) |
+| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | sign-off: skew 92.4 ps over the top's own registers at SS, mean arrival 470.8 ps; the flat report over every register had not finished when this table was written |
+| clock slew | <= 60 ps at TT | tile passes, top 30.2 ps (sign-off) |
+| slew, capacitance | Liberty and SDC limits | both levels pass (sign-off electrical) |
+| SLVT share | <= 28% in each tile and the top | tile 0%, top 0% (own check; LVT 14.0% and 32.1%) |
+| tile utilization | 52% at the floorplan | 52.1% at the floorplan, 54.1% placed and 56.4% routed (`make floorplan-check`) |
+| top aspect and channels | 2:1, <= 12 um | 432.54 x 216.27 um (2.000), widest channel 11.83 um (own check) |
+| routing layers, pin sides | tile M2 to M6, top to M7, M8 and M9 power; streams, AXI4-Lite on the west edge | held by the own checks on both levels |
+| global route overflow | 0 | tile 0, top 0 |
+| flat timing | setup at SS, hold at FF, every mode | func setup at SS -19.0 ps (13 endpoints, the `g_merge[0]` paths); the other sessions had not finished when this table was written |
+| DRC, routing | no class beyond a stock block's | both levels pass sign-off drc and routing (no router marker) |
+| LVS | clean | tile passes; top passes opens, shorts, ports and devices, and fails the wells item, a fault of the command (`make wells-check`: no untapped n-well) |
+| IR drop, tile | 0.6% at the virus (3% at 1.25 x, shared out) | 0.588% VDD, 0.497% VSS (sign-off); sustained 0.267% |
+| IR drop, top | 1.8% at the virus | 1.307% VDD (9.15 mV), 1.351% VSS (9.46 mV) (sign-off); sustained 1.339% at 256.6 mW, each tile counted at its virus power |
+| IR drop, both levels | 3% per rail at 1.25 x the virus | VDD 0.588% + 1.307% = 1.895%, x 1.25 = 2.37%; VSS 0.497% + 1.351% = 1.848%, x 1.25 = 2.31% (`make ir-budget`) |
+| power | | virus: tile 26.59 mW, top 271.1 mW with tiles and SRAMs; sustained: tile 10.99 mW, top 256.6 mW |
+| power virus | every match bit and run counter toggles each cycle | 100% of 4,096 match bits and of 4,096 run counters in each of 895 cycles; sustained 11.87% and 12.44% (`make virus-toggle`) |
+| throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) |
+| latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels |
+| mutants | 85% and 70% | top 29 of 30 and 18 of 20, tile 29 of 30 and 18 of 20 |
+| size | about 206,000 cells | 218,823 placed and routed over both levels (sign-off), 233,168 at synthesis; T stays 16 |
 
 ## Own checks
 
 These cover what `signoff` does not measure. Each has been seen to fail on a
-bad input from `tests/cases/`.
+bad input from `tests/cases/`, and each ran in release-1.0.
 
-| make target | what it checks | result |
+| make target | what it checks | result in release-1.0 |
 |---|---|---|
 | `xcheck` | four-state Icarus run: no control output unknown after reset | passes; the run without reset fails |
 | `latency` | cycles from each pass's last window read to its last record | 14 against 14; fails at a limit of 13 |
-| `floorplan-check`, `top-targets-check` | utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | the tile passes all 9; the routed top passes all 11 (top-route-2) |
-| `scan-shift-tile`, `scan-shift-top` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains of the routed top pass (top-route-2: tiles 728 or 729 flops, top 934, 935, 935 and 77) |
-| `ir-maps` | IR maps of the virus and sustained runs from sign-off's voltages | maps of both runs at both levels in `runs/` (tile-route-2, top-route-2) |
-| `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | clock tree passes (524.2 ps, 52.2 ps); func and mbist setup fail at -34.1 ps on the merge path, func hold at -1.1 ps (top-route-2) |
-| `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell; stands in for sign-off's wells item at the top, which counts the tiles' n-wells but not their taps | 0 of 2,857 untapped (top-route-2); a copy whose tile lost its taps fails with 1,096 |
+| `virus-toggle` | every match bit and run counter of the tiles toggles in each cycle of the virus run's window | passes (100%); the sustained run fails (11.87%) |
+| `floorplan-check`, `top-targets-check` | utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | the tile passes all 9, the routed top all 11 |
+| `scan-shift` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains pass (tiles 728 or 729 flops, top 934, 935, 935 and 77) |
+| `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell; stands in for the wells item | 0 of 2,857 untapped; a copy whose tile lost its taps fails |
+| `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | func setup at SS -19.0 ps; the rest had not finished when this table was written |
+| `ir-budget` | worst tile drop plus worst top drop of each rail at the virus, times 1.25, within 3% | passes: 2.37% (VDD) and 2.31% (VSS) against 3%; the hand-written pair fails on VDD |
+| `ir-maps` | IR maps of the virus and sustained runs at both levels, scale in mV and percent of the supply | not yet drawn when this table was written (it waits for the top's release run) |
+| `views` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode for both levels, with digests | not yet run when this table was written |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw
 catches 29 of 30. The bench sees only the best match of each block, so the
