@@ -8,11 +8,11 @@ and ``s_axil_aclk`` enter at the southwest corner. Supply comes from bumps over
 the whole outline. Port functions and the register map are given in the
 interface, and record and stream rules in the specification.
 
-The block is not yet signed off. The tile passes sign-off (run tile-route-2).
-Sign-off of the top in run top-route-2 is open on setup (-49.1 ps at SS in func
-and mbist), hold (-1.1 ps at FF on four endpoints), clock slew at one pin,
-slew at eight pins and the wells item, as listed in ``signoff/pending``. The
-views and figures below come from those two runs.
+The block is not yet signed off. In run release-1.0 the tile passes sign-off,
+and sign-off of the top is open on setup (-33.6 ps at SS in func and mbist, on
+the group registers of ``g_merge[0]``) and on the wells item, a fault of the
+command, as listed in ``signoff/pending``. The views come from that run.
+Figures that name run top-route-2 were measured on the layout before it.
 
 Hand-off views
 --------------
@@ -193,23 +193,24 @@ Clocks
 ``clk`` comes from the chip's clock spine to the pin at the southwest corner.
 Inside the block a trunk runs up the west channel and along the central spine
 to the tiles and the top's registers. Over all 26,116 registers, tiles
-included, the insertion from the pin at SS is 472.0 to 524.2 ps, a skew of
-52.2 ps, against the specification's 595 ps and 100 ps (``make
-clock-tree-report``, run top-route-2).
+included, the insertion from the pin at SS is 448.8 to 543.4 ps, a skew of
+94.6 ps, against the specification's 595 ps and 100 ps (``make
+clock-tree-report``, run release-1.0). The merges other than the first are
+clocked up to 50 ps later on purpose and set the latest arrival.
 
 The port budgets count from the mean arrival at the port registers, which
 sign-off measured as below with the pin driven by ``BUFx2_ASAP7_75t_R`` (run
-top-route-2). The clock tree of the chip must reach each clock pin that much
+release-1.0). The clock tree of the chip must reach each clock pin that much
 earlier than the registers of the neighbours, so that they and the port
-registers share one mean edge. The port registers lie within 16 ps of the
+registers share one mean edge. The port registers lie within 25 ps of the
 mean at every corner.
 
 ==============  ==============  ========  ========  ========
 clock           port registers  SS (ps)   TT (ps)   FF (ps)
 ==============  ==============  ========  ========  ========
-``clk``         357             481.3     364.7     298.3
-``lite_clk``    69              431.6     299.9     225.9
-``tck``         22              86.1      61.4      47.5
+``clk``         358             470.8     357.0     292.3
+``lite_clk``    69              465.1     322.9     242.9
+``tck``         22              86.1      61.3      47.5
 ==============  ==============  ========  ========  ========
 
 The Liberty views hold the tree of each clock pin as its clock tree path,
@@ -309,8 +310,8 @@ in the chip up to the bumps is not part of it.
 ===========  =======  =============  =============  ==============
 level        share    VDD            VSS            run
 ===========  =======  =============  =============  ==============
-``mf_tile``  0.6%     0.587%         0.496%         tile-route-2
-top          1.8%     1.30%          1.35%          top-route-2
+``mf_tile``  0.6%     0.588%         0.497%         release-1.0
+top          1.8%     1.31%          1.35%          release-1.0
 ===========  =======  =============  =============  ==============
 
 The top's figures are estimates, for the SRAM power given above.

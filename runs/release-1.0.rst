@@ -142,10 +142,27 @@ Run in release-1.0 and passing: ``xcheck``, ``latency`` (14 cycles against
 14), ``virus-toggle`` (100% of the match bits and run counters in each of 895
 cycles, the sustained run 11.87% and 12.44%), ``floorplan-check`` (9 targets),
 ``top-targets-check`` (11 targets), ``scan-shift`` (all 36 chains),
-``wells-check`` (0 of 2,857 n-wells untapped) and ``ir-budget`` (2.37% VDD and
-2.31% VSS against 3%). ``flat-timing`` read func setup at SS at -19.0 ps on the
-``g_merge[0]`` paths; its other sessions, ``clock-tree-report``, ``views`` and
-``ir-maps`` had not finished when this record was written.
+``wells-check`` (0 of 2,857 n-wells untapped), ``clock-tree-report`` (448.8 to
+543.4 ps at SS over all 26,116 registers, skew 94.6 ps against 100; the tight
+limits fail), ``ir-budget`` (2.37% VDD and 2.31% VSS against 3%), ``views``
+and ``ir-maps``.
+
+``flat-timing`` fails on the same merge as sign-off: func and mbist setup at
+SS -19.0 ps (13 endpoints, -88.7 ps), shift setup +773.4 ps, hold at FF +4.7 ps
+in every mode. The target stops at that failure, so its tight-SDC case did not
+run in this run.
+
+The clock tree puts its latest registers on the merges clocked later, and the
+skew of 94.6 ps leaves 5.4 ps to the limit.
+
+IR maps, scale in mV and in percent of the 0.7 V supply (each step is an eighth
+of the level's share):
+
+.. image:: release-1.0-ir-enschede_mf_VSS.png
+
+The other maps are ``release-1.0-ir-enschede_mf_VDD.png``,
+``release-1.0-ir-enschede_mf_sustained_*.png`` and
+``release-1.0-ir-mf_tile_*.png``.
 
 Open, and what would close it
 -----------------------------

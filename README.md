@@ -55,14 +55,16 @@ tile, the 64.53 um spine and channels of at most 12 um.
 ## Targets and results
 
 Every figure comes from run release-1.0 (`runs/release-1.0.rst`), whose
-sign-off rows are in `runs/signoff.csv`.
+sign-off rows are in `runs/signoff.csv`. Figures that rest on the SRAMs'
+typical-only views (their timing, and their share of power and IR drop) are
+estimates.
 
 | target | specification | measured |
 |---|---|---|
 | core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | +9.87 ps (sign-off) |
 | core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | **-33.6 ps** (sign-off, func and mbist, 33 endpoints) from `g_tile[1]` leads through the merge into `g_merge[0]`; shift +773.4 ps |
 | hold at FF | >= 0 | tile +4.56 ps, top +9.59 ps (sign-off, every mode) |
-| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | sign-off: skew 92.4 ps over the top's own registers at SS, mean arrival 470.8 ps; the flat report over every register had not finished when this table was written |
+| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | 448.8 to 543.4 ps, skew 94.6 ps at SS over all 26,116 registers, flat (`make clock-tree-report`); the merges clocked later on purpose set the latest arrival |
 | clock slew | <= 60 ps at TT | tile passes, top 30.2 ps (sign-off) |
 | slew, capacitance | Liberty and SDC limits | both levels pass (sign-off electrical) |
 | SLVT share | <= 28% in each tile and the top | tile 0%, top 0% (own check; LVT 14.0% and 32.1%) |
@@ -70,7 +72,7 @@ sign-off rows are in `runs/signoff.csv`.
 | top aspect and channels | 2:1, <= 12 um | 432.54 x 216.27 um (2.000), widest channel 11.83 um (own check) |
 | routing layers, pin sides | tile M2 to M6, top to M7, M8 and M9 power; streams, AXI4-Lite on the west edge | held by the own checks on both levels |
 | global route overflow | 0 | tile 0, top 0 |
-| flat timing | setup at SS, hold at FF, every mode | func setup at SS -19.0 ps (13 endpoints, the `g_merge[0]` paths); the other sessions had not finished when this table was written |
+| flat timing | setup at SS, hold at FF, every mode | func and mbist setup at SS **-19.0 ps** (13 endpoints, the `g_merge[0]` paths), shift +773.4 ps; hold at FF +4.7 ps in every mode (`make flat-timing`, flow netlists and SPEFs) |
 | DRC, routing | no class beyond a stock block's | both levels pass sign-off drc and routing (no router marker) |
 | LVS | clean | tile passes; top passes opens, shorts, ports and devices, and fails the wells item, a fault of the command (`make wells-check`: no untapped n-well) |
 | IR drop, tile | 0.6% at the virus (3% at 1.25 x, shared out) | 0.588% VDD, 0.497% VSS (sign-off); sustained 0.267% |
@@ -97,10 +99,10 @@ bad input from `tests/cases/`, and each ran in release-1.0.
 | `floorplan-check`, `top-targets-check` | utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | the tile passes all 9, the routed top all 11 |
 | `scan-shift` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains pass (tiles 728 or 729 flops, top 934, 935, 935 and 77) |
 | `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell; stands in for the wells item | 0 of 2,857 untapped; a copy whose tile lost its taps fails |
-| `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | func setup at SS -19.0 ps; the rest had not finished when this table was written |
+| `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | flat setup fails at -19.0 ps in func and mbist (the `g_merge[0]` paths), hold and shift pass; the target stopped at that failure, so its tight-SDC case did not run here. The clock tree passes at 543.4 ps and 94.6 ps, and the tight limits fail as they must |
 | `ir-budget` | worst tile drop plus worst top drop of each rail at the virus, times 1.25, within 3% | passes: 2.37% (VDD) and 2.31% (VSS) against 3%; the hand-written pair fails on VDD |
-| `ir-maps` | IR maps of the virus and sustained runs at both levels, scale in mV and percent of the supply | not yet drawn when this table was written (it waits for the top's release run) |
-| `views` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode for both levels, with digests | not yet run when this table was written |
+| `ir-maps` | IR maps of the virus and sustained runs at both levels, scale in mV and percent of the supply | maps of both runs at both levels in `runs/` (`release-1.0-ir-*.png`); worst 9.46 mV (1.351%, VSS) at the top and 4.12 mV (0.588%, VDD) in the tile |
+| `views` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode for both levels, with digests | written from the release databases under `build/views/`, each level with its manifest (not committed) |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw
 catches 29 of 30. The bench sees only the best match of each block, so the
@@ -134,8 +136,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run` on both levels for the specification's lock, the design
 description and the testbench with mutants and coverage, the tile flow through
 placement with its own target check, and `signoff run --early` on both levels.
-`make signoff` rebuilds every level from this checkout to GDS and runs
-sign-off and the own checks.
+`make signoff` rebuilds every level from this checkout to GDS (the tile on six
+threads, the top on twelve, about four hours in all), runs `signoff run` with
+`--record` and with `--release` on both levels, every own check and
+`make views`, and writes each step's status and time to
+`build/signoff_run/steps.txt`. With `SIGNOFF_FROM=top`, `scripts/signoff_all.sh`
+starts after the flows, on the databases already built.
 
 Tools needed: `signoff` (the sign-off command, which judges every level),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
