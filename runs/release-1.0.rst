@@ -20,8 +20,8 @@ the tile's RTL, flow or constraints. The script of d159034 ran the top's
 sign-off one step after the other, so it was stopped while the top was routed,
 and ``SIGNOFF_FROM=top scripts/signoff_all.sh`` of bea7f2d ran the rest on the
 same databases once the pending list had been set from the routed top's own
-extraction (20eaf09). The release commit differs from that only in records and
-documents.
+extraction (20eaf09). The release commit, 7a5f2c2, differs from that only in
+records and documents.
 
 ===================  ========  ==========  =============================================
 step                 status    minutes     at commit

@@ -13,7 +13,7 @@ levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
 ## Release 1.0
 
-Release 1.0 is the commit that first records run release-1.0. Both levels were rebuilt from an empty build
+Release 1.0 is commit 7a5f2c2. Both levels were rebuilt from an empty build
 folder to GDS and judged by `signoff` and the own checks in run release-1.0
 (`runs/release-1.0.rst`).
 
