@@ -21,7 +21,7 @@ sign-off one step after the other, so it was stopped while the top was routed,
 and ``SIGNOFF_FROM=top scripts/signoff_all.sh`` of bea7f2d ran the rest on the
 same databases once the pending list had been set from the routed top's own
 extraction (20eaf09). The release commit, 7a5f2c2, differs from that only in
-records and documents.
+records, documents and the reasons written in ``signoff/pending``.
 
 ===================  ========  ==========  =============================================
 step                 status    minutes     at commit
