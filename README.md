@@ -125,7 +125,11 @@ read or the MBIST compare), and that read takes place with or without the
 fault. The extra reads change `rd_out` only in cycles in which nothing reads
 it, so they cost power alone. The bypass of the record FIFO is checked only by
 the RTL latency assertion, because the last window read is not visible at the
-ports.
+ports. The control draw of the top leaves two survivors in release-1.0: the
+reset of the first lane's bank select register stuck inactive
+(`u_window.g_lane[0].u_select`), and the record FIFO's bypass condition
+`queue_count != QUEUE_DEPTH` stuck at 0. Neither has been examined yet, so
+both stand as weaknesses of the bench.
 
 ## Using the repository
 
