@@ -11,6 +11,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # the flow's own makefile runs serially, since its floorplan step writes files that no rule names
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DONT_USE_CELLS="$(DONT_USE)"
+# the top keeps SLVT out of synthesis, and its repair scripts allow it again
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_SL"
 
 TILE_CONFIG = $(CURDIR)/flow/mf_tile/config.mk
 TILE_WORK = $(CURDIR)/build/flow_tile
@@ -20,7 +22,7 @@ TILE_FLOW = $(ORFS) NUM_CORES=$(TILE_CORES) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HO
 TOP_CONFIG = $(CURDIR)/flow/enschede_mf/config.mk
 TOP_WORK = $(CURDIR)/build/flow_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/enschede_mf/base
-TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
+TOP_FLOW = $(TOP_ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 
 .PHONY: all signoff tile-synth tile-floorplan tile-place tile-cells tile-abstract tile-early \
         tile-cts tile-cts-views tile-grt tile-route tile-gds tile-views \
@@ -211,7 +213,7 @@ top-bumps: top-floorplan
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_THREADS ?= 4
 SIGNOFF_DIR = $(CURDIR)/build/signoff
-TOP_VIEWS = $(ORFS) NUM_CORES=$(VIEWS_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+TOP_VIEWS = $(TOP_ORFS) NUM_CORES=$(VIEWS_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   TILE_VIEWS=$(TOP_TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/enschede_mf/views.tcl \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(TILE_VIEWS)/mf_tile_typical.lib'
 VIEWS_TOP_SESSION = flow/enschede_mf/views.tcl on $(SIGNOFF_DIR)/enschede_mf/layout/final.odb \
@@ -310,7 +312,8 @@ FLAT_INPUTS_flow = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/
 FLAT_ENV = FLAT_WITHOUT_SPEF= FLAT_SDC= CLOCK_TREE_LIMITS= $(FLAT_INPUTS_$(FLAT_FROM))
 FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
-# every mode at SS for setup and at FF for hold, then the tight SDC, which must fail on setup
+# every mode at SS for setup and at FF for hold, then the tight SDC, which must fail on
+# setup; every case runs, and the target fails at the end if any of them failed
 flat-timing:
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/*.result
@@ -325,10 +328,12 @@ flat-timing:
 	  cat $(FLAT_DIR)/func_SS.result $(FLAT_DIR)/shift_SS.result $(FLAT_DIR)/mbist_SS.result \
 	      $(FLAT_DIR)/func_FF.result $(FLAT_DIR)/shift_FF.result $(FLAT_DIR)/mbist_FF.result; } > $(FLAT_DIR)/summary.txt; \
 	cat $(FLAT_DIR)/summary.txt; \
-	exit $$status
 	$(FLAT_ENV) FLAT_CORNER=SS FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing_tight.sdc FLAT_OUT=$(FLAT_DIR)/tight \
-	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/tight.log 2>&1; test $$? -eq 1
-	grep -q '^FAIL func SS setup slack -' $(FLAT_DIR)/tight.log
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/tight.log 2>&1; tight=$$?; \
+	if [ $$tight -eq 1 ] && grep -q '^FAIL func SS setup slack -' $(FLAT_DIR)/tight.log; then \
+	  echo "tight SDC fails on setup, as it must"; \
+	else echo "tight SDC did not fail on setup (exit $$tight) FAIL"; status=1; fi; \
+	exit $$status
 
 # insertion and skew of clk over every register, judged at SS, and the tight limits must fail
 clock-tree-report:

@@ -6,7 +6,8 @@ working concrete cases through it. Each finding below was shown with a failing
 case, and the plan was changed as stated before any RTL was written. Findings
 DR-1 to DR-11 come from the first review, and R2-1 to R2-5 from a second
 reading of the corrected plan. F-1 to F-4 are design faults that sign-off found
-in the first routed top (run top-route-1), after the RTL freeze.
+in the first routed top (run top-route-1), after the RTL freeze, and F-5 and F-6
+faults of the layout found in release 1.0.
 
 Bench runs are runs of the top-level testbench selected with ``+test=NAME``.
 Flow runs are named by the stage that they reach. A flow run that has not been
@@ -191,3 +192,25 @@ made yet is named as the run that will cover the finding.
        the banks and three M7 pairs every 5.4 um. The flow's own estimate
        reads 1.49% on the old layout with the new grid.
      - run top-route-2 (ir)
+   * - F-5
+     - The tree's balancing put one delay buffer ahead of tile column 1,
+       estimated at 30 ps and costing 74 ps at SS, so ``g_tile[1]`` and
+       ``g_tile[6]`` were clocked about 25 ps after the other tiles. Their
+       lead outputs missed setup into ``g_merge[0]`` by 33.6 ps (sign-off
+       slack, run release-1.0).
+     - high
+     - A branch delay buffer that overshoots its target is removed again,
+       the leaves are padded one by one, and each leaf still more than 3 ps
+       off is trimmed by the size and threshold voltage of its own buffers.
+       The edge gate of ``g_merge[0]`` is clocked 15 ps later, and the setup
+       repairs may use SLVT.
+     - run release-1.1 (slack, clocks), clock-tree-report, flat-timing
+   * - F-6
+     - The top placed LVT tap cells and the tiles RVT ones. Sign-off's wells
+       item knows tap cells by the masters of the top's own database, so it
+       counted 1,056 of the tiles' n-wells as untapped (sign-off lvs, run
+       release-1.0).
+     - medium
+     - The top places the RVT tap cell too. The tap's function does not
+       depend on its threshold voltage.
+     - run release-1.1 (lvs), wells-check

@@ -32,32 +32,73 @@ foreach net [$block getNets] {
   }
 }
 
-# The cells of each path under the margin move from RVT to LVT, by odb alone, since the
-# resizer's moves drop the wires of the nets that they touch. The extracted slack differs
-# from sign-off's by a few ps, so setup keeps a margin.
+# Each cell of a path under the margin tries the next faster threshold voltage (RVT to LVT,
+# LVT to SLVT), by odb alone, since the resizer's moves drop the wires of the nets that they
+# touch. A swap is kept only where its path's endpoint gains and neither the worst setup
+# nor the worst hold slack gets worse; the kept swaps are listed in route_eco.rpt. The
+# extracted slack differs from sign-off's by a few ps, so setup keeps a margin.
 set margin 8
 set db [ord::get_db]
-set swapped 0
-for {set round 0} {$round < 20 && $setup < $margin} {incr round} {
-  set changed 0
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+proc endpoint_slack {endpoint} {
+  return [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+}
+set report [open $::env(REPORTS_DIR)/route_eco.rpt w]
+set kept {}
+set tried 0
+for {set round 0} {$round < 10 && $setup < $margin} {incr round} {
+  # paths are read out first, since a timing update frees them
+  set candidates {}
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set insts {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      set name [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} continue
-      set master [$db findMaster $faster]
+      if {![get_property $pin is_port]} {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ni $insts} {
+          lappend insts $inst
+        }
+      }
+    }
+    lappend candidates [list [get_property $endpoint is_port] [get_full_name $endpoint] $insts]
+  }
+  set changed 0
+  foreach entry $candidates {
+    lassign $entry is_port endpoint_name insts
+    set endpoint [expr {$is_port ? [get_ports $endpoint_name] : [sta::find_pin $endpoint_name]}]
+    foreach inst $insts {
+      set from [$inst getMaster]
+      set name [$from getName]
+      set master NULL
+      foreach {slow fast} $faster {
+        if {[string match *$slow $name]} {
+          set master [$db findMaster [string range $name 0 end-[string length $slow]]$fast]
+          break
+        }
+      }
       if {$master eq "NULL"} continue
+      set before [endpoint_slack $endpoint]
+      if {$before >= $margin} break
+      incr tried
       $inst swapMaster $master
-      incr changed
+      set after [endpoint_slack $endpoint]
+      lassign [route_eco_slack] setup_after hold_after
+      if {$after > $before + 0.05 && $setup_after >= $setup - 0.01 && $hold_after >= min($hold, $margin)} {
+        puts $report [format "%s %s -> %s %s %.2f -> %.2f ps" [$inst getName] $name [$master getName] $endpoint_name $before $after]
+        dict incr kept [string range [$master getName] [string last _ [$master getName]] end]
+        set setup $setup_after
+        set hold $hold_after
+        incr changed
+      } else {
+        $inst swapMaster $from
+      }
     }
   }
   if {$changed == 0} break
-  incr swapped $changed
-  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 }
-puts "route_eco: $swapped cells moved to LVT"
+close $report
+puts "route_eco: $tried swaps tried, kept [expr {[llength $kept] ? [join [lmap {vt count} $kept {format "%d to %s" $count [string trimleft $vt _]}] {, }] : {none}}]"
 
 # slew and capacitance on the extracted wires, for the record; a miss here goes back to
 # repair at global route

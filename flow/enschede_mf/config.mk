@@ -28,7 +28,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ASAP7_USE_VT = LVT RVT
+# SLVT is left out of synthesis by the Makefile's list of unused cells, and the setup
+# repairs after placement and the route ECO may use it on the paths that they repair.
+export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_LIB_SLOW)
@@ -53,6 +55,10 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+# The tiles' wells are tapped by the RVT tap cell, their first threshold voltage. The top
+# places the same cell, so that sign-off's wells item, which knows tap cells by the masters
+# of the top's own database, recognises the tiles' taps too.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # scan

@@ -172,6 +172,18 @@ proc delay_ahead_of {loads count} {
   }
 }
 
+proc remove_delay_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
 proc leaf_means {branches} {
   set means {}
   dict for {branch leaves} $branches {
@@ -193,9 +205,14 @@ proc leaf_means {branches} {
 # to the latest leaf plus its delay (ps). The delays are bounded by the skew of 100 ps over
 # tiles and top, since the tiles at the ends of the spine are clocked about 30 ps before
 # the latest leaf (70 ps on g_merge[5] gave 111.5 ps at SS on the placed top).
+#
+# g_merge[0] keeps its result registers on time, since they had 11 ps into the record FIFO
+# SRAM in run release-1.0, and only its edge gate, which clocks the group registers, is
+# clocked later. Its second stage had 27 ps there.
 set ::useful_skew [list \
   {u_result/g_merge\[5\].u_merge/*} 50.0 \
-  {u_result/g_merge\[[1-6]\].u_merge/*} 35.0]
+  {u_result/g_merge\[[1-6]\].u_merge/*} 35.0 \
+  {u_result/g_merge\[0\].u_merge/u_edge_gate/*} 15.0]
 proc branch_lateness {branch} {
   # the database keeps the brackets of instance names escaped
   set name [string map {\\ {}} [[$branch getInst] getName]]
@@ -224,7 +241,31 @@ dict for {branch leaves} $branches {
   }
 }
 puts [format "cts_repair: %d branches padded towards %.1f ps" $padded $latest]
+
+# A delay buffer ahead of a branch costs more than the first estimate where a long wire
+# feeds it: in run release-1.0 one ahead of tile column 1 added 74 ps and left both of its
+# tiles 25 ps after the others. A branch whose earliest leaf now lies past its target
+# loses that buffer again, and its leaves are padded one by one below.
 lassign [clock_leaves slow] branches lite
+set removed 0
+dict for {branch leaves} $branches {
+  set inst [$branch getInst]
+  if {![string match clock_delay_* [$inst getName]]} {
+    set driver [[$branch getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+  }
+  if {![string match clock_delay_* [$inst getName]]} continue
+  set earliest [tcl::mathfunc::min {*}[lmap {leaf times} $leaves {mean $times}]]
+  if {$earliest > $latest + [branch_lateness $branch] + 2.0} {
+    remove_delay_buffer $inst
+    incr removed
+  }
+}
+if {$removed} {
+  puts "cts_repair: $removed branch delay buffers removed again"
+  lassign [clock_leaves slow] branches lite
+}
 set before [leaf_means $branches]
 # each leaf's target, from its branch
 proc leaf_targets {branches latest} {
@@ -268,6 +309,68 @@ for {set round 0} {$round < 6} {incr round} {
   }
   set before $after
 }
+
+# Trim
+# A delay buffer is a step of 30 to 45 ps at SS. A leaf still more than 3 ps off its target
+# tries other sizes and threshold voltages for the delay buffers ahead of it and, on a tile,
+# for its leaf buffer, one buffer at a time, and keeps the master nearest the target.
+proc output_arrival {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  return [get_property [sta::find_pin "[$inst getName]/$output"] arrival_max_rise]
+}
+proc masters {sizes} {
+  set found {}
+  foreach size $sizes {
+    foreach vt {R L} {
+      lappend found [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$vt]
+    }
+  }
+  return $found
+}
+set delay_masters [masters {2 3 4 4f 6f}]
+set tile_leaf_masters [masters {6f 8 10 12 12f}]
+set trimmed 0
+set residual {}
+dict for {leaf time} $before {
+  set target [expr {[dict exists $targets $leaf] ? [dict get $targets $leaf] : $latest}]
+  set error [expr {$time - $target}]
+  set root [$leaf getInst]
+  if {abs($error) <= 3.0 || ![string match {BUF*} [[$root getMaster] getName]] && ![string match ICG* [[$root getMaster] getName]]} {
+    lappend residual $error
+    continue
+  }
+  set chain {}
+  if {[string match clock_tile_* [$root getName]]} {
+    lappend chain [list $root $tile_leaf_masters]
+  }
+  set driver [[$leaf getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+    lappend chain [list [$driver getInst] $delay_masters]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set arrival [output_arrival $root]
+  foreach entry $chain {
+    lassign $entry inst candidates
+    set best [list [$inst getMaster] $error]
+    foreach master $candidates {
+      $inst swapMaster $master
+      set trial [expr {$error + [output_arrival $root] - $arrival}]
+      if {abs($trial) < abs([lindex $best 1])} {
+        set best [list $master $trial]
+      }
+    }
+    $inst swapMaster [lindex $best 0]
+    set error [lindex $best 1]
+    set arrival [output_arrival $root]
+  }
+  if {[llength $chain]} {
+    incr trimmed
+  }
+  lappend residual $error
+}
+set residual [lsort -real $residual]
+puts [format "cts_repair: %d leaves trimmed, leaves now %.1f to %.1f ps from their targets" \
+  $trimmed [lindex $residual 0] [lindex $residual end]]
 
 # SRAMs on the register tree
 # The SRAMs need about 50 ps of hold on every input, and the bank read into the far tiles
@@ -381,6 +484,7 @@ foreach corner {slow fast} {
   clock_spread $corner
 }
 
+source $::env(TOP_FLOW)/slvt.tcl
 source [file join [file dirname [info script]] .. .. scripts tree_repair.tcl]
 
 # repaired tree and timing

@@ -1,6 +1,6 @@
 source $::env(TOP_FLOW)/tile_latency.tcl
 source $::env(LAYER_PARASITICS_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
+source $::env(TOP_FLOW)/slvt.tcl
 
 # The balanced tree will clock the top's registers as late as the tiles' own registers,
 # and the SRAMs a little earlier, so setup is repaired with those latencies on their clock
