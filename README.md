@@ -123,13 +123,23 @@ chip enable, so the added cycles are reads and no word changes. Read data is
 used only in the cycle after a read that was asked for (the FIFO's pending
 read or the MBIST compare), and that read takes place with or without the
 fault. The extra reads change `rd_out` only in cycles in which nothing reads
-it, so they cost power alone. The bypass of the record FIFO is checked only by
-the RTL latency assertion, because the last window read is not visible at the
-ports. The control draw of the top leaves two survivors in release-1.0: the
-reset of the first lane's bank select register stuck inactive
-(`u_window.g_lane[0].u_select`), and the record FIFO's bypass condition
-`queue_count != QUEUE_DEPTH` stuck at 0. Neither has been examined yet, so
-both stand as weaknesses of the bench.
+it, so they cost power alone.
+
+The control draw of the top left two survivors in release-1.0, and both
+are now caught by the pass timing checks of the testbench. These apply to
+the workload, virus, streams and patterns runs, in which `rec_tready` stays
+high. A pass whose block was loaded at least 64 cycles before it could
+chain must leave its first record exactly 128 cycles after that of the pass
+before, or 133 cycles with one marker between them. The first pass after
+reset must leave its first record at most 157 cycles after its last beat.
+
+| mutant | effect at the ports | caught by |
+|---|---|---|
+| reset condition of `u_pass_control.hold_q` stuck at 0 (the net is named after `u_window.g_lane[0].u_select.rst_n`) | `hold_q` stays 0, so the pass after a marker starts two cycles early | streams and patterns: the first pass after a marker comes 131 cycles after the pass before, not 133 |
+| `queue_count != QUEUE_DEPTH` stuck at 0 in the bypass of the record FIFO | every record goes through the FIFO SRAM, 10 cycles later | workload and virus: the first record of the first pass comes 167 cycles after its last beat, not 157 |
+
+Note that the first of these is stuck in the reset direction. The register is
+held in reset, rather than never reset.
 
 ## Using the repository
 
