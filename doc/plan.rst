@@ -354,19 +354,31 @@ A tile's registers count at its clock pin plus the latency that the tile's
 timing view gives (166.6 ps mean at SS in tile-route-2). ``lite_clk`` is
 padded at its root towards the same target.
 
-The merges other than the first are clocked later on purpose. A tile's exit
-and lead outputs reach the merge group registers through sixteen logic levels,
-which missed setup by up to 49.1 ps at SS in run top-route-2 (``g_tile[6]``
-into ``g_merge[5]``). The merge's second stage kept 9 to 61 ps there, and the
-paths out of its result registers at least 142 ps. The clock script therefore
-pads both clock gates of ``g_merge[1]`` to ``g_merge[6]`` to 35 ps after the
-latest leaf, and those of ``g_merge[5]`` to 50 ps. The stage from the tiles
-gains that time and the paths out of the merge give it up. ``g_merge[0]``
-stays on time because its result path into the record FIFO SRAM had only
-16.5 ps to spare. The delays are bounded by the skew limit of 100 ps over
-tiles and top, because the tiles at the ends of the spine are clocked about
-30 ps before the latest leaf. Run top-route-2 was built before this change, so
-its figures below do not include it.
+A delay buffer is a coarse step. It was first estimated at 30 ps, and one
+ahead of the second tile column cost 74 ps at SS in run release-1.0, where a
+long wire fed it, so that ``g_tile[1]`` and ``g_tile[6]`` were clocked about
+25 ps after the other tiles. A branch whose earliest leaf overshoots its
+target therefore loses its delay buffer again, and its leaves are padded one
+by one. A leaf that is still more than 3 ps off its target then tries other
+sizes and threshold voltages for the delay buffers ahead of it and, for a
+tile, for its own leaf buffer, and keeps the one nearest the target. On the
+placement of release-1.0 this puts the eight tile clock pins within 12 ps of
+each other (359 to 371 ps at SS, placement estimate).
+
+The merges are clocked later on purpose. A tile's exit and lead outputs reach
+the merge group registers through sixteen logic levels, which missed setup by
+up to 49.1 ps at SS in run top-route-2 (``g_tile[6]`` into ``g_merge[5]``).
+The merge's second stage kept 9 to 61 ps there, and the paths out of its
+result registers at least 142 ps. The clock script therefore pads both clock
+gates of ``g_merge[1]`` to ``g_merge[6]`` to 35 ps after the latest leaf, and
+those of ``g_merge[5]`` to 50 ps. The stage from the tiles gains that time
+and the paths out of the merge give it up. The result registers of
+``g_merge[0]`` stay on time, because their path into the record FIFO SRAM had
+only 11 ps to spare in release-1.0, and only its edge gate, which clocks the
+group registers, is padded by 15 ps, taken from a second stage that had 27 ps.
+The delays are bounded by the skew limit of 100 ps over tiles and top, because
+the tiles at the ends of the spine are clocked about 30 ps before the latest
+leaf.
 
 ========================================  ===========  ==============  ===============  =======
 part, SS (ps)                             plan         top-route-1     top-route-2,     limit
@@ -465,12 +477,18 @@ Vt mix
 ------
 
 SLVT cells may make up at most 28% of the cells in each tile and in the top.
-Both flows give synthesis and repair the RVT and LVT libraries only
-(``ASAP7_USE_VT``), so no SLVT cell is used. Synthesis mapped about 18% of
-the tile's cells and 38% of the top's to LVT (runs tile-route-2 and
-top-route-2), and repair and the route ECO move the cells of failing paths
-from RVT to LVT. The routed tile of run tile-route-2 has 14.0% LVT and the
-routed top of run top-route-2 35.9%, with 0% SLVT at both levels.
+The tile's flow gives synthesis and repair the RVT and LVT libraries only
+(``ASAP7_USE_VT``), so the tile has no SLVT cell. The top's flow loads all
+three, but keeps SLVT out of synthesis through the list of unused cells, and
+the setup repairs after placement and after the clock tree may use it on the
+paths that they repair. The route ECO on the routed top tries, for each cell
+of a path under 8 ps, the next faster threshold voltage (RVT to LVT, LVT to
+SLVT), and keeps the swap only where the path's endpoint gains and neither the
+worst setup nor the worst hold slack gets worse. The swaps kept are listed in
+the flow's ``route_eco.rpt``. Synthesis mapped about 18% of the tile's cells
+and 38% of the top's to LVT (runs tile-route-2 and top-route-2). The share of
+each threshold voltage in the routed levels is checked by
+``make top-targets-check`` and given in the README.
 
 Timing budgets
 --------------
