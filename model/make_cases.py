@@ -393,7 +393,8 @@ def leads(case):
     The lead of block b+1 starts in one of the columns whose diagonal leaves the chunk within the
     block, and runs on into the next chunk, so every such column and lead length from 1 to 15 is
     taken once by every tile. The exit part in block b varies in length, and the merged match is
-    block b's record, so a wrong lead or exit value shows there.
+    block b's record, so a wrong lead or exit value shows there. A last pass puts every block's
+    best on the third input of a four-way pick of the max tree.
     """
     generator = random.Random(9200)
     history = bytearray(random_bytes(generator, PASS_BYTES))
@@ -424,7 +425,35 @@ def leads(case):
             else:
                 raise RuntimeError("no clean placement for leads pass %d" % pass_index)
             history += rows
+    history += picks(generator, history)
     case.stream(beats_from_bytes(bytes(history)), configure=(MIN_LEN_RESET, True))
+
+
+def picks(generator, history):
+    """One pass in which every block's best wins a four-way pick against a first input one shorter.
+
+    A four-way pick of the max tree's second level takes the cells of rows 0 to 7 on one diagonal
+    in pairs. A run of two on rows 0 and 1 and a run of three on rows 3 to 5 make the first input
+    one shorter than the third, with the third odd, so the record shows whether their compare
+    holds down to its lowest bit. Block b takes diagonal 30 - 2b.
+    """
+    valid_from = max(0, WINDOW_BYTES - len(history))
+    lowest = (valid_from + CHUNK_BYTES - 1) // CHUNK_BYTES
+    for attempt in range(200):
+        plants = []
+        wanted = []
+        for block in range(TILES):
+            diagonal = 30 - 2 * block
+            chunk = generator.randrange(lowest, WINDOW_BYTES // CHUNK_BYTES)
+            row = TILE_BYTES * block
+            column = CHUNK_BYTES * chunk + CHUNK_BYTES - 1 - diagonal
+            plants.append((row, column, 2))
+            plants.append((row + 3, column + 3, 3))
+            wanted.append(planted(row + 3, column + 3, 3, block))
+        rows = plant_pass(generator, history, plants)
+        if rows is not None and pass_bests(history, rows) == wanted:
+            return rows
+    raise RuntimeError("no clean placement for the picks pass")
 
 
 def pairs(case):

@@ -141,6 +141,34 @@ reset must leave its first record at most 157 cycles after its last beat.
 Note that the first of these is stuck in the reset direction. The register is
 held in reset, rather than never reset.
 
+The tile's draw over all modules caught 29 of 30 before the last pass of the
+patterns run was added. The survivor was bit 0 of the third input of
+`first.length >= third.length` in the second-level four-way pick
+`u_max.g_first[2].node[45]`, stuck at 0. Its third input is the pair of cells
+(4, 5) and (5, 6) on diagonal 30, and its first input is cells (0, 1) and
+(1, 2) of the same diagonal. The fault shows only when the first input is
+exactly one shorter than an odd third, which no earlier case gave as a block's
+best.
+The patterns run now ends with one pass in which every block holds a run of
+two on rows 0 and 1 and its best, a run of three, on rows 3 to 5 of one
+diagonal (30 - 2b for block b). With the fault, block 0's record of that pass
+drops from length 3 to length 0, so the tile's draw catches 30 of 30. The pass
+adds 128 cycles to the patterns run.
+
+The tile's control draw leaves two survivors, both the tile's own reset
+register `reset_n_q` stuck at 1: once as the register, and once in the reset
+condition of `run_valid_q`. Neither can be seen at the top's ports. The top
+resets `bcast_active`, `bcast_first` and `chunk_valid` with its own logic, two
+edges before the tiles, and cannot start a pass within two cycles of a
+release, so these tile inputs are low in every cycle in which the tile's reset
+would act. The tile's input registers and `run_valid_q` then hold the same
+values with or without the fault. With all of the tile's reset gone,
+`run_edge_valid` and `run_best_valid` still differ for up to two cycles after
+a reset in mid-pass. They feed only the alignment assertions of `mf_result`,
+which wait four cycles after every reset, and the records follow the top's
+own `active_pipe`. The run values, exits, leads and best fields carry no
+reset.
+
 ## Using the repository
 
 The test command, which CI runs through `.ci/run`, is
