@@ -19,8 +19,11 @@ def move_pin(block, name, layer, x, y, width, height):
 def swap_to_slvt(db, cells, share):
     odb.read_lef(db, os.path.join(os.environ["FLOW_HOME"], SLVT_LEF))
     swapped = 0
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL"))
+
+    # cells that the flow already gave SLVT count towards the share
     for inst in cells:
-        if swapped >= share * len(cells):
+        if slvt + swapped >= share * len(cells):
             break
         name = re.sub(r"_ASAP7_75t_[RL]$", "_ASAP7_75t_SL", inst.getMaster().getName())
         master = db.findMaster(name)
