@@ -8,11 +8,10 @@ and ``s_axil_aclk`` enter at the southwest corner. Supply comes from bumps over
 the whole outline. Port functions and the register map are given in the
 interface, and record and stream rules in the specification.
 
-The block is not yet signed off. In run release-1.0 the tile passes sign-off,
-and sign-off of the top is open on setup (-33.6 ps at SS in func and mbist, on
-the group registers of ``g_merge[0]``) and on the wells item, a fault of the
-command, as listed in ``signoff/pending``. The views come from that run.
-Figures that name run top-route-2 were measured on the layout before it.
+The block is signed off. In run release-1.1 both the tile and the top pass
+sign-off, with ``--record`` and with ``--release``, and the views come from
+that run. Figures that name run top-route-2 were measured on an earlier
+layout.
 
 Hand-off views
 --------------
@@ -200,17 +199,17 @@ clocked up to 50 ps later on purpose and set the latest arrival.
 
 The port budgets count from the mean arrival at the port registers, which
 sign-off measured as below with the pin driven by ``BUFx2_ASAP7_75t_R`` (run
-release-1.0). The clock tree of the chip must reach each clock pin that much
+release-1.1). The clock tree of the chip must reach each clock pin that much
 earlier than the registers of the neighbours, so that they and the port
-registers share one mean edge. The port registers lie within 25 ps of the
+registers share one mean edge. The port registers lie within 20 ps of the
 mean at every corner.
 
 ==============  ==============  ========  ========  ========
 clock           port registers  SS (ps)   TT (ps)   FF (ps)
 ==============  ==============  ========  ========  ========
-``clk``         358             470.8     357.0     292.3
-``lite_clk``    69              465.1     322.9     242.9
-``tck``         22              86.1      61.3      47.5
+``clk``         357             466.0     353.9     290.1
+``lite_clk``    70              464.7     322.4     242.3
+``tck``         22              86.7      61.6      47.7
 ==============  ==============  ========  ========  ========
 
 The Liberty views hold the tree of each clock pin as its clock tree path,
@@ -310,8 +309,8 @@ in the chip up to the bumps is not part of it.
 ===========  =======  =============  =============  ==============
 level        share    VDD            VSS            run
 ===========  =======  =============  =============  ==============
-``mf_tile``  0.6%     0.588%         0.497%         release-1.0
-top          1.8%     1.31%          1.35%          release-1.0
+``mf_tile``  0.6%     0.588%         0.497%         release-1.1
+top          1.8%     1.31%          1.35%          release-1.1
 ===========  =======  =============  =============  ==============
 
 The top's figures are estimates, for the SRAM power given above.

@@ -162,3 +162,36 @@ is the standard-cell area reported by the placer.
      - 0 (router)
      - 65,221 (cells and macros)
      - release-1.0.rst
+   * - release-1.1
+     - mf_tile
+     - a21276f
+     - rebuilt from an empty build in one run, sign-off and release run
+     - +8.90 (sign-off)
+     - 0 (sign-off)
+     - +4.56 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 3,727.6 (cells)
+     - release-1.1.rst
+   * - release-1.1
+     - enschede_mf
+     - a21276f
+     - rebuilt from an empty build in one run, sign-off and release run
+     - +8.03 (sign-off)
+     - 0 (sign-off)
+     - +8.22 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 65,205 (cells and macros)
+     - release-1.1.rst
+   * - targets-release11
+     - enschede_mf
+     - e92a66c, on the routed top of release-1.1
+     - top-targets-check and its damaged copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release-1.1.rst

@@ -9,32 +9,30 @@ match record a block. Input arrives on 64-bit AXI4-Stream, records leave on
 the block. It is built in ASAP7 for 1.06 GHz (943 ps) and is hardened as two
 levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
-![Routed top, release 1.0](runs/release-1.0.png)
+![Routed top, release 1.1](runs/release-1.1.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7a5f2c2. Both levels were rebuilt from an empty build
-folder to GDS and judged by `signoff` and the own checks in run release-1.0
-(`runs/release-1.0.rst`).
+Release 1.1 is commit a21276f. One `make signoff` in a fresh clone of that
+commit, with an empty build folder and no restart, rebuilt both levels to GDS
+and judged them with `signoff` and the own checks (run release-1.1,
+`runs/release-1.1.rst`).
 
-The tile is signed off: `SIGNOFF PASS mf_tile` (27 passed), and its release
-run passes too (`--release`, 28 passed). The top is **not signed off**. Its
-run ends `SIGNOFF OPEN enschede_mf` (27 passed; open: lvs, slack). Two items
-stay open, both in `signoff/pending`:
+Both levels are signed off. The tile gives `SIGNOFF PASS mf_tile` (27 passed)
+and the top `SIGNOFF PASS enschede_mf` (29 passed), and both release runs
+(`--release`, 28 and 30 passed) pass as well. `signoff/pending` is empty. Setup at SS is
++8.0 ps at the top and +8.9 ps in the tile, and the wells item of the top's
+lvs passes now that the top uses the tile's RVT tap cell.
 
-- setup at SS in func and mbist, -33.6 ps on 33 endpoints (-410.5 ps in
-  all), from the `run_lead` outputs of `g_tile[1]` through sixteen logic
-  levels into the group registers of `g_merge[0]`, the one merge that is not
-  clocked later (its result registers have too little slack to the record
-  FIFO SRAM to give any up);
-- the wells item of lvs, which counts the tiles' n-wells but not the tap cells
-  inside them, a fault of the command (retried with signoff 1.6d), with
-  `make wells-check` standing in (no untapped n-well).
-
-Every other check of the top passes, among them hold, clock slew and skew,
-slew, IR drop, routing, DRC, crossings, the formal comparison with the RTL,
-bench, coverage and mutants. The top's release run fails on the same two items,
-as it must while anything is open.
+One own check failed in the run. The self test of `top-targets-check`
+damages a copy of the routed top to 30.0% SLVT and expects the check to name
+that figure, but the copy came to 31.5%, because the routed top already held
+594 SLVT cells. The target stopped there, so the good database was not judged
+in the run. The damage script now counts those cells (commit e92a66c), and the
+check of that commit passed all 11 targets on the release-1.1 database, with
+its damaged copy failing as listed (run targets-release11, below). Release 1.0
+(commit 7a5f2c2, `runs/release-1.0.rst`) had left the top open on setup and on
+the wells item.
 
 ## RTL freeze
 
@@ -44,9 +42,9 @@ specification's RTL freeze section.
 
 | level | cells at synthesis | cells placed and routed | outline |
 |---|---|---|---|
-| `mf_tile` | 25,011 | 27,668 (release-1.0) | 93.581 x 74.584 um, 6,980 um2 |
-| `enschede_mf`, own cells | 33,080 | 40,399 (release-1.0) | 432.54 x 216.27 um, 93,545 um2, 2.000:1 |
-| all levels | 233,168 | 218,823 (sign-off, release-1.0) | |
+| `mf_tile` | 25,011 | 27,668 (release-1.1) | 93.581 x 74.584 um, 6,980 um2 |
+| `enschede_mf`, own cells | 33,080 | 40,202 (release-1.1) | 432.54 x 216.27 um, 93,545 um2, 2.000:1 |
+| all levels | 233,168 | 218,823, buffers and ties aside (sign-off, release-1.1) | |
 
 The tile's core is sized for 52% utilization at the floorplan, from its
 synthesized area with the scan flops, and the top's outline follows from the
@@ -54,54 +52,56 @@ tile, the 64.53 um spine and channels of at most 12 um.
 
 ## Targets and results
 
-Every figure comes from run release-1.0 (`runs/release-1.0.rst`), whose
+Every figure comes from run release-1.1 (`runs/release-1.1.rst`), whose
 sign-off rows are in `runs/signoff.csv`. Figures that rest on the SRAMs'
 typical-only views (their timing, and their share of power and IR drop) are
 estimates.
 
 | target | specification | measured |
 |---|---|---|
-| core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | +9.87 ps (sign-off) |
-| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | **-33.6 ps** (sign-off, func and mbist, 33 endpoints) from `g_tile[1]` leads through the merge into `g_merge[0]`; shift +773.4 ps |
-| hold at FF | >= 0 | tile +4.56 ps, top +9.59 ps (sign-off, every mode) |
-| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | 448.8 to 543.4 ps, skew 94.6 ps at SS over all 26,116 registers, flat (`make clock-tree-report`); the merges clocked later on purpose set the latest arrival |
-| clock slew | <= 60 ps at TT | tile passes, top 30.2 ps (sign-off) |
+| core clock at SS, tile | 943 ps with 5% OCV, WNS >= 0 | +8.90 ps (sign-off) |
+| core clock at SS, top | 943 ps with 5% OCV, WNS >= 0 | +8.03 ps in func and mbist (sign-off), from `g_tile[3]`'s exits into `g_merge[3]`; shift +775.5 ps |
+| hold at FF | >= 0 | tile +4.56 ps, top +8.22 ps (sign-off, every mode) |
+| clock insertion, skew | <= 595 ps, <= 100 ps across tiles and top | 447.5 to 521.2 ps, skew 73.7 ps at SS over all 26,116 registers, flat (`make clock-tree-report`); the tiles of column 1 (`g_tile[1]`, `g_tile[6]`) lie at 482.0 to 503.3 ps, inside the 462.7 to 503.3 ps of all tiles |
+| clock slew | <= 60 ps at TT | tile 15.5 ps, top 26.3 ps (sign-off) |
 | slew, capacitance | Liberty and SDC limits | both levels pass (sign-off electrical) |
-| SLVT share | <= 28% in each tile and the top | tile 0%, top 0% (own check; LVT 14.0% and 32.1%) |
+| SLVT share | <= 28% in each tile and the top | tile 0.0%, top 1.5% of cells (own check; LVT 13.9% and 28.8%) |
 | tile utilization | 52% at the floorplan | 52.1% at the floorplan, 54.1% placed and 56.4% routed (`make floorplan-check`) |
 | top aspect and channels | 2:1, <= 12 um | 432.54 x 216.27 um (2.000), widest channel 11.83 um (own check) |
 | routing layers, pin sides | tile M2 to M6, top to M7, M8 and M9 power; streams, AXI4-Lite on the west edge | held by the own checks on both levels |
 | global route overflow | 0 | tile 0, top 0 |
-| flat timing | setup at SS, hold at FF, every mode | func and mbist setup at SS **-19.0 ps** (13 endpoints, the `g_merge[0]` paths), shift +773.4 ps; hold at FF +4.7 ps in every mode (`make flat-timing`, flow netlists and SPEFs) |
+| flat timing | setup at SS, hold at FF, every mode | setup at SS +8.9 ps in func and mbist, +775.5 ps in shift; hold at FF +4.7 ps in every mode (`make flat-timing`, flow netlists and SPEFs) |
 | DRC, routing | no class beyond a stock block's | both levels pass sign-off drc and routing (no router marker) |
-| LVS | clean | tile passes; top passes opens, shorts, ports and devices, and fails the wells item, a fault of the command (`make wells-check`: no untapped n-well) |
+| LVS | clean | both levels pass every item, the top's wells item included (sign-off); `make wells-check`: 0 of 2,857 n-wells untapped |
 | IR drop, tile | 0.6% at the virus (3% at 1.25 x, shared out) | 0.588% VDD, 0.497% VSS (sign-off); sustained 0.267% |
 | IR drop, top | 1.8% at the virus | 1.307% VDD (9.15 mV), 1.351% VSS (9.46 mV) (sign-off); sustained 1.339% at 256.6 mW, each tile counted at its virus power |
 | IR drop, both levels | 3% per rail at 1.25 x the virus | VDD 0.588% + 1.307% = 1.895%, x 1.25 = 2.37%; VSS 0.497% + 1.351% = 1.848%, x 1.25 = 2.31% (`make ir-budget`) |
 | power | | virus: tile 26.59 mW, top 271.1 mW with tiles and SRAMs; sustained: tile 10.99 mW, top 256.6 mW |
-| power virus | every match bit and run counter toggles each cycle | 100% of 4,096 match bits and of 4,096 run counters in each of 895 cycles; sustained 11.87% and 12.44% (`make virus-toggle`) |
+| power virus | every match bit and run counter toggles each cycle | 100% of 4,096 match bits and of 4,096 run counters in each of 895 cycles (`make virus-toggle`) |
 | throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) |
 | latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels |
-| mutants | 85% and 70% | top 29 of 30 and 18 of 20, tile 29 of 30 and 18 of 20 |
+| mutants | 85% and 70% | top 29 of 30 and 20 of 20, tile 29 of 30 and 18 of 20 (the tile's draw 30 of 30 with the test added after the release, see below) |
 | size | about 206,000 cells | 218,823 placed and routed over both levels (sign-off), 233,168 at synthesis; T stays 16 |
 
 ## Own checks
 
 These cover what `signoff` does not measure. Each has been seen to fail on a
-bad input from `tests/cases/`, and each ran in release-1.0.
+bad input from `tests/cases/`, and each ran in release-1.1.
 
-| make target | what it checks | result in release-1.0 |
+| make target | what it checks | result in release-1.1 |
 |---|---|---|
 | `xcheck` | four-state Icarus run: no control output unknown after reset | passes; the run without reset fails |
 | `latency` | cycles from each pass's last window read to its last record | 14 against 14; fails at a limit of 13 |
-| `virus-toggle` | every match bit and run counter of the tiles toggles in each cycle of the virus run's window | passes (100%); the sustained run fails (11.87%) |
-| `floorplan-check`, `top-targets-check` | utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, macro orientation, channels, aspect, scan flops and chains, SLVT share | the tile passes all 9, the routed top all 11 |
+| `virus-toggle` | every match bit and run counter of the tiles toggles in each cycle of the virus run's window | passes (100%); the sustained run fails (11.87% and 12.44%) |
+| `floorplan-check` | utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, scan flops and chains, SLVT share of the tile | passes all 9 |
+| `top-targets-check` | aspect, channels, tile rows, macros, SRAM orientation, pin sides, clock entry, routing layers, SLVT share, scan flops and chains of the routed top | **failed in the run** on its own self test: the damaged copy came to 31.5% SLVT where its expected failure names 30.0%, and the target stopped before judging the routed top. With the damage script of commit e92a66c, which counts the SLVT cells already placed, the check passed all 11 targets on the release-1.1 database and its damaged copy failed as listed (run targets-release11) |
 | `scan-shift` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains pass (tiles 728 or 729 flops, top 934, 935, 935 and 77) |
-| `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell; stands in for the wells item | 0 of 2,857 untapped; a copy whose tile lost its taps fails |
-| `flat-timing`, `clock-tree-report` | setup and hold across both levels in every mode, and insertion and skew over every register | flat setup fails at -19.0 ps in func and mbist (the `g_merge[0]` paths), hold and shift pass; the target stopped at that failure, so its tight-SDC case did not run here. The clock tree passes at 543.4 ps and 94.6 ps, and the tight limits fail as they must |
+| `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell | 0 of 2,857 untapped; a copy whose tile lost its taps fails |
+| `flat-timing` | setup and hold across both levels in every mode, from the flow netlists and SPEFs | passes every case: setup at SS +8.9 ps (func, mbist) and +775.5 ps (shift), hold at FF +4.7 ps in every mode; the tight-SDC case fails on setup, as it must |
+| `clock-tree-report` | insertion and skew over every register, tiles included | passes at 521.2 ps and 73.7 ps at SS (FF: 270.4 to 329.2 ps, 58.8 ps); the tight limits fail as they must |
 | `ir-budget` | worst tile drop plus worst top drop of each rail at the virus, times 1.25, within 3% | passes: 2.37% (VDD) and 2.31% (VSS) against 3%; the hand-written pair fails on VDD |
-| `ir-maps` | IR maps of the virus and sustained runs at both levels, scale in mV and percent of the supply | maps of both runs at both levels in `runs/` (`release-1.0-ir-*.png`); worst 9.46 mV (1.351%, VSS) at the top and 4.12 mV (0.588%, VDD) in the tile |
+| `ir-maps` | IR maps of the virus and sustained runs at both levels, scale in mV and percent of the supply | maps of both runs at both levels in `runs/` (`release-1.1-ir-*.png`); worst 9.46 mV (1.351%, VSS) at the top and 4.12 mV (0.588%, VDD) in the tile |
 | `views` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode for both levels, with digests | written from the release databases under `build/views/`, each level with its manifest (not committed) |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw
@@ -115,7 +115,7 @@ pass of runs of two on every cell, with no longer match, checks that no run
 value is lifted to MIN_LEN. Leads that stay inside one chunk are reached only
 for the column and length pairs that other cases give (64 to 87 of 377 in
 each tile), and rows 0 and 1 show only through the carry at column 31 and the
-runs of two. The runs take 64 s in all.
+runs of two. The runs take about 40 s of simulation in all.
 
 The survivor, the record FIFO SRAM's chip enable stuck at 1, is equivalent at
 the ports. Both the FIFO and the MBIST controller assert write enable only with
@@ -141,19 +141,20 @@ reset must leave its first record at most 157 cycles after its last beat.
 Note that the first of these is stuck in the reset direction. The register is
 held in reset, rather than never reset.
 
-The tile's draw over all modules caught 29 of 30 before the last pass of the
-patterns run was added. The survivor was bit 0 of the third input of
-`first.length >= third.length` in the second-level four-way pick
-`u_max.g_first[2].node[45]`, stuck at 0. Its third input is the pair of cells
-(4, 5) and (5, 6) on diagonal 30, and its first input is cells (0, 1) and
-(1, 2) of the same diagonal. The fault shows only when the first input is
-exactly one shorter than an odd third, which no earlier case gave as a block's
-best.
+The tile's draw over all modules caught 29 of 30 in release-1.1. The
+survivor was bit 0 of the third input of `first.length >= third.length` in
+the second-level four-way pick `u_max.g_first[2].node[45]`, stuck at 0. Its
+third input is the pair of cells (4, 5) and (5, 6) on diagonal 30, and its
+first input is cells (0, 1) and (1, 2) of the same diagonal. The fault shows
+only when the first input is exactly one shorter than an odd third, which no
+earlier case gave as a block's best.
 The patterns run now ends with one pass in which every block holds a run of
 two on rows 0 and 1 and its best, a run of three, on rows 3 to 5 of one
 diagonal (30 - 2b for block b). With the fault, block 0's record of that pass
-drops from length 3 to length 0, so the tile's draw catches 30 of 30. The pass
-adds 128 cycles to the patterns run.
+drops from length 3 to length 0. The pass was added after the release run
+(commit 8032f0a) and adds 128 cycles to the patterns run. With it the tile's
+draw catches 30 of 30 (3 proved equivalent) in the mutants item of a CI trial
+of commit e92a66c.
 
 The tile's control draw leaves two survivors, both the tile's own reset
 register `reset_n_q` stuck at 1: once as the register, and once in the reset
@@ -179,7 +180,7 @@ It runs `signoff run` on both levels for the specification's lock, the design
 description and the testbench with mutants and coverage, the tile flow through
 placement with its own target check, and `signoff run --early` on both levels.
 `make signoff` rebuilds every level from this checkout to GDS (the tile on six
-threads, the top on twelve, about four hours in all), runs `signoff run` with
+threads, the top on twelve, 3 h 44 min in run release-1.1), runs `signoff run` with
 `--record` and with `--release` on both levels, every own check and
 `make views`, and writes each step's status and time to
 `build/signoff_run/steps.txt`. With `SIGNOFF_FROM=top`, `scripts/signoff_all.sh`
