@@ -8,9 +8,11 @@ and ``s_axil_aclk`` enter at the southwest corner. Supply comes from bumps over
 the whole outline. Port functions and the register map are given in the
 interface, and record and stream rules in the specification.
 
-The block is signed off. In run release-1.1 both the tile and the top pass
-sign-off, with ``--record`` and with ``--release``, and the views come from
-that run. Figures that name run top-route-2 were measured on an earlier
+In run release-1.1 both the tile and the top pass sign-off, with ``--record``
+and with ``--release``, and the views come from that run. One of the
+project's own checks, the target check of the routed top, failed there on its
+own self test and passed on a rerun against the same database, so the block
+counts as signed off only after a full run in which every own check passes. Figures that name run top-route-2 were measured on an earlier
 layout.
 
 Hand-off views

@@ -363,7 +363,9 @@ by one. A leaf that is still more than 3 ps off its target then tries other
 sizes and threshold voltages for the delay buffers ahead of it and, for a
 tile, for its own leaf buffer, and keeps the one nearest the target. On the
 placement of release-1.0 this puts the eight tile clock pins within 12 ps of
-each other (359 to 371 ps at SS, placement estimate).
+each other (359 to 371 ps at SS, placement estimate). In run release-1.1 the
+registers of the two column-1 tiles lay at 482.0 to 503.3 ps at SS, inside the
+462.7 to 503.3 ps of all eight tiles (``make clock-tree-report``).
 
 The merges are clocked later on purpose. A tile's exit and lead outputs reach
 the merge group registers through sixteen logic levels, which missed setup by
@@ -380,15 +382,15 @@ The delays are bounded by the skew limit of 100 ps over tiles and top, because
 the tiles at the ends of the spine are clocked about 30 ps before the latest
 leaf.
 
-========================================  ===========  ==============  ===============  =======
-part, SS (ps)                             plan         top-route-1     top-route-2,     limit
-                                                                       flat
-========================================  ===========  ==============  ===============  =======
+========================================  ===========  ==============  ===============  ===============  =======
+part, SS (ps)                             plan         top-route-1     top-route-2,     release-1.1,     limit
+                                                                       flat             flat
+========================================  ===========  ==============  ===============  ===============  =======
 trunk and branches, port to tile pin      about 300    320 to 345
 tile, clock pin to registers              about 250    153 to 180
-**port to every register**                about 550    474.6 to 523.2  472.0 to 524.2   595
-**skew across tiles and top**                          48.7            52.2             100
-========================================  ===========  ==============  ===============  =======
+**port to every register**                about 550    474.6 to 523.2  472.0 to 524.2   447.5 to 521.2   595
+**skew across tiles and top**                          48.7            52.2             73.7             100
+========================================  ===========  ==============  ===============  ===============  =======
 
 The figures of top-route-1 come from the flow after the tree and its repair,
 with the tiles taken from their views. At FF that tree read 292.8 to 341.6 ps,
@@ -488,7 +490,11 @@ worst setup nor the worst hold slack gets worse. The swaps kept are listed in
 the flow's ``route_eco.rpt``. Synthesis mapped about 18% of the tile's cells
 and 38% of the top's to LVT (runs tile-route-2 and top-route-2). The share of
 each threshold voltage in the routed levels is checked by
-``make top-targets-check`` and given in the README.
+``make top-targets-check`` and given in the README. In run release-1.1 the
+routed top held 594 SLVT cells (1.5%) and 11,582 LVT cells (28.8%), and the
+route ECO kept 107 of 289 swaps, 69 of them to SLVT. The fill step also
+places SLVT filler and decap cells, since SLVT is in the top's list of
+threshold voltages.
 
 Timing budgets
 --------------

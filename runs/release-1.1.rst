@@ -2,14 +2,14 @@ release-1.1: both levels rebuilt and judged for release 1.1
 ===========================================================
 
 ``make signoff`` rebuilt both levels from an empty build folder in a fresh
-clone of commit a21276f and judged them with ``signoff`` and the own checks,
-in one run with no restart and no change to the clone. Both levels are signed
-off. The tile gives ``SIGNOFF PASS mf_tile`` and the top gives ``SIGNOFF PASS
-enschede_mf``, each with ``--record`` and with ``--release``, and the
-pending list is empty. One own check failed in the run. The self test of
-``top-targets-check`` expected its damaged copy of the routed top at exactly
-30.0% SLVT and got 31.5%, so the targets of the good database were not judged
-in the run (see Own checks).
+clone of commit a21276f and judged them with ``signoff`` and the own checks, in
+one run with no restart and no change to the clone. Both levels pass sign-off.
+The tile gives ``SIGNOFF PASS mf_tile`` and the top gives ``SIGNOFF PASS
+enschede_mf``, each with ``--record`` and with ``--release``, and no sign-off
+item was pending. One own check failed in the run, so the design is not yet signed
+off as a whole. The self test of ``top-targets-check`` expected its damaged
+copy of the routed top at exactly 30.0% SLVT and got 31.5%, so the targets of
+the good database were not judged in the run (see Own checks).
 
 .. image:: release-1.1.png
 

@@ -18,21 +18,25 @@ commit, with an empty build folder and no restart, rebuilt both levels to GDS
 and judged them with `signoff` and the own checks (run release-1.1,
 `runs/release-1.1.rst`).
 
-Both levels are signed off. The tile gives `SIGNOFF PASS mf_tile` (27 passed)
+Both levels pass sign-off. The tile gives `SIGNOFF PASS mf_tile` (27 passed)
 and the top `SIGNOFF PASS enschede_mf` (29 passed), and both release runs
-(`--release`, 28 and 30 passed) pass as well. `signoff/pending` is empty. Setup at SS is
-+8.0 ps at the top and +8.9 ps in the tile, and the wells item of the top's
-lvs passes now that the top uses the tile's RVT tap cell.
+(`--release`, 28 and 30 passed) pass as well. No sign-off item is pending.
+Setup at SS is +8.0 ps at the top and +8.9 ps in the tile, and the wells item
+of the top's lvs passes now that the top uses the tile's RVT tap cell.
 
-One own check failed in the run. The self test of `top-targets-check`
-damages a copy of the routed top to 30.0% SLVT and expects the check to name
-that figure, but the copy came to 31.5%, because the routed top already held
-594 SLVT cells. The target stopped there, so the good database was not judged
-in the run. The damage script now counts those cells (commit e92a66c), and the
-check of that commit passed all 11 targets on the release-1.1 database, with
-its damaged copy failing as listed (run targets-release11, below). Release 1.0
-(commit 7a5f2c2, `runs/release-1.0.rst`) had left the top open on setup and on
-the wells item.
+The design is not yet signed off as a whole, because one own check failed in
+the run. The self test of `top-targets-check` damages a copy of the routed top
+to 30.0% SLVT and expects the check to name that figure, but the copy came to
+31.5%, because the routed top already held 594 SLVT cells. The target stopped
+there, so the good database was not judged in the run. The damage script now
+counts those cells (commit e92a66c), and the check of that commit passed all
+11 targets on the release-1.1 database, with its damaged copy failing as
+listed (run targets-release11, below). The check stays in `signoff/pending`
+until a full run at a commit that holds the fix passes every own check in the
+same run as sign-off.
+
+Release 1.0 (commit 7a5f2c2, `runs/release-1.0.rst`) had left the top open on
+setup and on the wells item.
 
 ## RTL freeze
 
