@@ -74,7 +74,9 @@ What changed since release-1.0
   catches both control-draw survivors of release-1.0.
 
 The tile's inputs did not change, and it came out with the same cell count,
-area and wire length as in release-1.0.
+area and wire length as in release-1.0. Its setup slack at SS reads +8.90 ps
+against +9.87 ps there, on ``chunk_data_q[10]`` into ``u_edges.run_lead[137]``,
+and the cause of that 1 ps was not examined.
 
 Top flow
 --------

@@ -184,11 +184,11 @@ It runs `signoff run` on both levels for the specification's lock, the design
 description and the testbench with mutants and coverage, the tile flow through
 placement with its own target check, and `signoff run --early` on both levels.
 `make signoff` rebuilds every level from this checkout to GDS (the tile on six
-threads, the top on twelve, 3 h 44 min in run release-1.1), runs `signoff run` with
-`--record` and with `--release` on both levels, every own check and
-`make views`, and writes each step's status and time to
-`build/signoff_run/steps.txt`. With `SIGNOFF_FROM=top`, `scripts/signoff_all.sh`
-starts after the flows, on the databases already built.
+threads, the top on twelve), runs `signoff run` with `--record` and with
+`--release` on both levels, every own check and `make views`, and writes each
+step's status and time to `build/signoff_run/steps.txt`. It took 3 h 44 min in
+run release-1.1. With `SIGNOFF_FROM=top`, `scripts/signoff_all.sh` starts after
+the flows, on the databases already built.
 
 Tools needed: `signoff` (the sign-off command, which judges every level),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
