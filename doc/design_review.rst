@@ -204,7 +204,7 @@ made yet is named as the run that will cover the finding.
        off is trimmed by the size and threshold voltage of its own buffers.
        The edge gate of ``g_merge[0]`` is clocked 15 ps later, and the setup
        repairs may use SLVT.
-     - run release-1.1 (slack, clocks), clock-tree-report, flat-timing
+     - runs release-1.1 and release-1.1b (slack, clocks), clock-tree-report, flat-timing
    * - F-6
      - The top placed LVT tap cells and the tiles RVT ones. Sign-off's wells
        item knows tap cells by the masters of the top's own database, so it
@@ -213,4 +213,4 @@ made yet is named as the run that will cover the finding.
      - medium
      - The top places the RVT tap cell too. The tap's function does not
        depend on its threshold voltage.
-     - run release-1.1 (lvs), wells-check
+     - runs release-1.1 and release-1.1b (lvs), wells-check

@@ -8,12 +8,12 @@ and ``s_axil_aclk`` enter at the southwest corner. Supply comes from bumps over
 the whole outline. Port functions and the register map are given in the
 interface, and record and stream rules in the specification.
 
-In run release-1.1 both the tile and the top pass sign-off, with ``--record``
-and with ``--release``, and the views come from that run. One of the
-project's own checks, the target check of the routed top, failed there on its
-own self test and passed on a rerun against the same database, so the block
-counts as signed off only after a full run in which every own check passes. Figures that name run top-route-2 were measured on an earlier
-layout.
+In run release-1.1b (commit 3a1bc55) both the tile and the top pass sign-off,
+with ``--record`` and with ``--release``, every one of the project's own checks
+passed in the same run, and the views come from that run. Run release-1.1 at
+commit a21276f gave the same layout and figures, and figures below that name
+it hold for release-1.1b too. Figures that name run top-route-2 were measured
+on an earlier layout.
 
 Hand-off views
 --------------
@@ -194,10 +194,11 @@ Clocks
 ``clk`` comes from the chip's clock spine to the pin at the southwest corner.
 Inside the block a trunk runs up the west channel and along the central spine
 to the tiles and the top's registers. Over all 26,116 registers, tiles
-included, the insertion from the pin at SS is 448.8 to 543.4 ps, a skew of
-94.6 ps, against the specification's 595 ps and 100 ps (``make
-clock-tree-report``, run release-1.0). The merges other than the first are
-clocked up to 50 ps later on purpose and set the latest arrival.
+included, the insertion from the pin at SS is 447.5 to 521.2 ps, a skew of
+73.7 ps, against the specification's 595 ps and 100 ps (``make
+clock-tree-report``, run release-1.1b). The merges are clocked up to 50 ps
+later on purpose, the group registers of the first by 15 ps, and set the
+latest arrival.
 
 The port budgets count from the mean arrival at the port registers, which
 sign-off measured as below with the pin driven by ``BUFx2_ASAP7_75t_R`` (run

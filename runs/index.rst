@@ -195,3 +195,25 @@ is the standard-cell area reported by the placer.
      - n/a
      - n/a
      - release-1.1.rst
+   * - release-1.1b
+     - mf_tile
+     - 3a1bc55
+     - rebuilt from an empty build in one run, sign-off and release run
+     - +8.90 (sign-off)
+     - 0 (sign-off)
+     - +4.56 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 3,727.6 (cells)
+     - release-1.1b.rst
+   * - release-1.1b
+     - enschede_mf
+     - 3a1bc55
+     - rebuilt from an empty build in one run, sign-off and release run, every own check passed
+     - +8.03 (sign-off)
+     - 0 (sign-off)
+     - +8.22 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 65,205 (cells and macros)
+     - release-1.1b.rst

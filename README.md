@@ -9,31 +9,31 @@ match record a block. Input arrives on 64-bit AXI4-Stream, records leave on
 the block. It is built in ASAP7 for 1.06 GHz (943 ps) and is hardened as two
 levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
-![Routed top, release 1.1](runs/release-1.1.png)
+![Routed top, release 1.1 (run release-1.1; run release-1.1b drew the same picture)](runs/release-1.1.png)
 
 ## Release 1.1
 
-Release 1.1 is commit a21276f. One `make signoff` in a fresh clone of that
+Release 1.1 is commit 3a1bc55. One `make signoff` in a fresh clone of that
 commit, with an empty build folder and no restart, rebuilt both levels to GDS
-and judged them with `signoff` and the own checks (run release-1.1,
-`runs/release-1.1.rst`).
+and judged them with `signoff` and the own checks (run release-1.1b,
+`runs/release-1.1b.rst`). Every step passed, so the design is signed off at
+its targets.
 
-Both levels pass sign-off. The tile gives `SIGNOFF PASS mf_tile` (27 passed)
-and the top `SIGNOFF PASS enschede_mf` (29 passed), and both release runs
-(`--release`, 28 and 30 passed) pass as well. No sign-off item is pending.
-Setup at SS is +8.0 ps at the top and +8.9 ps in the tile, and the wells item
-of the top's lvs passes now that the top uses the tile's RVT tap cell.
+The tile gives `SIGNOFF PASS mf_tile` (27 passed) and the top
+`SIGNOFF PASS enschede_mf` (29 passed), and both release runs (`--release`,
+28 and 30 passed) pass as well. No sign-off item is pending. Setup at SS is
++8.0 ps at the top and +8.9 ps in the tile, and the wells item of the top's
+lvs passes now that the top uses the tile's RVT tap cell. Every own check
+passed in the same run, `top-targets-check` included.
 
-The design is not yet signed off as a whole, because one own check failed in
-the run. The self test of `top-targets-check` damages a copy of the routed top
-to 30.0% SLVT and expects the check to name that figure, but the copy came to
-31.5%, because the routed top already held 594 SLVT cells. The target stopped
-there, so the good database was not judged in the run. The damage script now
-counts those cells (commit e92a66c), and the check of that commit passed all
-11 targets on the release-1.1 database, with its damaged copy failing as
-listed (run targets-release11, below). The check stays in `signoff/pending`
-until a full run at a commit that holds the fix passes every own check in the
-same run as sign-off.
+A first run of release 1.1 at commit a21276f (run release-1.1,
+`runs/release-1.1.rst`) gave the same sign-off verdicts and figures, but
+`top-targets-check` failed there on its own self test. It damages a copy of
+the routed top to 30.0% SLVT and expects the check to name that figure, and
+the copy came to 31.5% because the routed top already held 594 SLVT cells.
+Commit e92a66c made the damage script count those cells. Between a21276f and
+3a1bc55 neither the RTL, the constraints nor the flows changed (the record
+lists what did), and both flows gave the same results in the two runs.
 
 Release 1.0 (commit 7a5f2c2, `runs/release-1.0.rst`) had left the top open on
 setup and on the wells item.
@@ -46,9 +46,9 @@ specification's RTL freeze section.
 
 | level | cells at synthesis | cells placed and routed | outline |
 |---|---|---|---|
-| `mf_tile` | 25,011 | 27,668 (release-1.1) | 93.581 x 74.584 um, 6,980 um2 |
-| `enschede_mf`, own cells | 33,080 | 40,202 (release-1.1) | 432.54 x 216.27 um, 93,545 um2, 2.000:1 |
-| all levels | 233,168 | 218,823, buffers and ties aside (sign-off, release-1.1) | |
+| `mf_tile` | 25,011 | 27,668 (release-1.1b) | 93.581 x 74.584 um, 6,980 um2 |
+| `enschede_mf`, own cells | 33,080 | 40,202 (release-1.1b) | 432.54 x 216.27 um, 93,545 um2, 2.000:1 |
+| all levels | 233,168 | 218,823, buffers and ties aside (sign-off, release-1.1b) | |
 
 The tile's core is sized for 52% utilization at the floorplan, from its
 synthesized area with the scan flops, and the top's outline follows from the
@@ -56,7 +56,7 @@ tile, the 64.53 um spine and channels of at most 12 um.
 
 ## Targets and results
 
-Every figure comes from run release-1.1 (`runs/release-1.1.rst`), whose
+Every figure comes from run release-1.1b (`runs/release-1.1b.rst`), whose
 sign-off rows are in `runs/signoff.csv`. Figures that rest on the SRAMs'
 typical-only views (their timing, and their share of power and IR drop) are
 estimates.
@@ -85,27 +85,27 @@ estimates.
 | throughput | >= 750 bytes per 1000 cycles, >= 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) |
 | latency to the eighth record | <= 14 cycles | 14 cycles from the last window read, over 24 passes (`make latency`) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels |
-| mutants | 85% and 70% | top 29 of 30 and 20 of 20, tile 29 of 30 and 18 of 20 (the tile's draw 30 of 30 with the test added after the release, see below) |
+| mutants | 85% and 70% | top 29 of 30 and 20 of 20, tile 30 of 30 and 18 of 20 (sign-off; see below for the survivors) |
 | size | about 206,000 cells | 218,823 placed and routed over both levels (sign-off), 233,168 at synthesis; T stays 16 |
 
 ## Own checks
 
 These cover what `signoff` does not measure. Each has been seen to fail on a
-bad input from `tests/cases/`, and each ran in release-1.1.
+bad input from `tests/cases/`, and each ran and passed in release-1.1b.
 
-| make target | what it checks | result in release-1.1 |
+| make target | what it checks | result in release-1.1b |
 |---|---|---|
 | `xcheck` | four-state Icarus run: no control output unknown after reset | passes; the run without reset fails |
 | `latency` | cycles from each pass's last window read to its last record | 14 against 14; fails at a limit of 13 |
 | `virus-toggle` | every match bit and run counter of the tiles toggles in each cycle of the virus run's window | passes (100%); the sustained run fails (11.87% and 12.44%) |
 | `floorplan-check` | utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, scan flops and chains, SLVT share of the tile | passes all 9 |
-| `top-targets-check` | aspect, channels, tile rows, macros, SRAM orientation, pin sides, clock entry, routing layers, SLVT share, scan flops and chains of the routed top | **failed in the run** on its own self test: the damaged copy came to 31.5% SLVT where its expected failure names 30.0%, and the target stopped before judging the routed top. With the damage script of commit e92a66c, which counts the SLVT cells already placed, the check passed all 11 targets on the release-1.1 database and its damaged copy failed as listed (run targets-release11) |
+| `top-targets-check` | aspect, channels, tile rows, macros, SRAM orientation, pin sides, clock entry, routing layers, SLVT share, scan flops and chains of the routed top | passes all 11 targets (SLVT 1.5%, LVT 28.8% of 40,202 cells; widest channel 11.83 um; 300 of 300 signal pins on the west edge; 4 chains of 934, 935, 935 and 77 flops); its damaged copy fails with every expected line. In run release-1.1 the self test failed (the copy came to 31.5% SLVT, not 30.0%), fixed in commit e92a66c |
 | `scan-shift` | a pattern flushed through every chain of the routed netlists, lengths traced from the netlist | all 36 chains pass (tiles 728 or 729 flops, top 934, 935, 935 and 77) |
 | `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell | 0 of 2,857 untapped; a copy whose tile lost its taps fails |
 | `flat-timing` | setup and hold across both levels in every mode, from the flow netlists and SPEFs | passes every case: setup at SS +8.9 ps (func, mbist) and +775.5 ps (shift), hold at FF +4.7 ps in every mode; the tight-SDC case fails on setup, as it must |
 | `clock-tree-report` | insertion and skew over every register, tiles included | passes at 521.2 ps and 73.7 ps at SS (FF: 270.4 to 329.2 ps, 58.8 ps); the tight limits fail as they must |
 | `ir-budget` | worst tile drop plus worst top drop of each rail at the virus, times 1.25, within 3% | passes: 2.37% (VDD) and 2.31% (VSS) against 3%; the hand-written pair fails on VDD |
-| `ir-maps` | IR maps of the virus and sustained runs at both levels, scale in mV and percent of the supply | maps of both runs at both levels in `runs/` (`release-1.1-ir-*.png`); worst 9.46 mV (1.351%, VSS) at the top and 4.12 mV (0.588%, VDD) in the tile |
+| `ir-maps` | IR maps of the virus and sustained runs at both levels, scale in mV and percent of the supply | maps of both runs at both levels in `runs/` (`release-1.1-ir-*.png`, the same files drawn again in run release-1.1b); worst 9.46 mV (1.351%, VSS) at the top and 4.12 mV (0.588%, VDD) in the tile |
 | `views` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode for both levels, with digests | written from the release databases under `build/views/`, each level with its manifest (not committed) |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw
@@ -145,7 +145,7 @@ reset must leave its first record at most 157 cycles after its last beat.
 Note that the first of these is stuck in the reset direction. The register is
 held in reset, rather than never reset.
 
-The tile's draw over all modules caught 29 of 30 in release-1.1. The
+The tile's draw over all modules caught 29 of 30 in run release-1.1. The
 survivor was bit 0 of the third input of `first.length >= third.length` in
 the second-level four-way pick `u_max.g_first[2].node[45]`, stuck at 0. Its
 third input is the pair of cells (4, 5) and (5, 6) on diagonal 30, and its
@@ -155,10 +155,9 @@ earlier case gave as a block's best.
 The patterns run now ends with one pass in which every block holds a run of
 two on rows 0 and 1 and its best, a run of three, on rows 3 to 5 of one
 diagonal (30 - 2b for block b). With the fault, block 0's record of that pass
-drops from length 3 to length 0. The pass was added after the release run
-(commit 8032f0a) and adds 128 cycles to the patterns run. With it the tile's
-draw catches 30 of 30 (3 proved equivalent) in the mutants item of a CI trial
-of commit e92a66c.
+drops from length 3 to length 0. The pass came with commit 8032f0a and adds
+128 cycles to the patterns run. With it the tile's draw caught 30 of 30 (3
+proved equivalent) in the mutants item of run release-1.1b.
 
 The tile's control draw leaves two survivors, both the tile's own reset
 register `reset_n_q` stuck at 1: once as the register, and once in the reset
@@ -186,8 +185,8 @@ placement with its own target check, and `signoff run --early` on both levels.
 `make signoff` rebuilds every level from this checkout to GDS (the tile on six
 threads, the top on twelve), runs `signoff run` with `--record` and with
 `--release` on both levels, every own check and `make views`, and writes each
-step's status and time to `build/signoff_run/steps.txt`. It took 3 h 44 min in
-run release-1.1. With `SIGNOFF_FROM=top`, `scripts/signoff_all.sh` starts after
+step's status and time to `build/signoff_run/steps.txt`. It took 3 h 17 min in
+run release-1.1b. With `SIGNOFF_FROM=top`, `scripts/signoff_all.sh` starts after
 the flows, on the databases already built.
 
 Tools needed: `signoff` (the sign-off command, which judges every level),
