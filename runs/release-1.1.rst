@@ -11,6 +11,9 @@ off as a whole. The self test of ``top-targets-check`` expected its damaged
 copy of the routed top at exactly 30.0% SLVT and got 31.5%, so the targets of
 the good database were not judged in the run (see Own checks).
 
+Run release-1.1b (``release-1.1b.rst``) repeated the run at commit 3a1bc55,
+which holds the fixed damage script, and every step passed there.
+
 .. image:: release-1.1.png
 
 How the run was made
