@@ -19,7 +19,7 @@ which holds the fixed damage script, and every step passed there.
 How the run was made
 --------------------
 
-The clone's build folder was a new, empty folder under /var/cache. The tile
+The clone's ``build/`` folder was new and empty. The tile
 ran on six threads and the top on twelve, as the Makefile pins them.
 
 ===================  ========  ========  ==============================================
@@ -231,7 +231,7 @@ found:
 .. code-block:: text
 
    FAIL slvt share: 31.5% SLVT of 40,202 cells (18.9% LVT), at most 28%
-   /work/release/build/targets/top_bad.log lacks ^FAIL slvt share: 30\.0% SLVT
+   build/targets/top_bad.log lacks ^FAIL slvt share: 30\.0% SLVT
 
 The target stopped there, so the routed top itself was not judged in the run.
 Commit e92a66c makes the damage script count those cells. That commit's check

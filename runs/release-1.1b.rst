@@ -17,7 +17,7 @@ test. Every figure that the two runs share is the same, as listed below.
 How the run was made
 --------------------
 
-The clone's build folder was a new, empty folder under /var/cache. The tile
+The clone's ``build/`` folder was new and empty. The tile
 ran on six threads and the top on twelve, as the Makefile pins them.
 
 ===================  ========  ========  ==============================================

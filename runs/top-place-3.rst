@@ -128,7 +128,7 @@ registers and SRAMs 175 ps late as the report does. It then runs
 ``repair_timing -setup -skip_buffer_removal``, ``detailed_placement`` and
 ``check_placement``. The command line, with ``R`` the copy's folder::
 
-    build/flow_top/p3.sh run RUN_SCRIPT=/work/main/scripts/top_place_repair.tcl \
+    build/flow_top/p3.sh run RUN_SCRIPT=$PWD/scripts/top_place_repair.tcl \
       RUN_LOG_NAME_STEM=top_place_repair TILE_CLOCK_LATENCY=175 \
       REPAIR_INPUT_ODB=$R/3_place.odb REPAIR_SDC=$R/2_floorplan.sdc \
       REPAIR_OUTPUT_ODB=$R/3_place_repaired.odb
