@@ -430,3 +430,10 @@ wells-check:
 	$(PYTHON_EXE) scripts/wells_check.py $(WELLS_DIR)/tile_without_taps.gds > $(WELLS_DIR)/bad.log; test $$? -eq 1
 	grep -q '^FAIL wells: [1-9]' $(WELLS_DIR)/bad.log
 	$(PYTHON_EXE) scripts/wells_check.py $(TOP_RESULTS)/6_final.gds
+
+# power and cell count of each level by cell class, from sign-off's virus and sustained runs
+.PHONY: power-breakdown
+BREAKDOWN_BUILD ?= build
+BREAKDOWN_DIR ?= $(CURDIR)/build/power_breakdown
+power-breakdown:
+	openroad -python -exit -no_init -no_splash -threads 1 scripts/power_breakdown.py $(BREAKDOWN_BUILD) $(BREAKDOWN_DIR)
