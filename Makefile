@@ -359,8 +359,14 @@ ir-sustained: ir-sustained-tile ir-sustained-top
 ir-sustained-tile:
 	signoff run signoff/mf_tile.toml -D workload=workload -j 2 --only power,ir --out build/signoff/mf_tile_sustained
 
-ir-sustained-top:
-	signoff run signoff/enschede_mf.toml -D workload=workload -j 2 --only power,ir --out build/signoff/enschede_mf_sustained
+# the top counts each tile at the tile's sustained power, taken from its report
+SUSTAINED_TILE_POWER = build/ir_sustained/mf_tile_power.toml
+
+ir-sustained-top: ir-sustained-tile
+	mkdir -p $(dir $(SUSTAINED_TILE_POWER))
+	$(PYTHON_EXE) scripts/sustained_tile_power.py build/signoff/mf_tile_sustained/report.json \
+	  build/flow_tile/results/asap7/mf_tile/base/6_final.odb $(SUSTAINED_TILE_POWER)
+	signoff run signoff/enschede_mf_sustained.toml -D workload=workload -j 2 --only power,ir --out build/signoff/enschede_mf_sustained
 
 ir-maps: $(IR_SUSTAINED_DEPS)
 	mkdir -p $(IR_MAPS)
