@@ -309,7 +309,7 @@ FLAT_THREADS ?= 2
 FLAT_INPUTS_flow = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
   TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef
 # the development switches are cleared, so that no estimate passes here
-FLAT_ENV = FLAT_WITHOUT_SPEF= FLAT_SDC= CLOCK_TREE_LIMITS= $(FLAT_INPUTS_$(FLAT_FROM))
+FLAT_ENV = FLAT_WITHOUT_SPEF= FLAT_SDC= CLOCK_TREE_LIMITS= BOUNDARY_LIMITS= $(FLAT_INPUTS_$(FLAT_FROM))
 FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
 # every mode at SS for setup and at FF for hold, then the tight SDC, which must fail on
@@ -345,6 +345,22 @@ clock-tree-report:
 	$(FLAT_ENV) FLAT_CORNER=SS FLAT_OUT=$(CLOCK_DIR)/tight CLOCK_TREE_LIMITS=tests/cases/clock_tree_tight_limits.tcl \
 	  $(FLAT_STA) scripts/clock_tree_report.tcl > $(CLOCK_DIR)/tight.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL clock tree at SS' $(CLOCK_DIR)/tight.log
+
+# Every chunk, block and scan input of every tile must reach the tile at FF at least its
+# boundary hold budget after the tile's mean register clock, and the tight budgets must fail.
+.PHONY: boundary-margin
+BOUNDARY_DIR = build/boundary
+boundary-margin:
+	mkdir -p $(BOUNDARY_DIR)/tight
+	$(FLAT_ENV) FLAT_CORNER=FF FLAT_OUT=$(BOUNDARY_DIR)/tight BOUNDARY_LIMITS=tests/cases/boundary_tight_limits.tcl \
+	  $(FLAT_STA) scripts/boundary_margin.tcl > $(BOUNDARY_DIR)/tight.log 2>&1 & tight=$$!; \
+	$(FLAT_ENV) FLAT_CORNER=FF FLAT_OUT=$(BOUNDARY_DIR) $(FLAT_STA) scripts/boundary_margin.tcl > $(BOUNDARY_DIR)/FF.log 2>&1; \
+	  status=$$?; wait $$tight; tight_status=$$?; \
+	grep -E -A64 '^tile ' $(BOUNDARY_DIR)/FF.log; grep -E '^(FAIL|PASS|ESTIMATE) ' $(BOUNDARY_DIR)/FF.log; \
+	if [ $$tight_status -eq 1 ] && grep -q '^FAIL boundary at FF' $(BOUNDARY_DIR)/tight.log; then \
+	  echo "tight budgets fail, as they must"; \
+	else echo "tight budgets did not fail (exit $$tight_status) FAIL"; status=1; fi; \
+	exit $$status
 
 # IR maps of the virus run and of the sustained run at both levels, drawn from the
 # voltages of sign-off's ir check; the sustained run repeats power and IR on its workload.

@@ -530,3 +530,43 @@ In run top-route-2 the broadcast met setup at SS, a result that rests on the
 SRAM view and is an estimate. The hop into the merge missed by 49.1 ps at SS
 (``g_tile[6]`` into ``g_merge[5]``), with the tile's output arc at 379.7 ps,
 and the merges are now clocked later for it (Clock tree).
+
+Boundary hold budget
+--------------------
+
+Every tile input is captured by a register, and the top drives the chunk and
+block inputs from its own clocked logic (the bank read through the lane
+select, and the input unit's block registers) and the scan inputs from its
+ports through its own buffers. Each of these therefore reaches a tile pin a
+clock to output and a broadcast later than the tile's registers are clocked.
+The tile's constraints state this as a minimum input delay, counted like
+every port budget from the mean clock arrival at the tile's registers, so
+that the tile adds no hold delay of its own on these inputs. The top meets
+the budget through its own hold check against the hold arcs of the tile's
+fast view, and adds any delay that is still needed before its pins.
+
+The budget comes from the routed top of run release-1.1b, which was built
+before the tiles had one. ``make boundary-margin`` reads both levels flat at
+FF and gives, for each tile and input group, the earliest arrival at a load
+inside the tile less the mean early clock at the tile's registers. Each
+budget keeps at least 9 ps below the smallest of these margins.
+
+==============================================  ================  ======  ==========
+inputs                                          least margin,     budget  remains
+                                                release-1.1b
+==============================================  ================  ======  ==========
+``chunk_data``                                  84.2 ps (T1)      30 ps   54.2 ps
+``chunk_valid``, ``chunk_active``,              45.9 ps (T7)      30 ps   15.9 ps
+``chunk_first``
+``blk_data``, ``blk_valid``, ``blk_load``       29.5 ps (T7)      20 ps   9.5 ps
+``scan_in``                                     33.2 ps (T7)      20 ps   13.2 ps
+``rst_n``, ``test_mode``, ``scan_en``           not budgeted      0 ps
+==============================================  ================  ======  ==========
+
+The tiles at the west end of the spine (T0 and T7) have the smallest margins,
+since the input unit and the scan ports sit beside them. In release 1.1 the
+tile repaired hold against a minimum input delay of 0, which left 790 hold
+buffers in it after its clock tree, most of them on these inputs and two on a
+typical path
+(``chunk_data[137]`` through ``hold5035``, ``input192`` and ``hold5036`` to
+``chunk_data_q[137]``), eight times over.

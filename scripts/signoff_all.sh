@@ -47,11 +47,12 @@ for check in xcheck latency virus-toggle floorplan-check top-targets-check scan-
   step "$check" make "$check" $make_args
 done
 wait $top
-for check in flat-timing clock-tree-report ir-budget views; do
+for check in flat-timing clock-tree-report boundary-margin ir-budget views; do
   step "$check" make "$check" $make_args
 done
 wait $sustained $release
 step ir-maps make ir-maps $make_args
+step power-breakdown make power-breakdown $make_args
 
 cat "$out/steps.txt"
 ! grep -qv ' status=0 ' "$out/steps.txt"

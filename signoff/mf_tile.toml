@@ -14,6 +14,29 @@ sdc = ["flow/constraints/mf_tile_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/mf_tile_shift.sdc"]
 
+# The top guarantees the chunk inputs at least 30 ps and the block and scan inputs at
+# least 20 ps after the mean register clock (the boundary hold budget), so their minimum
+# input delay may reach those figures.
+[[timing.port]]
+name = ["chunk_*"]
+modes = ["func"]
+input_ns = [0.030, 0.700]
+
+[[timing.port]]
+name = ["blk_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.020, 0.700]
+
+[[timing.port]]
+name = ["chunk_*"]
+modes = ["shift"]
+input_ns = [0.030, 2.0]
+
+[[timing.port]]
+name = ["blk_*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.020, 2.0]
+
 # tile ports keep the tile's share of the stage across its edge
 [[timing.port]]
 name = ["*"]

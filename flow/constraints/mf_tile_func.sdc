@@ -29,5 +29,16 @@ set tile_inputs [get_ports {rst_n chunk_data[*] chunk_valid chunk_active chunk_f
 set tile_outputs [get_ports {run_best_valid run_best_length[*] run_best_diagonal[*] run_best_row[*] run_edge_valid run_exit[*] run_lead[*] scan_out[*]}]
 set_input_delay {*}$core -max 700 $tile_inputs
 set_input_delay {*}$core -min 0 $tile_inputs
+
+# boundary hold budget
+# The top drives the chunk and block inputs from its own clocked logic through the
+# broadcast, and the scan inputs from its ports through its own buffers, and guarantees
+# them at every tile pin this long after the tile's mean register clock, so that hold
+# delay is not repeated in all eight tiles. Its own hold check against this view's hold
+# arcs holds it to that.
+set chunk_hold_budget 30
+set block_hold_budget 20
+set_input_delay {*}$core -min $chunk_hold_budget [get_ports {chunk_data[*] chunk_valid chunk_active chunk_first}]
+set_input_delay {*}$core -min $block_hold_budget [get_ports {blk_data[*] blk_valid[*] blk_load scan_in[*]}]
 set_output_delay {*}$core -max 700 $tile_outputs
 set_output_delay {*}$core -min 0 $tile_outputs

@@ -1,0 +1,3 @@
+# budgets far beyond any broadcast, so that the report must fail
+set chunk_hold_budget 1000
+set block_hold_budget 1000
