@@ -50,9 +50,13 @@ export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/placed_checks.tcl
 
 # clock tree
 # LVT BUFx12 on M5 keeps the tile's insertion near the 250 ps that the clock plan gives it.
+# The 228 leaf buffers drive about a dozen flops within 50 um (about 20 fF), which BUFx4f
+# drives at under 30 ps of slew for a third of the BUFx12's internal power.
 # Repair waits for the tree, so that the port delays refer to the built clock.
 export LAYER_PARASITICS_FILE = $(TILE_FLOW)/parasitics.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L -sink_clustering_buffer BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
 
