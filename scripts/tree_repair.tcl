@@ -5,7 +5,14 @@ read_sdc $::env(TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# The kit's RVT delay cells (HB1xp67 to HB4xp67) are barred with the other xp cells and are
+# freed for hold repair alone, so that an endpoint short of hold takes one delay cell
+# rather than a chain of buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 detailed_placement
 
 # hold buffers move cells, so setup is repaired once more where they landed
