@@ -18,3 +18,19 @@ set_false_path -setup -from [get_ports {test_mode scan_en}]
 # included, which sat about 17 ps after the top's own registers in run top-route-1, so
 # the scan outputs get 20 ps more hold to repair here.
 set_output_delay {*}$core -min -20 [get_ports {scan_out[*]}]
+
+# hold margin by class
+# The flow repairs hold with 6 ps of margin. On the routed top of run release-1.1b,
+# registers that the tree-stage estimate had within 6 ps of that margin read up to
+# 15.5 ps less hold at sign-off in the window and block-best units, up to 8.9 ps less in
+# pass control, the merges, the input unit and the record path, and at most 3.7 ps less
+# elsewhere. Their clock pins carry the difference as more hold uncertainty here, so
+# each class is repaired to 18, 12 or 6 ps.
+set hold_classes {
+  12 {u_window/* u_result/g_block*}
+  6 {u_pass_control/* u_result/g_merge* u_input/* u_result/u_record/* u_result/u_record_fifo/*}
+}
+foreach {extra patterns} $hold_classes {
+  set pins [get_pins -quiet [lmap pattern $patterns {string cat $pattern /CLK}]]
+  set_clock_uncertainty -hold [expr {8 + $extra}] $pins
+}

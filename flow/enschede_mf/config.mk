@@ -93,9 +93,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 # short of setup and 4.2 ps short of hold at sign-off with 5 ps each, and 54 placement
 # buffers over the slew limit once their routed wires were extracted. Run top-route-2,
 # with 10 ps and a slew margin of 20%, came out 1.1 ps short of hold on four scan hops and
-# had 8 pins up to 329 ps, buffers driving 120 to 160 um of routed wire.
+# had 8 pins up to 329 ps, buffers driving 120 to 160 um of routed wire. Hold keeps 6 ps
+# everywhere and more on the classes of registers that the flow SDC names, which read
+# up to 15.5 ps less at sign-off than at the tree in run release-1.1b.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 6
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 
