@@ -103,11 +103,21 @@ dict for {clock count} $domains {
     }
 
     set port_index [expr {$first_port + $chain}]
-    set source [[$block findBTerm "scan_in\[$port_index\]"] getNet]
-    if {$source eq "NULL"} {
-      set source [odb::dbNet_create $block "scan_in\[$port_index\]"]
-      [$block findBTerm "scan_in\[$port_index\]"] connect $source
+    set port_net [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_in\[$port_index\]"]
+      [$block findBTerm "scan_in\[$port_index\]"] connect $port_net
     }
+
+    # The port buffers were placed before the chains existed, so scan_in gets its own
+    # buffer beside the first flop, as scan_out does beside the last.
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$port_index"]
+    lassign [[lindex $order 0 2] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $port_net
+    set source [odb::dbNet_create $block "scan_in_net_$port_index"]
+    [$buffer findITerm Y] connect $source
     foreach entry $order {
       set inst [lindex $entry 2]
       [$inst findITerm SI] connect $source
