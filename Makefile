@@ -459,3 +459,12 @@ BREAKDOWN_BUILD ?= build
 BREAKDOWN_DIR ?= $(CURDIR)/build/power_breakdown
 power-breakdown:
 	openroad -python -exit -no_init -no_splash -threads 1 scripts/power_breakdown.py $(BREAKDOWN_BUILD) $(BREAKDOWN_DIR)
+
+# buffers, wire and buffer power of the chunk broadcast and the block data on the routed top
+.PHONY: broadcast-report
+BROADCAST_ODB ?= $(SIGNOFF_DIR)/enschede_mf/layout/final.odb
+BROADCAST_POWER ?= $(SIGNOFF_DIR)/enschede_mf/power/instances.tsv
+broadcast-report:
+	mkdir -p $(BREAKDOWN_DIR)
+	openroad -python -exit -no_init -no_splash -threads 1 scripts/broadcast_report.py $(BROADCAST_ODB) $(BROADCAST_POWER) \
+	  > $(BREAKDOWN_DIR)/broadcast.txt; status=$$?; cat $(BREAKDOWN_DIR)/broadcast.txt; exit $$status

@@ -19,13 +19,14 @@ BUFFER = re.compile(r"(BUF|HB|INV|CKINV)")
 LIBRARY_CELL = re.compile(r".*_ASAP7_75t_(R|L|SL)")
 CLOCK_NAMES = ("clkbuf_", "clkload", "clock_", "delaybuf_")
 HOLD = re.compile(r"(hold)\d+")
-PORT = re.compile(r"(input|output|scan_out_buffer_)\d+")
+PORT = re.compile(r"(input|output|scan_in_buffer_|scan_out_buffer_)\d+")
+TAP = re.compile(r"(bcast_tap_)\d+_\d+")
 REPAIR = re.compile(r"(place|wire|rebuffer|split|load_slew|max_length|max_cap|delaybuf)\d*")
 SYNTHESIS = re.compile(r"_\d+_")
 
 # class and the prefixes that it takes, where they are not read from the data
 CLASSES = {"registers": "DFF*, SDF*, DHL*, DLL* cells", "clock gates": "ICG* cells", "clock buffers": None,
-           "hold buffers": None, "port buffers": None, "other repair buffers": None,
+           "hold buffers": None, "port buffers": None, "broadcast taps": None, "other repair buffers": None,
            "logic": "every other standard cell", "SRAMs": "fakeram*, power.macro_mw included", "tiles": None,
            "physical cells": None}
 
@@ -116,7 +117,8 @@ def classify(inst):
     named = next((prefix for prefix in CLOCK_NAMES if name.startswith(prefix) or leaf.startswith(prefix)), None)
     if on_clock or named:
         return "clock buffers", f"{named}*" if named else "others on a clock net"
-    for label, pattern in (("hold buffers", HOLD), ("port buffers", PORT), ("other repair buffers", REPAIR)):
+    for label, pattern in (("hold buffers", HOLD), ("port buffers", PORT), ("broadcast taps", TAP),
+                           ("other repair buffers", REPAIR)):
         match = pattern.fullmatch(leaf)
         if match:
             return label, match[1] + "*"

@@ -53,6 +53,7 @@ done
 wait $sustained $release
 step ir-maps make ir-maps $make_args
 step power-breakdown make power-breakdown $make_args
+step broadcast-report make broadcast-report $make_args
 
 cat "$out/steps.txt"
 ! grep -qv ' status=0 ' "$out/steps.txt"

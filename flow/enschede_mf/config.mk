@@ -84,10 +84,15 @@ export SCAN_FIRST_PORT = 32
 export SCAN_COLUMNS = 2
 export SCAN_EDGE = west
 export SCAN_CLOCKS = clk:3 lite_clk:1
-export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/scripts/scan_stitch.tcl
+# then the broadcast's planned taps
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 
 # setup repair with the top's registers clocked as late as the tiles' own
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# Timing repair keeps every buffer, so that the broadcast's planned taps stay. The
+# synthesis buffers on the broadcast, which buffer removal was for, are gone by then.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Margins for repair at the tree and at global route. Run top-route-1 came out 18.6 ps
 # short of setup and 4.2 ps short of hold at sign-off with 5 ps each, and 54 placement

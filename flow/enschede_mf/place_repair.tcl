@@ -21,8 +21,7 @@ estimate_parasitics -placement
 report_tns -digits 1
 report_wns -digits 1
 
-# Buffer removal in the first pass leaves the long broadcast wires to the far tiles over
-# the slew limit, so those are buffered again and timing is repaired once more without it.
+# setup, slew, then setup again where the slew repair has added buffers
 repair_timing_helper -setup
 estimate_parasitics -placement
 repair_design_helper

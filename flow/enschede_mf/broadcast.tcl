@@ -1,0 +1,135 @@
+source $::env(TOP_FLOW)/outline.tcl
+
+# scan stitching has changed the netlist since the placer last estimated it
+estimate_parasitics -placement
+
+# The chunk broadcast and the block data reach all eight tiles. Each bit gets one tap a
+# tile column at the column's centre on the spine's centre line, driving the column's
+# two tile pins. A pin pair sits at p and W - p of the column, since the north row is
+# turned by 180 degrees, so the centre is the tap's shortest point for every bit. The
+# taps form a chain outwards from the column nearest the driver, one column a stage,
+# because the 105 um column pitch is about the best repeater spacing on M4 to M6
+# (0.38 r c L^2 equal to a BUFx4f delay of about 15 ps at SS) and keeps each stage's slew
+# well inside the 35% margin at the placement estimate's 32 ohm/um.
+set tap_cell BUFx4f_ASAP7_75t_L
+set trunk_cell BUFx6f_ASAP7_75t_L
+set tap_inputs {chunk_data chunk_valid chunk_active chunk_first blk_data blk_valid}
+set centre_y [expr {($::spine_bottom + $::spine_top) / 2}]
+set column_pitch [expr {$::tile_width + $::channel}]
+
+proc pin_x {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [expr {$x / double($::dbu)}]
+}
+
+proc column_centre {column} {
+  return [expr {[column_x $column] + $::tile_width / 2}]
+}
+
+# The synthesis and placement buffers on these nets go first, so that each bit is one net
+# from its driver to the eight tile pins again.
+proc broadcast_pins {tap_inputs column_pitch} {
+  set pins_of {}
+  foreach tile [get_cells -quiet -filter "ref_name == mf_tile" *] {
+    set west [[[sta::sta_to_db_inst $tile] getBBox] xMin]
+    set column [expr {int(floor($west / double($::dbu) / $column_pitch))}]
+    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+      regsub {\[.*} [get_property $pin lib_pin_name] {} bus
+      if {$bus in $tap_inputs} {
+        dict lappend pins_of $column $pin
+      }
+    }
+  }
+  return $pins_of
+}
+
+set buffers {}
+dict for {column pins} [broadcast_pins $tap_inputs $column_pitch] {
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    while {1} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [$driver instance]
+      if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        break
+      }
+      dict set buffers [get_full_name $cell] $cell
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+}
+proc buffer_count {} {
+  set names {}
+  foreach cell [get_lib_cells -quiet */*] {
+    if {[get_property $cell is_buffer]} {
+      dict set names [get_name $cell] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $names] {
+    incr count [llength [get_cells -quiet -filter "ref_name == $name" *]]
+  }
+  return $count
+}
+
+set before [buffer_count]
+if {[dict size $buffers]} {
+  remove_buffers {*}[dict values $buffers]
+}
+set removed [expr {$before - [buffer_count]}]
+if {$removed != [dict size $buffers]} {
+  utl::error FLW 914 "remove_buffers took $removed buffers, not the [dict size $buffers] of the broadcast"
+}
+utl::info FLW 910 "broadcast: [dict size $buffers] buffers removed"
+
+set columns_of {}
+dict for {column pins} [broadcast_pins $tap_inputs $column_pitch] {
+  foreach pin $pins {
+    dict update columns_of [get_nets -of_objects $pin] by_column {
+      dict lappend by_column $column $pin
+    }
+  }
+}
+if {![dict size $columns_of]} {
+  utl::error FLW 911 "no broadcast net found on the tiles' pins"
+}
+
+set taps 0
+set index 0
+foreach net [dict keys $columns_of] {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    utl::error FLW 912 "broadcast net [get_full_name $net] has [llength $driver] drivers"
+  }
+  set driver_x [pin_x $driver]
+  set pins_of [dict get $columns_of $net]
+
+  # The column nearest the driver takes the root tap, and every other column's tap hangs
+  # on its neighbour towards the root. Taps are made from the farthest in, so that each
+  # tap can take its children's inputs as loads.
+  set columns [lsort -integer [dict keys $pins_of]]
+  set order [lsort -real -decreasing -index 1 [lmap column $columns {
+    list $column [expr {abs([column_centre $column] - $driver_x)}]
+  }]]
+  set root [lindex $order end 0]
+  set children {}
+  foreach item $order {
+    set column [lindex $item 0]
+    set loads [concat [dict get $pins_of $column] [dict get [dict merge [list $column {}] $children] $column]]
+    set cell [expr {[dict exists $children $column] ? $trunk_cell : $tap_cell}]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+      -location [list [column_centre $column] $centre_y] -buffer_name bcast_tap_${index}_$column \
+      -net_name bcast_net_${index}_$column
+    set tap [[get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"] instance]
+    if {$column != $root} {
+      set parent [expr {$column > $root ? $column - 1 : $column + 1}]
+      dict lappend children $parent [get_pins -of_objects $tap -filter "direction == input"]
+    }
+    incr taps
+  }
+  incr index
+}
+utl::info FLW 913 "broadcast: $taps taps on $index nets"

@@ -1,0 +1,2 @@
+source $::env(TOP_FLOW)/../../scripts/scan_stitch.tcl
+source $::env(TOP_FLOW)/broadcast.tcl
