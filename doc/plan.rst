@@ -346,6 +346,17 @@ hold without hold buffers and gives the bank read into the far tiles the same
 at 379.4 to 394.4 ps at SS, 78 to 93 ps before the earliest register (``make
 clock-tree-report``).
 
+Clock buffers are sized by their load. In the tile the tree builder uses
+BUFx12 (LVT) for the root and the trunk and BUFx4f (LVT) for the leaf
+clusters, whose load is about a dozen flops within 50 um (about 20 fF). A
+BUFx4f drives that at under 30 ps of slew and draws about a third of the
+BUFx12's internal power. In a trial of the tile after its tree (run
+tile-trial-1.2) the clock buffers drew 2.37 mW at TT instead of 3.22 mW, and
+the tile's insertion stayed at 144.8 to 189.5 ps at SS. The top keeps BUFx12f
+throughout. With BUFx4f leaves its insertion reached 604.6 ps at SS after the
+tree (run top-trial-1.2), over the 595 ps limit, against 520.2 to 591.0 ps
+with BUFx12f (run top-trial-1.2a).
+
 The tree builder does not balance the hand-built trunk against its own trees,
 nor the tiles against either, so the flow's clock script
 (``flow/enschede_mf/cts_repair.tcl``) adds delay buffers where each branch and
@@ -570,3 +581,48 @@ buffers in it after its clock tree, most of them on these inputs and two on a
 typical path
 (``chunk_data[137]`` through ``hold5035``, ``input192`` and ``hold5036`` to
 ``chunk_data_q[137]``), eight times over.
+
+Broadcast repeaters
+-------------------
+
+The chunk broadcast (256 data bits and the three chunk controls) and the block
+data (128 data bits and 16 valid bits) each reach the same pin of all eight
+tiles. A bit's pins lie on the spine edges of the tiles. Because the north row
+is turned by 180 degrees, the pin of a south tile at distance p from the
+column's west edge meets the pin of the north tile at W - p, where W is the
+tile width (93.58 um), so every point on the spine between them reaches both
+with the same wire. The column centre is such a point for every bit.
+
+Each bit therefore gets one repeater (a tap) for each tile column, placed by
+``flow/enschede_mf/broadcast.tcl`` after global placement at the column's
+centre on the spine's centre line. The tap drives the column's two tile pins.
+The taps form a chain outwards from the column nearest the bit's driver, one
+column pitch (105.2 um) a stage, which is about the spacing at which the
+wire's delay equals a repeater's.
+
+=====================================  ==========================================
+item                                   value
+=====================================  ==========================================
+wire, placement estimate               32.3 ohm/um, 0.173 fF/um (platform)
+wire, M4 to M6                         11.9 to 20.3 ohm/um, 0.17 to 0.19 fF/um
+stage length                           one column pitch, 105.2 um
+delay of 105 um at 32.3 ohm/um         0.38 r c L^2 = 23 ps, against about
+                                       15 ps for a BUFx4f at SS
+leaf tap                               BUFx4f (LVT), two tile pins and up to
+                                       about 160 um of wire
+tap that drives another tap            BUFx6f (LVT)
+chunk bits                             root tap in column 1 (the bank gap),
+                                       chains 1-0 and 1-2-3
+block-data bits                        root tap in column 0 (input unit at the
+                                       west end), chain 0-1-2-3
+taps                                   4 a bit, 1,612 in all
+=====================================  ==========================================
+
+The script first removes the buffers that synthesis and placement put on these
+nets, so that each bit is one net from its driver to the eight tile pins
+again, and then inserts the taps. Timing repair keeps every buffer from then
+on (``SKIP_BUFFER_REMOVAL``), so that the taps stay, and repair may still
+resize them or add buffers where a stage misses its slew or setup.
+``make broadcast-report`` counts the buffers on each bit's tree, its wire
+and the buffers' power at the virus, and gives the wire against the
+rectilinear minimum spanning tree of the bit's driver and tile pins.
