@@ -211,8 +211,9 @@ In func every port but ``clk``, ``test_mode`` and ``scan_en`` has a budget of
 which leaves the tile 140 ps of the 620 ps stage across its edge (plan, Timing
 budgets). ``test_mode`` and ``scan_en`` are held at 0 there. In shift every
 port but ``clk`` has 2 ns at 5 ns. The minimum input delay is 0 except on
-the inputs that the top drives from its own clocked logic, in both modes: 30
-ps on ``chunk_*`` and 20 ps on ``blk_*`` and ``scan_in`` (plan, Boundary hold
+the inputs that the top drives from its own clocked logic, in both modes: 50
+ps on ``chunk_data``, 30 ps on ``chunk_valid``, ``chunk_active`` and
+``chunk_first``, and 20 ps on ``blk_*`` and ``scan_in`` (plan, Boundary hold
 budget). A top that instantiates the tile must deliver these inputs that much
 after the tile's mean register clock, which its hold check against the tile's
 fast view enforces. The budgets are those of ``flow/constraints/mf_tile_func.sdc``,

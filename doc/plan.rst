@@ -566,13 +566,19 @@ budget keeps at least 9 ps below the smallest of these margins.
 inputs                                          least margin,     budget  remains
                                                 release-1.1b
 ==============================================  ================  ======  ==========
-``chunk_data``                                  84.2 ps (T1)      30 ps   54.2 ps
+``chunk_data``                                  84.2 ps (T1)      50 ps   34.2 ps
 ``chunk_valid``, ``chunk_active``,              45.9 ps (T7)      30 ps   15.9 ps
 ``chunk_first``
 ``blk_data``, ``blk_valid``, ``blk_load``       29.5 ps (T7)      20 ps   9.5 ps
 ``scan_in``                                     33.2 ps (T7)      20 ps   13.2 ps
 ``rst_n``, ``test_mode``, ``scan_en``           not budgeted      0 ps
 ==============================================  ================  ======  ==========
+
+The chunk data started at 30 ps like the chunk controls. A routed tile with
+that budget (run tile-trial-1.2c) still took 78 hold buffers on
+``chunk_data`` inputs, while the top at its tree (run top-trial-1.2b) had at
+least 73.5 ps of hold to spare at every ``chunk_data`` pin against that
+tile's fast view. The chunk data therefore has 50 ps.
 
 The tiles at the west end of the spine (T0 and T7) have the smallest margins,
 since the input unit and the scan ports sit beside them. In release 1.1 the

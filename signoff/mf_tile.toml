@@ -14,9 +14,14 @@ sdc = ["flow/constraints/mf_tile_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/mf_tile_shift.sdc"]
 
-# The top guarantees the chunk inputs at least 30 ps and the block and scan inputs at
-# least 20 ps after the mean register clock (the boundary hold budget), so their minimum
-# input delay may reach those figures.
+# The top guarantees the chunk data at least 50 ps, the chunk controls 30 ps and the
+# block and scan inputs 20 ps after the mean register clock (the boundary hold budget),
+# so their minimum input delay may reach those figures.
+[[timing.port]]
+name = ["chunk_data*"]
+modes = ["func"]
+input_ns = [0.050, 0.700]
+
 [[timing.port]]
 name = ["chunk_*"]
 modes = ["func"]
@@ -26,6 +31,11 @@ input_ns = [0.030, 0.700]
 name = ["blk_*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.020, 0.700]
+
+[[timing.port]]
+name = ["chunk_data*"]
+modes = ["shift"]
+input_ns = [0.050, 2.0]
 
 [[timing.port]]
 name = ["chunk_*"]

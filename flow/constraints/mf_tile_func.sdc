@@ -36,9 +36,11 @@ set_input_delay {*}$core -min 0 $tile_inputs
 # them at every tile pin this long after the tile's mean register clock, so that hold
 # delay is not repeated in all eight tiles. Its own hold check against this view's hold
 # arcs holds it to that.
-set chunk_hold_budget 30
+set chunk_hold_budget 50
+set control_hold_budget 30
 set block_hold_budget 20
-set_input_delay {*}$core -min $chunk_hold_budget [get_ports {chunk_data[*] chunk_valid chunk_active chunk_first}]
+set_input_delay {*}$core -min $chunk_hold_budget [get_ports {chunk_data[*]}]
+set_input_delay {*}$core -min $control_hold_budget [get_ports {chunk_valid chunk_active chunk_first}]
 set_input_delay {*}$core -min $block_hold_budget [get_ports {blk_data[*] blk_valid[*] blk_load scan_in[*]}]
 set_output_delay {*}$core -max 700 $tile_outputs
 set_output_delay {*}$core -min 0 $tile_outputs

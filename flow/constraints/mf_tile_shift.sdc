@@ -26,9 +26,11 @@ set_input_delay {*}$core -min 0 $tile_inputs
 
 # boundary hold budget, as in the functional mode, since the top drives these pins
 # through the same broadcast in shift
-set chunk_hold_budget 30
+set chunk_hold_budget 50
+set control_hold_budget 30
 set block_hold_budget 20
-set_input_delay {*}$core -min $chunk_hold_budget [get_ports {chunk_data[*] chunk_valid chunk_active chunk_first}]
+set_input_delay {*}$core -min $chunk_hold_budget [get_ports {chunk_data[*]}]
+set_input_delay {*}$core -min $control_hold_budget [get_ports {chunk_valid chunk_active chunk_first}]
 set_input_delay {*}$core -min $block_hold_budget [get_ports {blk_data[*] blk_valid[*] blk_load scan_in[*]}]
 set_output_delay {*}$core -max 2000 $tile_outputs
 set_output_delay {*}$core -min 0 $tile_outputs
