@@ -600,8 +600,13 @@ tile width (93.58 um), so every point on the spine between them reaches both
 with the same wire. The column centre is such a point for every bit.
 
 Each bit therefore gets one repeater (a tap) for each tile column, placed by
-``flow/enschede_mf/broadcast.tcl`` after global placement at the column's
-centre on the spine's centre line. The tap drives the column's two tile pins.
+``flow/enschede_mf/broadcast.tcl`` after global placement on the spine's
+centre line at the x of the south tile's pin, which spreads a column's 403
+taps along it. The tap drives the column's two tile pins. Where an SRAM lies
+within 10 um of that point, the tap goes to the strip below or above the SRAM,
+alternately from bit to bit. In run top-trial-1.2b all of a column's taps
+stood at its centre, and those of column 1, in the window banks' gap,
+overflowed the global route there until its extra iterations moved the wires.
 The taps form a chain outwards from the column nearest the bit's driver, one
 column pitch (105.2 um) a stage, which is about the spacing at which the
 wire's delay equals a repeater's.

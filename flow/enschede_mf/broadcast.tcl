@@ -4,10 +4,12 @@ source $::env(TOP_FLOW)/outline.tcl
 estimate_parasitics -placement
 
 # The chunk broadcast and the block data reach all eight tiles. Each bit gets one tap a
-# tile column at the column's centre on the spine's centre line, driving the column's
-# two tile pins. A pin pair sits at p and W - p of the column, since the north row is
-# turned by 180 degrees, so the centre is the tap's shortest point for every bit. The
-# taps form a chain outwards from the column nearest the driver, one column a stage,
+# tile column on the spine's centre line, driving the column's two tile pins. A pin
+# pair sits at p and W - p of the column, since the north row is turned by 180 degrees,
+# so every point between them is as short, and the tap goes at the south pin's x,
+# which spreads the column's taps along it. Where an SRAM lies within 10 um, the tap
+# goes to the strip below or above it instead, alternately, because 403 taps at one
+# point of the window banks' gap overflowed the global route. The taps form a chain outwards from the column nearest the driver, one column a stage,
 # because the 105 um column pitch is about the best repeater spacing on M4 to M6
 # (0.38 r c L^2 equal to a BUFx4f delay of about 15 ps at SS) and keeps each stage's slew
 # well inside the 35% margin at the placement estimate's 32 ohm/um.
@@ -24,6 +26,24 @@ proc pin_x {pin} {
 
 proc column_centre {column} {
   return [expr {[column_x $column] + $::tile_width / 2}]
+}
+
+proc tap_location {pins centre_y side} {
+  set south [lindex [lsort -real -index 1 [lmap pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    list $x $y
+  }]] 0]
+  set x [expr {[lindex $south 0] / double($::dbu)}]
+  set below $centre_y
+  set above $centre_y
+  foreach box $::sram_boxes {
+    lassign $box west south_edge east north_edge
+    if {$x > $west - 10 && $x < $east + 10 && $centre_y > $south_edge && $centre_y < $north_edge} {
+      set below [expr {min($below, $south_edge - 1.5)}]
+      set above [expr {max($above, $north_edge + 1.5)}]
+    }
+  }
+  return [list $x [expr {$side ? $above : $below}]]
 }
 
 # The synthesis and placement buffers on these nets go first, so that each bit is one net
@@ -97,6 +117,16 @@ if {![dict size $columns_of]} {
   utl::error FLW 911 "no broadcast net found on the tiles' pins"
 }
 
+set ::sram_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend ::sram_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {$value / double($::dbu)}
+    }]
+  }
+}
+
 set taps 0
 set index 0
 foreach net [dict keys $columns_of] {
@@ -121,7 +151,8 @@ foreach net [dict keys $columns_of] {
     set loads [concat [dict get $pins_of $column] [dict get [dict merge [list $column {}] $children] $column]]
     set cell [expr {[dict exists $children $column] ? $trunk_cell : $tap_cell}]
     insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
-      -location [list [column_centre $column] $centre_y] -buffer_name bcast_tap_${index}_$column \
+      -location [tap_location [dict get $pins_of $column] $centre_y [expr {$index % 2}]] \
+      -buffer_name bcast_tap_${index}_$column \
       -net_name bcast_net_${index}_$column
     set tap [[get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"] instance]
     if {$column != $root} {
