@@ -7,7 +7,9 @@ case, and the plan was changed as stated before any RTL was written. Findings
 DR-1 to DR-11 come from the first review, and R2-1 to R2-5 from a second
 reading of the corrected plan. F-1 to F-4 are design faults that sign-off found
 in the first routed top (run top-route-1), after the RTL freeze, and F-5 and F-6
-faults of the layout found in release 1.0.
+faults of the layout found in release 1.0. C-1 to C-6 are causes of the hold
+and buffer cost of release 1.1, read from its databases and sign-off's power
+report, and F-7 a fault that a trial of release 1.2 found.
 
 Bench runs are runs of the top-level testbench selected with ``+test=NAME``.
 Flow runs are named by the stage that they reach. A flow run that has not been
@@ -214,3 +216,58 @@ made yet is named as the run that will cover the finding.
      - The top places the RVT tap cell too. The tap's function does not
        depend on its threshold voltage.
      - runs release-1.1 and release-1.1b (lvs), wells-check
+   * - C-1
+     - The tile's inputs had a minimum input delay of 0 at the mean clock
+       arrival, while the top drives every chunk and block bit from its own
+       clocked logic through the spine. The tile's tree-stage hold repair
+       found 790 endpoints, mostly ``chunk_data_q`` and ``next_data``
+       behind the input ports, and each of the eight tiles carried about
+       800 hold buffers.
+     - medium
+     - Boundary hold budget of the tile's inputs (plan, Boundary hold
+       budget): 50 ps on the chunk data, 30 ps on the chunk controls and
+       20 ps on the block and scan inputs, which the top meets through its
+       hold check against the tile's fast view.
+     - run release-1.2 (slack, power-breakdown), boundary-margin, flat-timing
+   * - C-2
+     - The top repaired hold with 20 ps of margin on every endpoint, set for
+       four scan hops, and its hold repair after the tree inserted 3,087
+       buffers, almost all on scan SI pins, many as chains of buffers.
+     - medium
+     - 6 ps of margin and more hold uncertainty on the clock pins of the
+       classes whose hold read lower at sign-off than after the tree (plan,
+       Clock tree); the RVT HB delay cells are freed for hold repair alone.
+       The hop order of the chains is unchanged.
+     - run release-1.2 (slack, power-breakdown), flat-timing
+   * - C-3
+     - The chunk broadcast and the block data were buffered by repair with
+       a slew margin of 35%: 2,710 buffers on the trees of the 403 bits
+       after placement (run top-trial-1.2a).
+     - low
+     - One planned tap a tile column for each bit, chained from the
+       driver's column (plan, Broadcast repeaters).
+     - runs top-trial-1.2b and release-1.2 (broadcast-report)
+   * - C-4
+     - The tile's clock tree was BUFx12 throughout, 307 buffers drawing
+       11.3% of the tile's power at the virus.
+     - low
+     - BUFx4f leaves under a BUFx12 trunk. The top keeps BUFx12f, since
+       smaller leaves there put its insertion over 595 ps.
+     - run release-1.2 (clock-tree-report, power-breakdown)
+   * - C-5
+     - The top's sustained power and IR run counted each tile at its virus
+       power, so the sustained map showed 256.6 mW instead of the
+       sustained workload.
+     - low
+     - The tile's sustained power is carried into the top's sustained run
+       as the tile's macro power, from a report whose database digest
+       matches the routed tile.
+     - run release-1.2 (ir-sustained)
+   * - F-7
+     - With the boundary budget no hold buffer was left on ``scan_in[1]``
+       of the tile, and the port met its first flop's SI directly, which
+       sign-off's port_buffers item failed (run tile-trial-1.2b).
+     - medium
+     - Scan stitching gives each chain's ``scan_in`` a port buffer beside
+       its first flop.
+     - runs tile-trial-1.2c and release-1.2 (electrical)

@@ -19,6 +19,8 @@ foreach inst [$block getInsts] {
     continue
   } elseif {[string match "*clkbuf*" $name] || [string match "clk*" $name] || [$master isSequential] && 0} {
     set group clock
+  } elseif {[string match "bcast_tap_*" $name]} {
+    set group broadcast
   } else {
     # unit from the first hierarchy level of the name
     set group [lindex [split $name "./"] 0]

@@ -25,6 +25,7 @@ colors = {
     "u_max": 0xc040c0,
     "u_block": 0xe0c020,
     "other": 0x909090,
+    "broadcast": 0x000000,
 }
 
 layout = db.Layout()

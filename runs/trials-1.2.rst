@@ -1,0 +1,168 @@
+Trials for release 1.2: boundary budget, delay cells, clock leaves, broadcast taps
+===================================================================================
+
+Release 1.1 carried about 9,600 hold buffers over both levels and spent a third
+of the top's own power in repair buffers. These trials judged each change of
+release 1.2 at placement and after the clock tree, before any full run. Each
+one ran the committed flow of its time in a build folder of its own. The
+databases of the first two are no longer on the machine, so their figures
+come from the logs and probes of the day, as quoted here.
+
+======================  ============  ==========================================  ==============
+run                     level         what changed against release 1.1            stage reached
+======================  ============  ==========================================  ==============
+tile-trial-1.2          ``mf_tile``   boundary budget 30 / 20 ps, HB delay cells  clock tree
+                                      for hold, BUFx4f clock leaves
+top-trial-1.2           enschede_mf   hold margin by class, BUFx4f leaves at the  clock tree
+                                      top too, views of tile-trial-1.2
+tile-trial-1.2b         ``mf_tile``   as tile-trial-1.2                           routed, views
+tile-trial-1.2c         ``mf_tile``   as tile-trial-1.2b, with a scan_in port     routed, views
+                                      buffer (commit 5a57634)
+top-trial-1.2a          enschede_mf   hold margin by class, BUFx12f leaves,       clock tree
+                                      views of tile-trial-1.2b
+top-trial-1.2b          enschede_mf   as top-trial-1.2a, with the broadcast taps  global route
+                                      at each column's centre                     after repair
+top-trial-1.2c          enschede_mf   taps spread along each column (commit       global route
+                                      c08d178), views of tile-trial-1.2c
+======================  ============  ==========================================  ==============
+
+Tile
+----
+
+With the minimum input delays of the boundary hold budget, the tile's hold
+repair after the tree found 64 endpoints instead of 790 in release 1.1, and
+inserted 62 buffers, 59 of them a single HB4xp67 delay cell
+(tile-trial-1.2). Before ``scan_in`` had a budget, one scan hop could not be
+repaired:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   scan_in[1] -> u_block.next_data[67]/SI   slack -12 ps at the slow corner
+
+The budget of 20 ps on ``scan_in`` removed that miss. The clock leaves of
+BUFx4f under a BUFx12 trunk gave 261 BUFx4f and 75 BUFx12, and a probe at TT
+put the clock buffers' power at 2.37 mW against 3.22 mW with the BUFx12 tree
+of release 1.1. The insertion from the tile's views was 144.8 to 189.5 ps at
+SS, as in release 1.1.
+
+Routed (tile-trial-1.2b), the flow read setup +9.00 ps and hold +2.75 ps after
+the route ECO, with 80 hold buffers. Sign-off's timing items passed on that
+tile, but its electrical check failed:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[1]
+
+The scan chains are stitched after the flow has buffered the ports, so each
+``scan_in`` met its first flop's SI directly. In release 1.1 every one of
+them carried a hold buffer, which served as the port buffer. With the budget
+``scan_in[1]`` needed none. Commit 5a57634 gives each chain's ``scan_in`` a
+buffer beside its first flop, as ``scan_out`` has beside its last. In
+tile-trial-1.2c sign-off's timing and electrical checks passed (13 of 13
+electrical items, setup +8.42 ps, hold +2.38 ps).
+
+That tile held 131 hold buffers: 58 after the tree and 58 at global route,
+78 of them on ``chunk_data`` inputs, 26 on ``blk_data`` inputs and the rest
+inside. At the top (top-trial-1.2b, below) every ``chunk_data`` pin had at
+least 73.5 ps of hold to spare against that tile's fast view, so commit
+c2e4966 raises the chunk data's budget to 50 ps and keeps the chunk controls
+at 30 ps. The block data had 33.1 ps to spare at the top, against a least
+margin of 29.5 ps flat in release-1.1b, and keeps its 20 ps.
+
+Top
+---
+
+With the hold margin by class (6 ps everywhere, 12 or 6 ps more on the
+classes named in the flow SDC) the top's hold repair after the tree inserted
+998 buffers instead of 3,087 (top-trial-1.2). With BUFx4f leaves at the top
+too, its insertion reached 604.6 ps at SS, over the limit of 595 ps, so the
+top keeps its BUFx12f leaves. In top-trial-1.2a and top-trial-1.2b the
+insertion after the tree was 520.2 to 591.0 ps and 521.1 to 590.5 ps at SS,
+against 485.0 to 554.6 ps in release 1.1, since the tiles' own insertion
+grew with their BUFx4f leaves and the top is balanced to them.
+
+A report of the tree database of top-trial-1.2b confirms that the pin
+uncertainties take effect: the hold check of a ``u_window`` register counts
+20.0 ps of uncertainty, one of ``u_pass_control`` 14.0 ps and one of
+``u_tap`` 8.0 ps.
+
+The broadcast taps were judged by the two runs side by side from the same
+tile views. ``make broadcast-report`` gave these buffer counts on the trees of
+the 403 bits after placement (wire is each net's spanning tree there, as
+nothing is routed):
+
+=========================================  ==============  ==============
+after placement                            top-trial-1.2a  top-trial-1.2b
+                                           (no taps)       (taps)
+=========================================  ==============  ==============
+slew repair after global placement         358 buffers     33 buffers
+                                           in 190 nets     in 20 nets
+setup before placement repair (WNS, TNS)   -48.2, -1,286   -42.0, -42.0
+buffers on the chunk trees (259 bits)      1,770           1,036
+buffers on the block trees (144 bits)      940             576
+setup after placement repair               met             met
+=========================================  ==============  ==============
+
+=========================================  ==============  ==============
+after the clock tree                       top-trial-1.2a  top-trial-1.2b
+=========================================  ==============  ==============
+hold endpoints repaired                    970             975
+hold buffers inserted                      1,021           1,029
+setup (worst slack, flow)                  +10.01 ps       +10.15 ps
+hold (worst slack, flow)                   +5.90 ps        +5.98 ps
+insertion at SS                            520.2 to 591.0  521.1 to 590.5
+skew at SS                                 70.9 ps         69.4 ps
+=========================================  ==============  ==============
+
+In top-trial-1.2b the taps sat at the tile columns' centres, which in column
+1 is the window banks' gap. The first global route reported congestion on 316
+gcells, 226 of them within x = 160 to 180 um and y = 100 to 120 um, among the
+taps' nets of column 1:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   srcs: net:chunk_data\[8\] net:bcast_net_104_011908 net:bcast_net_90_011852 ...
+   comment: capacity:8 usage:9 overflow:1
+   bbox = (156.1800, 106.5900) - (156.7500, 107.1600) on Layer -
+
+It ended without overflow after 17 extra iterations, but the incremental
+route after the repair at global route ran on for over 25 minutes, and the run
+was stopped there. Commit c08d178 puts each tap at the x of its bit's south
+tile pin, which costs no wire since any point between the pair is as short,
+and moves a tap that falls within 10 um of an SRAM to the strip below or above
+it. In top-trial-1.2c the first global route needed 6 extra iterations, the
+stage took 6 minutes, and no layer overflowed.
+
+=========================================  ==============
+top-trial-1.2c                             value
+=========================================  ==============
+slew repair after global placement         412 buffers in 208 nets
+buffers on the chunk trees, placed         1,414
+buffers on the block trees, placed         576
+buffers on the chunk trees, global route   1,501
+buffers on the block trees, global route   585
+insertion at SS after the tree             486.2 to 548.8 ps, skew 62.7 ps
+hold buffers after the tree                1,047 (all HB4xp67)
+hold buffers after global route            1,094
+setup, hold after global route (flow)      +10.00 ps, +6.02 ps
+=========================================  ==============
+
+The spread taps of column 1 lie in the strips beside the banks, away from
+their drivers in the gap, so the slew repair buffers about one chunk bit in
+two between driver and root tap. The chunk trees then hold 1,501 buffers
+against 1,036 for the taps alone. After the tree the hold repair left one
+scan hop at -12.6 ps (``u_result/g_block[0].u_block_best/own_offset[2]``,
+RSZ-0064), which the repair at global route mended.
+
+What was not checked
+--------------------
+
+The trials ran the tile on six threads and the tops on four to six, so their
+figures are not those of a release run. top-trial-1.2a was stopped after
+the tree, top-trial-1.2b during the repair at global route and
+top-trial-1.2c after global route, so no trial of the top was routed or
+judged by sign-off. The hop order of the top's scan chains was not changed in any
+trial.
