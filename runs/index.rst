@@ -217,3 +217,80 @@ is the standard-cell area reported by the placer.
      - 0 (router)
      - 65,205 (cells and macros)
      - release-1.1b.rst
+   * - tile-trial-1.2
+     - mf_tile
+     - 9c7209b with the flow changes later committed as 5072211 to cb7c189
+     - clock tree
+     - +11.77
+     - 0
+     - +6.07
+     - not run
+     - not run
+     - not read
+     - trials-1.2.rst
+   * - top-trial-1.2
+     - enschede_mf
+     - as tile-trial-1.2, with 5e43c6d and BUFx4f top leaves
+     - clock tree
+     - +10.08
+     - 0
+     - +5.94
+     - not run
+     - not run
+     - not read
+     - trials-1.2.rst
+   * - tile-trial-1.2b
+     - mf_tile
+     - ccbe5fb without 5a57634
+     - routed, views
+     - +9.00
+     - 0
+     - +2.75
+     - 0
+     - 0 (router)
+     - not read
+     - trials-1.2.rst
+   * - tile-trial-1.2c
+     - mf_tile
+     - 5a57634
+     - routed, views, sign-off timing and electrical
+     - +8.42 (sign-off)
+     - 0 (sign-off)
+     - +2.38 (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - trials-1.2.rst
+   * - top-trial-1.2a
+     - enschede_mf
+     - 5e43c6d, views of tile-trial-1.2b
+     - clock tree
+     - +10.01
+     - 0
+     - +5.90
+     - not run
+     - not run
+     - not read
+     - trials-1.2.rst
+   * - top-trial-1.2b
+     - enschede_mf
+     - ccbe5fb, views of tile-trial-1.2b
+     - global route, stopped in the repair after it
+     - +10.15 (tree)
+     - 0 (tree)
+     - +5.98 (tree)
+     - 0 after 17 extra iterations
+     - not run
+     - not read
+     - trials-1.2.rst
+   * - top-trial-1.2c
+     - enschede_mf
+     - c08d178, views of tile-trial-1.2c
+     - global route
+     - +10.00
+     - 0
+     - +6.02
+     - 0 after 6 extra iterations
+     - not run
+     - not read
+     - trials-1.2.rst
