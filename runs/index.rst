@@ -241,7 +241,7 @@ is the standard-cell area reported by the placer.
      - trials-1.2.rst
    * - tile-trial-1.2b
      - mf_tile
-     - ccbe5fb without 5a57634
+     - 9c7209b with the changes later committed as 5072211 to 5e43c6d
      - routed, views
      - +9.00
      - 0
@@ -274,7 +274,7 @@ is the standard-cell area reported by the placer.
      - trials-1.2.rst
    * - top-trial-1.2b
      - enschede_mf
-     - ccbe5fb, views of tile-trial-1.2b
+     - 5e43c6d with the broadcast taps of ccbe5fb, views of tile-trial-1.2b
      - global route, stopped in the repair after it
      - +10.15 (tree)
      - 0 (tree)
