@@ -24,13 +24,18 @@ set_output_delay {*}$core -min -20 [get_ports {scan_out[*]}]
 # registers that the tree-stage estimate had within 6 ps of that margin read up to
 # 15.5 ps less hold at sign-off in the window and block-best units, up to 8.9 ps less in
 # pass control, the merges, the input unit and the record path, and at most 3.7 ps less
-# elsewhere. Their clock pins carry the difference as more hold uncertainty here, so
-# each class is repaired to 18, 12 or 6 ps.
+# elsewhere. The tiles' scan inputs, driven from the top's ports, read 20.7 ps less
+# after routing than at global route in the first run of release 1.2. Their clock pins
+# carry the difference as more hold uncertainty here.
 set hold_classes {
-  12 {u_window/* u_result/g_block*}
-  6 {u_pass_control/* u_result/g_merge* u_input/* u_result/u_record/* u_result/u_record_fifo/*}
+  24 {g_tile*/clk}
+  12 {u_window/*/CLK u_result/g_block*/CLK}
+  6 {u_pass_control/*/CLK u_result/g_merge*/CLK u_input/*/CLK u_result/u_record/*/CLK u_result/u_record_fifo/*/CLK}
 }
+
+# A pin's uncertainty replaces its clock's for setup too, so setup is given again.
 foreach {extra patterns} $hold_classes {
-  set pins [get_pins -quiet [lmap pattern $patterns {string cat $pattern /CLK}]]
-  set_clock_uncertainty -hold [expr {8 + $extra}] $pins
+  set pins [get_pins $patterns]
+  set_clock_uncertainty -setup $setup_uncertainty $pins
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $pins
 }

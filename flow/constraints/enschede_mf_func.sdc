@@ -4,8 +4,10 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk -period 943 [get_ports clk]
 create_generated_clock -name lite_clk -source [get_ports clk] -divide_by 2 [get_ports s_axil_aclk]
 create_clock -name tck -period 20000 [get_ports tck]
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set setup_uncertainty 30
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -13,8 +13,11 @@ estimate_parasitics -placement
 # because the 105 um column pitch is about the best repeater spacing on M4 to M6
 # (0.38 r c L^2 equal to a BUFx4f delay of about 15 ps at SS) and keeps each stage's slew
 # well inside the 35% margin at the placement estimate's 32 ohm/um.
+# cells by the number of taps that a tap drives: none, one, or one either side (a root
+# in column 1 drove 330 um of wire and reached 320.3 ps of slew as a BUFx6f)
 set tap_cell BUFx4f_ASAP7_75t_L
 set trunk_cell BUFx6f_ASAP7_75t_L
+set root_cell BUFx12f_ASAP7_75t_L
 set tap_inputs {chunk_data chunk_valid chunk_active chunk_first blk_data blk_valid}
 set centre_y [expr {($::spine_bottom + $::spine_top) / 2}]
 set column_pitch [expr {$::tile_width + $::channel}]
@@ -149,7 +152,8 @@ foreach net [dict keys $columns_of] {
   foreach item $order {
     set column [lindex $item 0]
     set loads [concat [dict get $pins_of $column] [dict get [dict merge [list $column {}] $children] $column]]
-    set cell [expr {[dict exists $children $column] ? $trunk_cell : $tap_cell}]
+    set cell [lindex [list $tap_cell $trunk_cell $root_cell] \
+      [llength [dict get [dict merge [list $column {}] $children] $column]]]
     insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
       -location [tap_location [dict get $pins_of $column] $centre_y [expr {$index % 2}]] \
       -buffer_name bcast_tap_${index}_$column \
