@@ -164,5 +164,9 @@ The trials ran the tile on six threads and the tops on four to six, so their
 figures are not those of a release run. top-trial-1.2a was stopped after
 the tree, top-trial-1.2b during the repair at global route and
 top-trial-1.2c after global route, so no trial of the top was routed or
-judged by sign-off. The hop order of the top's scan chains was not changed in any
+judged by sign-off. The setup figures of the tops after the tree and at
+global route were read without the 30 ps setup uncertainty on the clock pins
+of the hold classes (``release-1.2a.rst``), so they are about 30 ps too
+optimistic on those endpoints; the comparison between top-trial-1.2a and
+top-trial-1.2b carries the same error on both sides. The hop order of the top's scan chains was not changed in any
 trial.

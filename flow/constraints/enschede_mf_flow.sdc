@@ -25,7 +25,7 @@ set_output_delay {*}$core -min -20 [get_ports {scan_out[*]}]
 # 15.5 ps less hold at sign-off in the window and block-best units, up to 8.9 ps less in
 # pass control, the merges, the input unit and the record path, and at most 3.7 ps less
 # elsewhere. The tiles' scan inputs, driven from the top's ports, read 20.7 ps less
-# after routing than at global route in the first run of release 1.2. Their clock pins
+# after routing than at global route in run release-1.2a. Their clock pins
 # carry the difference as more hold uncertainty here.
 set hold_classes {
   24 {g_tile*/clk}
