@@ -168,5 +168,5 @@ judged by sign-off. The setup figures of the tops after the tree and at
 global route were read without the 30 ps setup uncertainty on the clock pins
 of the hold classes (``release-1.2a.rst``), so they are about 30 ps too
 optimistic on those endpoints; the comparison between top-trial-1.2a and
-top-trial-1.2b carries the same error on both sides. The hop order of the top's scan chains was not changed in any
-trial.
+top-trial-1.2b carries the same error on both sides. The hop order of the
+top's scan chains was not changed in any trial.
