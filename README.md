@@ -11,6 +11,25 @@ levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
 ![Routed top, release 1.1 (run release-1.1; run release-1.1b drew the same picture)](runs/release-1.1.png)
 
+## Release 1.2, not yet signed off
+
+Release 1.2 cuts the hold buffers and the repair buffers of release 1.1 at
+their causes, with the function, outline, clock and targets unchanged: a hold
+budget at the tile's inputs (plan, Boundary hold budget), hold margins by
+class of register at the top with single HB4xp67 delay cells, planned
+repeaters for the chunk broadcast and the block data (plan, Broadcast
+repeaters), BUFx4f clock leaves in the tile, and a sustained top run that
+counts each tile at its own sustained power. The trials are in
+`runs/trials-1.2.rst`.
+
+Its first full run (run release-1.2a, `runs/release-1.2a.rst`, commit
+c08d178) signed off the tile at 25.35 mW against 26.59 mW, with 51 hold
+buffers against 802, but the top failed sign-off on setup (-21.8 ps), on the
+tiles' scan inputs (-15.2 ps of hold) and on one broadcast tap's slew
+(320.3 ps against 320 ps). Commit cb9c8b9 corrects the three causes. Until a
+full run of that commit passes, release 1.1 below is the signed-off state of
+the design.
+
 ## Release 1.1
 
 Release 1.1 is commit 3a1bc55. One `make signoff` in a fresh clone of that
