@@ -637,3 +637,13 @@ resize them or add buffers where a stage misses its slew or setup.
 ``make broadcast-report`` counts the buffers on each bit's tree, its wire
 and the buffers' power at the virus, and gives the wire against the
 rectilinear minimum spanning tree of the bit's driver and tile pins.
+
+In run release-1.2b the 403 trees held 1,682 buffers, 1,612 of them taps,
+with 1.11 times the spanning tree's wire on the chunk bits and 1.01 times on
+the block bits. Two tap inputs fed from column 1 exceeded the slew limit of
+320 ps at sign-off (378.1 and 358.4 ps). A chunk bit's root tap lies in a
+strip beside the banks and drives the taps of columns 0 and 2 and a pin
+across the banks, up to 323 um of routed wire, which the repair at global
+route passed within its margin. The plan for column 1 is therefore open: two
+chains from the driver, one west and one east, would keep every stage to one
+direction.

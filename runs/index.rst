@@ -294,3 +294,47 @@ is the standard-cell area reported by the placer.
      - not run
      - not read
      - trials-1.2.rst
+   * - release-1.2a
+     - mf_tile
+     - c08d178
+     - rebuilt from an empty build in one run, sign-off and release run
+     - +9.40 (sign-off)
+     - 0 (sign-off)
+     - +1.00 (sign-off, SS)
+     - 0
+     - 0 (router)
+     - 3,653.5 (cells)
+     - release-1.2a.rst
+   * - release-1.2a
+     - enschede_mf
+     - c08d178
+     - routed, sign-off failed; run stopped
+     - -21.8 (sign-off)
+     - -4,284 (sign-off)
+     - -15.2 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - not read
+     - release-1.2a.rst
+   * - release-1.2b
+     - mf_tile
+     - cb9c8b9
+     - rebuilt from an empty build in one run, sign-off and release run
+     - +9.40 (sign-off)
+     - 0 (sign-off)
+     - +1.00 (sign-off, SS)
+     - 0
+     - 0 (router)
+     - 3,653.5 (cells)
+     - release-1.2b.rst
+   * - release-1.2b
+     - enschede_mf
+     - cb9c8b9
+     - routed, sign-off failed on hold and slew
+     - passes (sign-off)
+     - 0 (sign-off)
+     - -8.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - not read
+     - release-1.2b.rst

@@ -1,0 +1,106 @@
+release-1.2b: second full run of release 1.2, top failed sign-off again
+========================================================================
+
+``make signoff`` ran in a fresh clone of commit cb9c8b9 with an empty build
+folder, with no restart and no change to the clone. The tile was signed off
+again with the same figures as in run release-1.2a. The top's flow met its
+own targets and failed sign-off on hold at four endpoints and on the slew
+limit at two broadcast taps' inputs, so release 1.2 is not signed off and
+release 1.1 remains the signed-off state of the design.
+
+=====================  ========  ========
+step                   status    minutes
+=====================  ========  ========
+tile flow to GDS       0         33
+tile sign-off          0         21
+tile release           0         23
+top flow to GDS        0         65
+xcheck                 0         0.4
+latency                0         3
+virus-toggle           0         4
+floorplan-check        0         0.2
+top-targets-check      0         0.4
+=====================  ========  ========
+
+Tile
+----
+
+``SIGNOFF PASS mf_tile`` with 27 items, and 28 with ``--release``. The tile's
+flow gave the same database as in release-1.2a (route ECO from -0.53 to
++9.40 ps with 5 swaps), so its figures are those of ``release-1.2a.rst``:
+setup +9.4 ps at SS, hold +1.0 ps, 25.351 mW at the virus, 51 hold buffers.
+
+Top
+---
+
+The three fixes of commit cb9c8b9 took effect. Setup passes at sign-off in
+every mode, the tiles' scan inputs no longer miss hold, and after global
+placement the slew repair added 51 buffers in 33 nets instead of 410 in 208,
+since each root tap with a child on either side is now a BUFx12f. After the
+tree the insertion was 500.6 to 571.4 ps at SS (skew 70.8 ps) and 1,031
+HB4xp67 cells repaired hold. The global route needed 7 extra iterations and
+ended without overflow, and detailed routing ended with no violation. The
+route ECO took the flow's setup from -11.66 to +8.19 ps with 53 swaps.
+
+Sign-off failed on two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed, 340 s
+           fail slew/func/SS: 2 pins over; worst bcast_tap_213_013580/A 0.3781 ns (at most 0.32), bcast_tap_344_214105/A 0.3584 ns (at most 0.32)
+   FAIL  slack        60 of 63 items passed, 344 s
+           fail hold/func/FF: -0.008911 ns (at least 0), u_config/cfg_min_len[1]$_SDFFE_PN1P_/QN to u_pass_control/bcast_tag[8]$_SDFFE_PN0P_/D; 4 of 9796 endpoints miss, by 0.02876 ns in all
+
+Slew. Both pins are inputs of taps fed from column 1. ``bcast_tap_344_2``,
+a BUFx6f in column 2, hangs on its bit's root tap, a BUFx12f in the south
+strip beside the banks, which also drives the column-0 tap and the pins of
+T1 and T6 over 323.0 um of routed wire. ``bcast_tap_213_0`` hangs on a
+BUFx16f that the slew repair put beside its root in the north strip, 242.4
+um of routed wire away. Both nets passed the repair at global route with its
+35% slew margin, so the routed wire of these long nets is far slower than its
+estimate. A root tap in the strips of column 1 serves taps on both sides and
+a pin across the banks, which is the longest net of the plan; the taps of
+the other columns have no miss.
+
+Hold. The worst miss goes from the AXI4-Lite clock's configuration register
+``cfg_min_len`` into ``u_pass_control``, and the other three into
+``g_merge[6]``'s group registers from ``u_pass_control`` and ``u_window``.
+The flow read its worst routed hold at -22.8 ps with its class margins, on a
+block-data pin of ``g_tile[0]``, which sign-off, with 8 ps of uncertainty
+there instead of 32 ps, did not report as a miss. The flow's repairs after
+the tree and at global route had left every endpoint above its margin, so
+these paths lost more than their class margins between global route and the
+routed top.
+
+Targets of the release
+----------------------
+
+=======================================  ==============  ================
+figure                                   release 1.1     release-1.2b
+=======================================  ==============  ================
+hold buffers, 8 tiles and top            9,615           1,559 (8 x 51 + 1,151)
+tile power at the virus                  26.587 mW       25.351 mW
+tile power, sustained                    10.989 mW       10.06 mW
+broadcast trees, buffers (placed)        2,710 (trial)   1,682 (routed)
+top setup at SS (sign-off)               +8.03 ps        passes
+top hold at FF (sign-off)                +8.22 ps        -8.9 ps
+top slew (sign-off)                      passes          2 pins over
+=======================================  ==============  ================
+
+The 2,710 broadcast buffers without the plan come from run top-trial-1.2a
+after placement (``trials-1.2.rst``); release 1.1's own trees were not
+counted, since its databases are no longer on the machine. The hold buffer
+count of release 1.1 comes from ``make power-breakdown`` on the clean rebuild
+of commit 9c7209b.
+
+Next
+----
+
+- Drive the broadcast from column 1 as two chains from the driver, one west
+  and one east, each tap next to the spine's centre line, so that no tap
+  drives a pin across the banks and taps on both sides at once, and give the
+  repair at global route a margin that covers the routed wire of the longest
+  stage.
+- Derive the class margins again from this run's routed top, and time the
+  AXI4-Lite clock's paths with one corner loaded, as sign-off does.
+- Order the top's scan hops by clock arrival, which no run has tried yet.

@@ -11,7 +11,7 @@ levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
 ![Routed top, release 1.1 (run release-1.1; run release-1.1b drew the same picture)](runs/release-1.1.png)
 
-## Release 1.2, not yet signed off
+## Release 1.2, not signed off
 
 Release 1.2 cuts the hold buffers and the repair buffers of release 1.1 at
 their causes, with the function, outline, clock and targets unchanged: a hold
@@ -22,13 +22,35 @@ repeaters), BUFx4f clock leaves in the tile, and a sustained top run that
 counts each tile at its own sustained power. The trials are in
 `runs/trials-1.2.rst`.
 
-Its first full run (run release-1.2a, `runs/release-1.2a.rst`, commit
-c08d178) signed off the tile at 25.35 mW against 26.59 mW, with 51 hold
-buffers against 802, but the top failed sign-off on setup (-21.8 ps), on the
-tiles' scan inputs (-15.2 ps of hold) and on one broadcast tap's slew
-(320.3 ps against 320 ps). Commit cb9c8b9 corrects the three causes. Until a
-full run of that commit passes, release 1.1 below is the signed-off state of
-the design.
+Two full runs of `make signoff` were made, each in a fresh clone with an empty
+build folder. Both signed off the tile and failed the top:
+
+| run | commit | tile | top |
+|---|---|---|---|
+| release-1.2a (`runs/release-1.2a.rst`) | c08d178 | SIGNOFF PASS, 27 and 28 with `--release` | setup -21.8 ps, hold -15.2 ps, 1 slew pin over |
+| release-1.2b (`runs/release-1.2b.rst`) | cb9c8b9 | SIGNOFF PASS, 27 and 28 with `--release` | setup passes, hold -8.9 ps at 4 endpoints, 2 slew pins over (378.1 and 358.4 ps against 320 ps) |
+
+Release 1.2 is therefore not signed off, and release 1.1 below remains the
+signed-off state of the design. The misses of release-1.2b and their causes:
+
+- Two broadcast tap inputs fed from column 1 exceed the slew limit. The root
+  taps of the chunk bits sit in the strips beside the window banks and drive
+  taps on both sides and a pin across the banks, up to 323 um of routed wire,
+  which the repair at global route judged within its 35% margin.
+- Four endpoints miss hold by up to 8.9 ps: one path from the AXI4-Lite
+  clock's configuration registers into `u_pass_control`, and three into
+  `g_merge[6]`. The class margins of the top's flow SDC come from release
+  1.1's layout and did not cover the drop between global route and the routed
+  top on these paths.
+
+Targets of this job, measured in run release-1.2b on the tile signed off
+there and the top that failed sign-off:
+
+| target | release 1.1 | release-1.2b |
+|---|---|---|
+| hold buffers, eight tiles and the top | 9,615 (8 x 802 + 3,199) | 1,559 (8 x 51 + 1,151), met (at most 2,000) |
+| tile power at the virus | 26.587 mW | 25.351 mW |
+| broadcast and block-data trees | 2,710 buffers after placement without the plan (run top-trial-1.2a) | 1,682 buffers routed, 1,612 of them planned taps |
 
 ## Release 1.1
 
