@@ -13,7 +13,9 @@ with ``--record`` and with ``--release``, every one of the project's own checks
 passed in the same run, and the views come from that run. Run release-1.1 at
 commit a21276f gave the same layout and figures, and figures below that name
 it hold for release-1.1b too. Figures that name run top-route-2 were measured
-on an earlier layout.
+on an earlier layout. The flows of later commits build the layout of
+release 1.2, whose top failed sign-off in run release-1.2b, so views for
+integration must still come from commit 3a1bc55.
 
 Hand-off views
 --------------
