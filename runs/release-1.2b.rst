@@ -79,13 +79,28 @@ Targets of the release
 figure                                   release 1.1     release-1.2b
 =======================================  ==============  ================
 hold buffers, 8 tiles and top            9,615           1,559 (8 x 51 + 1,151)
+top power at the virus                   271.1 mW        261.24 mW
+top's own cells at the virus             28.21 mW        28.22 mW
 tile power at the virus                  26.587 mW       25.351 mW
 tile power, sustained                    10.989 mW       10.06 mW
+top power, sustained                     256.6 mW        124.39 mW
+top IR drop, VDD and VSS                 1.307, 1.351%   1.733, 1.684%
+tile IR drop, VDD and VSS                0.588, 0.497%   0.557, 0.461%
+IR sum x 1.25, VDD and VSS               2.37, 2.31%     2.86, 2.68%
 broadcast trees, buffers (placed)        2,710 (trial)   1,682 (routed)
-top setup at SS (sign-off)               +8.03 ps        passes
+top setup at SS (sign-off)               +8.03 ps        +8.19 ps
 top hold at FF (sign-off)                +8.22 ps        -8.9 ps
 top slew (sign-off)                      passes          2 pins over
 =======================================  ==============  ================
+
+The top's power meets the target of 262 mW, with every tile 1.24 mW lower,
+but its own cells draw 28.22 mW against 28.21 mW, so that part of the target
+is missed. The top's worst drop lies at broadcast taps of column 2 on the
+spine's centre line (``bcast_tap_245_2`` for VDD, ``bcast_tap_186_2`` for
+VSS), where a column's taps stand in one row, and the sum of both levels'
+drops at 1.25 times the virus is within 3% but higher than release 1.1's.
+The sustained top counts each tile at its sustained 10.06 mW (``mf_tile counts
+with 10.06 mW on test=workload``).
 
 The 2,710 broadcast buffers without the plan come from run top-trial-1.2a
 after placement (``trials-1.2.rst``); release 1.1's own trees were not

@@ -49,8 +49,19 @@ there and the top that failed sign-off:
 | target | release 1.1 | release-1.2b |
 |---|---|---|
 | hold buffers, eight tiles and the top | 9,615 (8 x 802 + 3,199) | 1,559 (8 x 51 + 1,151), met (at most 2,000) |
-| tile power at the virus | 26.587 mW | 25.351 mW |
+| top power at the virus, tiles at their own power | 271.1 mW | 261.24 mW, met (at most 262) |
+| tile power at the virus | 26.587 mW | 25.351 mW, lower |
+| top's own cells at the virus | 28.21 mW | 28.22 mW, not lower (missed) |
+| top power, sustained, tiles at their sustained power | 256.6 mW (tiles at the virus power) | 124.39 mW |
+| top IR drop at the virus | 1.307% VDD, 1.351% VSS | 1.733% VDD, 1.684% VSS, at broadcast taps in column 2 |
+| IR sum of both levels x 1.25 | 2.37% VDD, 2.31% VSS | 2.86% VDD, 2.68% VSS: within 3%, but higher than release 1.1 (missed) |
 | broadcast and block-data trees | 2,710 buffers after placement without the plan (run top-trial-1.2a) | 1,682 buffers routed, 1,612 of them planned taps |
+| top setup at SS (sign-off) | +8.03 ps | +8.19 ps |
+
+The top's own power did not fall, although it lost about 2,000 hold buffers
+and 1,000 broadcast buffers, and its drop rose where the taps of a column
+stand close together on the spine's centre line. Both want the broadcast's
+taps spread out further, which the next change to the plan has to show.
 
 ## Release 1.1
 
