@@ -228,7 +228,7 @@ made yet is named as the run that will cover the finding.
        budget): 50 ps on the chunk data, 30 ps on the chunk controls and
        20 ps on the block and scan inputs, which the top meets through its
        hold check against the tile's fast view.
-     - run release-1.2 (slack, power-breakdown), boundary-margin, flat-timing
+     - run release-1.2b (slack, power-breakdown), boundary-margin, flat-timing
    * - C-2
      - The top repaired hold with 20 ps of margin on every endpoint, set for
        four scan hops, and its hold repair after the tree inserted 3,087
@@ -238,7 +238,7 @@ made yet is named as the run that will cover the finding.
        classes whose hold read lower at sign-off than after the tree (plan,
        Clock tree); the RVT HB delay cells are freed for hold repair alone.
        The hop order of the chains is unchanged.
-     - run release-1.2 (slack, power-breakdown), flat-timing
+     - run release-1.2b (slack, power-breakdown), flat-timing
    * - C-3
      - The chunk broadcast and the block data were buffered by repair with
        a slew margin of 35%: 2,710 buffers on the trees of the 403 bits
@@ -246,14 +246,14 @@ made yet is named as the run that will cover the finding.
      - low
      - One planned tap a tile column for each bit, chained from the
        driver's column (plan, Broadcast repeaters).
-     - runs top-trial-1.2b and release-1.2 (broadcast-report)
+     - runs top-trial-1.2b and release-1.2b (broadcast-report)
    * - C-4
      - The tile's clock tree was BUFx12 throughout, 307 buffers drawing
        11.3% of the tile's power at the virus.
      - low
      - BUFx4f leaves under a BUFx12 trunk. The top keeps BUFx12f, since
        smaller leaves there put its insertion over 595 ps.
-     - run release-1.2 (clock-tree-report, power-breakdown)
+     - run release-1.2b (clock-tree-report, power-breakdown)
    * - C-5
      - The top's sustained power and IR run counted each tile at its virus
        power, so the sustained map showed 256.6 mW instead of the
@@ -262,7 +262,7 @@ made yet is named as the run that will cover the finding.
      - The tile's sustained power is carried into the top's sustained run
        as the tile's macro power, from a report whose database digest
        matches the routed tile.
-     - run release-1.2 (ir-sustained)
+     - run release-1.2b (ir-sustained)
    * - F-7
      - With the boundary budget no hold buffer was left on ``scan_in[1]``
        of the tile, and the port met its first flop's SI directly, which
@@ -270,4 +270,4 @@ made yet is named as the run that will cover the finding.
      - medium
      - Scan stitching gives each chain's ``scan_in`` a port buffer beside
        its first flop.
-     - runs tile-trial-1.2c and release-1.2 (electrical)
+     - runs tile-trial-1.2c and release-1.2b (electrical)
