@@ -158,7 +158,7 @@ bad input from `tests/cases/`, and each ran and passed in release-1.1b.
 | `clock-tree-report` | insertion and skew over every register, tiles included | passes at 521.2 ps and 73.7 ps at SS (FF: 270.4 to 329.2 ps, 58.8 ps); the tight limits fail as they must |
 | `ir-budget` | worst tile drop plus worst top drop of each rail at the virus, times 1.25, within 3% | passes: 2.37% (VDD) and 2.31% (VSS) against 3%; the hand-written pair fails on VDD |
 | `ir-maps` | IR maps of the virus and sustained runs at both levels, scale in mV and percent of the supply | maps of both runs at both levels in `runs/` (`release-1.1-ir-*.png`, the same files drawn again in run release-1.1b); worst 9.46 mV (1.351%, VSS) at the top and 4.12 mV (0.588%, VDD) in the tile |
-| `boundary-margin` | every chunk, block and scan input of every tile arrives at FF at least its boundary hold budget after the tile's mean register clock, flat across both levels | added for release 1.2; on the databases of the rebuild of 9c7209b it passed and its tight budgets failed as they must; its run in release-1.2b was not recorded |
+| `boundary-margin` | every chunk, block and scan input of every tile arrives at FF at least its boundary hold budget after the tile's mean register clock, flat across both levels | added for release 1.2; on the databases of the rebuild of 9c7209b, with the budgets of commit 5072211 (30 and 20 ps), it passed and its tight budgets failed as they must; its run in release-1.2b was not recorded |
 | `views` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode for both levels, with digests | written from the release databases under `build/views/`, each level with its manifest (not committed) |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw
