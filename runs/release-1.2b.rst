@@ -6,7 +6,9 @@ folder, with no restart and no change to the clone. The tile was signed off
 again with the same figures as in run release-1.2a. The top's flow met its
 own targets and failed sign-off on hold at four endpoints and on the slew
 limit at two broadcast taps' inputs, so release 1.2 is not signed off and
-release 1.1 remains the signed-off state of the design.
+release 1.1 remains the signed-off state of the design. The top's release
+run failed on the same two checks (28 passed). Two own checks failed too:
+``flat-timing`` and ``boundary-margin``.
 
 =====================  ========  ========
 step                   status    minutes
@@ -20,7 +22,25 @@ latency                0         3
 virus-toggle           0         4
 floorplan-check        0         0.2
 top-targets-check      0         0.4
+scan-shift             0         10
+wells-check            0         0.6
+ir-sustained           0         21
+top sign-off           1         44
+top release            1         63
+flat-timing            2         21
+clock-tree-report      0         7
+boundary-margin        2         2.5
+ir-budget              0         0
+views                  0         1.5
+ir-maps                0         0.1
+power-breakdown        0         0.1
+broadcast-report       0         0
 =====================  ========  ========
+
+The run started at 03:52 and ended at 06:51 UTC on 2026-12-22. A status of 1
+is a failed sign-off, and 2 is make's status for a failed own check.
+
+.. image:: release-1.2b.png
 
 Tile
 ----
@@ -71,6 +91,91 @@ there instead of 32 ps, did not report as a miss. The flow's repairs after
 the tree and at global route had left every endpoint above its margin, so
 these paths lost more than their class margins between global route and the
 routed top.
+
+Own checks
+----------
+
+``xcheck``, ``latency``, ``virus-toggle``, ``floorplan-check``,
+``top-targets-check``, ``scan-shift``, ``wells-check``,
+``clock-tree-report`` and ``ir-budget`` passed, and each of their self
+tests failed on its bad input as it must. Two failed:
+
+.. code-block:: text
+
+   func   SS     setup      -3.6      -24.6      11 FAIL      (flat-timing)
+   shift  SS     setup     772.7        0.0       0 PASS
+   func   FF     hold       -8.9      -28.8       4 FAIL
+   tight SDC fails on setup, as it must
+   g_tile[1].u_tile   chunk_data      321.0    368.7     47.7      50 SHORT    (boundary-margin, FF)
+   g_tile[7].u_tile   blk_load        326.0    335.3      9.3      20 SHORT
+   FAIL boundary at FF: 2 tile input groups arrive inside their hold budget
+   all                    26116     495.8     581.7    85.9    (clock-tree-report, SS)
+   VDD      0.5567    1.7331    2.2898    2.8623  PASS         (ir-budget)
+   VSS      0.4606    1.6839    2.1445    2.6806  PASS
+
+Flat timing misses setup by 3.6 ps at SS from the input port
+``in_tkeep[2]`` into ``u_pass_control``'s ``slot_count_q`` registers, which
+sign-off, timing the top with the tiles' views and its own extraction, does
+not report; its hold miss is sign-off's. Of the boundary budgets,
+``blk_load`` of ``g_tile[7]`` arrives 9.3 ps after the tile's mean clock and
+the chunk data of ``g_tile[1]`` 47.7 ps. The top's hold check against the
+tiles' fast views passes on both, because the tile's own paths behind them
+need less than the budget, so the budget is not enforced at the top where a
+tile's path has slack. ``blk_load`` is a single net to each tile from the
+input unit at the west end and has no tap.
+
+The clock tree spans 495.8 to 581.7 ps at SS over all 26,116 registers
+(skew 85.9 ps) and 299.3 to 374.5 ps at FF (75.2 ps), within 595 ps and
+100 ps.
+
+Power by class
+--------------
+
+``make power-breakdown`` on this run, beside the same report on the clean
+rebuild of commit 9c7209b (release 1.1, virus only, whose build folder is no
+longer on the machine):
+
+=====================  ==============  ===============  ===============
+tile, class            release 1.1     release-1.2b     release-1.2b
+                       virus (mW)      virus (mW)       sustained (mW)
+=====================  ==============  ===============  ===============
+registers              2,914: 6.956    2,914: 6.937     4.001
+clock buffers          538: 3.106      597: 2.348       2.348
+hold buffers           802: 0.480      51: 0.002        0.001
+port buffers           745: 0.493      753: 0.505       0.127
+other repair buffers   2,134: 3.423    2,133: 3.426     0.851
+logic                  20,533: 12.128  20,532: 12.132   2.731
+**total**              26.587          25.351           10.060
+=====================  ==============  ===============  ===============
+
+=====================  ==============  ===============  ===============
+top, class             release 1.1     release-1.2b     release-1.2b
+                       virus (mW)      virus (mW)       sustained (mW)
+=====================  ==============  ===============  ===============
+registers              2,968: 3.828    2,968: 3.835     3.281
+clock buffers          746: 3.571      793: 3.686       3.695
+hold buffers           3,199: 0.252    1,151: 0.056     0.057
+broadcast taps         none            1,612: 10.703    3.516
+other repair buffers   4,851: 12.125   2,019: 1.980     0.676
+logic                  28,177: 8.354   28,178: 7.876    2.353
+SRAMs                  4: 30.226       4: 30.215        30.249
+tiles                  8: 212.698      8: 202.809       80.478
+**total**              271.135         261.241          124.390
+=====================  ==============  ===============  ===============
+
+The top's clock gates and port buffers (0.08 mW) are left out of the release
+1.1 column, which the notes of that rebuild do not give by class. The
+broadcast's taps and the remaining repair buffers draw 12.68 mW against
+12.13 mW for all repair buffers of release 1.1: the broadcast toggles its
+256 wires to eight tiles in every cycle of the virus, and that switching is
+counted at the cells that drive it, whoever places them. The trees of the
+chunk bits draw 11.57 mW and those of the block bits 0.17 mW (``make
+broadcast-report``).
+
+.. image:: release-1.2b-ir-enschede_mf_VDD.png
+
+The top's worst VDD drop (12.1 mV) lies in the row of column 2's taps on the
+spine's centre line. The VSS map is ``release-1.2b-ir-enschede_mf_VSS.png``.
 
 Targets of the release
 ----------------------

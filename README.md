@@ -28,7 +28,7 @@ build folder. Both signed off the tile and failed the top:
 | run | commit | tile | top |
 |---|---|---|---|
 | release-1.2a (`runs/release-1.2a.rst`) | c08d178 | SIGNOFF PASS, 27 and 28 with `--release` | setup -21.8 ps, hold -15.2 ps, 1 slew pin over |
-| release-1.2b (`runs/release-1.2b.rst`) | cb9c8b9 | SIGNOFF PASS, 27 and 28 with `--release` | setup passes, hold -8.9 ps at 4 endpoints, 2 slew pins over (378.1 and 358.4 ps against 320 ps) |
+| release-1.2b (`runs/release-1.2b.rst`) | cb9c8b9 | SIGNOFF PASS, 27 and 28 with `--release` | setup +8.19 ps, hold -8.9 ps at 4 endpoints, 2 slew pins over (378.1 and 358.4 ps against 320 ps); 27 and 28 items passed |
 
 Release 1.2 is therefore not signed off, and release 1.1 below remains the
 signed-off state of the design. The misses of release-1.2b and their causes:
@@ -42,6 +42,14 @@ signed-off state of the design. The misses of release-1.2b and their causes:
   `g_merge[6]`. The class margins of the top's flow SDC come from release
   1.1's layout and did not cover the drop between global route and the routed
   top on these paths.
+- Two own checks failed in the same run: `flat-timing` (setup -3.6 ps at SS
+  from `in_tkeep[2]` into `u_pass_control`, and the hold miss above) and
+  `boundary-margin` (`blk_load` of `g_tile[7]` 9.3 ps after the tile's mean
+  clock against 20 ps, the chunk data of `g_tile[1]` 47.7 ps against 50 ps).
+  The other own checks passed, among them `clock-tree-report` (495.8 to
+  581.7 ps at SS, skew 85.9 ps) and `ir-budget`.
+
+Each miss stands in `signoff/pending` with its figure.
 
 Targets of this job, measured in run release-1.2b on the tile signed off
 there and the top that failed sign-off:
@@ -59,9 +67,11 @@ there and the top that failed sign-off:
 | top setup at SS (sign-off) | +8.03 ps | +8.19 ps |
 
 The top's own power did not fall, although it lost about 2,000 hold buffers
-and 1,000 broadcast buffers, and its drop rose where the taps of a column
-stand close together on the spine's centre line. Both want the broadcast's
-taps spread out further, which the next change to the plan has to show.
+and 2,800 repair buffers: the broadcast's taps and the remaining repair
+buffers draw 12.68 mW against 12.13 mW for all repair buffers of release 1.1,
+since the broadcast switches the same wires in every cycle of the virus
+(`make power-breakdown`, `runs/release-1.2b.rst`). The drop rose where the
+taps of a column stand in one row on the spine's centre line.
 
 ## Release 1.1
 
@@ -158,7 +168,7 @@ bad input from `tests/cases/`, and each ran and passed in release-1.1b.
 | `clock-tree-report` | insertion and skew over every register, tiles included | passes at 521.2 ps and 73.7 ps at SS (FF: 270.4 to 329.2 ps, 58.8 ps); the tight limits fail as they must |
 | `ir-budget` | worst tile drop plus worst top drop of each rail at the virus, times 1.25, within 3% | passes: 2.37% (VDD) and 2.31% (VSS) against 3%; the hand-written pair fails on VDD |
 | `ir-maps` | IR maps of the virus and sustained runs at both levels, scale in mV and percent of the supply | maps of both runs at both levels in `runs/` (`release-1.1-ir-*.png`, the same files drawn again in run release-1.1b); worst 9.46 mV (1.351%, VSS) at the top and 4.12 mV (0.588%, VDD) in the tile |
-| `boundary-margin` | every chunk, block and scan input of every tile arrives at FF at least its boundary hold budget after the tile's mean register clock, flat across both levels | added for release 1.2; on the databases of the rebuild of 9c7209b, with the budgets of commit 5072211 (30 and 20 ps), it passed and its tight budgets failed as they must; its run in release-1.2b was not recorded |
+| `boundary-margin` | every chunk, block and scan input of every tile arrives at FF at least its boundary hold budget after the tile's mean register clock, flat across both levels | added for release 1.2; on the databases of the rebuild of 9c7209b, with the budgets of commit 5072211 (30 and 20 ps), it passed and its tight budgets failed as they must; in run release-1.2b it failed on two tiles (see Release 1.2) and its tight budgets failed |
 | `views` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode for both levels, with digests | written from the release databases under `build/views/`, each level with its manifest (not committed) |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw
