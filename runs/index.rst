@@ -331,7 +331,7 @@ is the standard-cell area reported by the placer.
      - enschede_mf
      - cb9c8b9
      - routed, sign-off failed on hold and slew
-     - passes (sign-off)
+     - +8.19 (sign-off)
      - 0 (sign-off)
      - -8.9 (sign-off, FF)
      - 0

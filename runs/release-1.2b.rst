@@ -38,7 +38,10 @@ broadcast-report       0         0
 =====================  ========  ========
 
 The run started at 03:52 and ended at 06:51 UTC on 2026-12-22. A status of 1
-is a failed sign-off, and 2 is make's status for a failed own check.
+is a failed sign-off, and 2 is make's status for a failed own check. The
+figures that ``--record`` wrote to the clone's ``runs/signoff.csv`` were not
+taken into the repository, which keeps those of release 1.1, the signed-off
+state.
 
 .. image:: release-1.2b.png
 

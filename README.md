@@ -67,7 +67,8 @@ there and the top that failed sign-off:
 | top setup at SS (sign-off) | +8.03 ps | +8.19 ps |
 
 The top's own power did not fall, although it lost about 2,000 hold buffers
-and 2,800 repair buffers: the broadcast's taps and the remaining repair
+and its repair buffers and taps number 3,631 against 4,851 repair buffers in
+release 1.1: the broadcast's taps and the remaining repair
 buffers draw 12.68 mW against 12.13 mW for all repair buffers of release 1.1,
 since the broadcast switches the same wires in every cycle of the virus
 (`make power-breakdown`, `runs/release-1.2b.rst`). The drop rose where the
