@@ -574,6 +574,24 @@ inputs                                          least margin,     budget  remain
 ``rst_n``, ``test_mode``, ``scan_en``           not budgeted      0 ps
 ==============================================  ================  ======  ==========
 
+Run release-1.2b, the first built with these budgets, read ``blk_load``
+9.3 ps after the mean clock at T7 and ``chunk_data`` 47.7 ps at T1 in ``make
+boundary-margin``, under their budgets. ``blk_load`` leaves one register of
+the pass control for each tile, with no repeater, so T7, beside those
+registers, gets it early; it now has a budget of its own, 0 ps, and the
+tiles repair hold on it as in release 1.1 (one bit a tile). The chunk data
+budget is 40 ps, 7.7 ps under the release-1.2b margin; the top adds delay before
+the broadcast fans out where its own check against the tile's fast view
+needs it.
+
+==============================  ================  ======
+inputs                          least margin,     budget
+                                release-1.2b
+==============================  ================  ======
+``chunk_data``                  47.7 ps (T1)      40 ps
+``blk_load``                    9.3 ps (T7)       0 ps
+==============================  ================  ======
+
 The chunk data started at 30 ps like the chunk controls. A routed tile with
 that budget (run tile-trial-1.2c) still took 78 hold buffers on
 ``chunk_data`` inputs, while the top at its tree (run top-trial-1.2b) had at

@@ -7,7 +7,7 @@ set tile_sdc [need flow/constraints/mf_tile_func.sdc]
 set channel [open $tile_sdc]
 set text [read $channel]
 close $channel
-foreach name {chunk_hold_budget control_hold_budget block_hold_budget} {
+foreach name {chunk_hold_budget control_hold_budget block_hold_budget load_hold_budget} {
   if {![regexp "\nset $name (\[0-9.\]+)\n" $text -> value]} {
     fail "$tile_sdc sets no $name"
   }
@@ -21,7 +21,7 @@ if {$limits ne ""} {
 set groups [list \
   chunk_data $chunk_hold_budget chunk_valid $control_hold_budget chunk_active $control_hold_budget \
   chunk_first $control_hold_budget blk_data $block_hold_budget blk_valid $block_hold_budget \
-  blk_load $block_hold_budget scan_in $block_hold_budget]
+  blk_load $load_hold_budget scan_in $block_hold_budget]
 
 set ::clock_tree_built 1
 read_sdc [need $sdc]

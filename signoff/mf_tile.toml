@@ -14,13 +14,13 @@ sdc = ["flow/constraints/mf_tile_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/mf_tile_shift.sdc"]
 
-# The top guarantees the chunk data at least 50 ps, the chunk controls 30 ps and the
-# block and scan inputs 20 ps after the mean register clock (the boundary hold budget),
+# The top guarantees the chunk data at least 40 ps, the chunk controls 30 ps and the
+# block data, block valid and scan inputs 20 ps after the mean register clock (the boundary hold budget),
 # so their minimum input delay may reach those figures.
 [[timing.port]]
 name = ["chunk_data*"]
 modes = ["func"]
-input_ns = [0.050, 0.700]
+input_ns = [0.040, 0.700]
 
 [[timing.port]]
 name = ["chunk_*"]
@@ -35,7 +35,7 @@ input_ns = [0.020, 0.700]
 [[timing.port]]
 name = ["chunk_data*"]
 modes = ["shift"]
-input_ns = [0.050, 2.0]
+input_ns = [0.040, 2.0]
 
 [[timing.port]]
 name = ["chunk_*"]

@@ -34,13 +34,19 @@ set_input_delay {*}$core -min 0 $tile_inputs
 # The top drives the chunk and block inputs from its own clocked logic through the
 # broadcast, and the scan inputs from its ports through its own buffers, and guarantees
 # them at every tile pin this long after the tile's mean register clock, so that hold
-# delay is not repeated in all eight tiles. Its own hold check against this view's hold
-# arcs holds it to that.
-set chunk_hold_budget 50
+# delay is not repeated in all eight tiles. The top's hold check against the tile's
+# fast view meets each tile's own arcs, and make boundary-margin holds the routed top,
+# read flat at FF, to these figures at every tile pin.
+set chunk_hold_budget 40
 set control_hold_budget 30
 set block_hold_budget 20
+# blk_load leaves one register of the pass control per tile with no repeater, and
+# reached g_tile[7], beside those registers, 9.3 ps after its mean clock in run
+# release-1.2b (make boundary-margin), under the block budget of 20 ps
+set load_hold_budget 0
 set_input_delay {*}$core -min $chunk_hold_budget [get_ports {chunk_data[*]}]
 set_input_delay {*}$core -min $control_hold_budget [get_ports {chunk_valid chunk_active chunk_first}]
-set_input_delay {*}$core -min $block_hold_budget [get_ports {blk_data[*] blk_valid[*] blk_load scan_in[*]}]
+set_input_delay {*}$core -min $block_hold_budget [get_ports {blk_data[*] blk_valid[*] scan_in[*]}]
+set_input_delay {*}$core -min $load_hold_budget [get_ports blk_load]
 set_output_delay {*}$core -max 700 $tile_outputs
 set_output_delay {*}$core -min 0 $tile_outputs

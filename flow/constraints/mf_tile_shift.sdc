@@ -26,11 +26,16 @@ set_input_delay {*}$core -min 0 $tile_inputs
 
 # boundary hold budget, as in the functional mode, since the top drives these pins
 # through the same broadcast in shift
-set chunk_hold_budget 50
+set chunk_hold_budget 40
 set control_hold_budget 30
 set block_hold_budget 20
+# blk_load leaves one register of the pass control per tile with no repeater, and
+# reached g_tile[7], beside those registers, 9.3 ps after its mean clock in run
+# release-1.2b (make boundary-margin), under the block budget of 20 ps
+set load_hold_budget 0
 set_input_delay {*}$core -min $chunk_hold_budget [get_ports {chunk_data[*]}]
 set_input_delay {*}$core -min $control_hold_budget [get_ports {chunk_valid chunk_active chunk_first}]
-set_input_delay {*}$core -min $block_hold_budget [get_ports {blk_data[*] blk_valid[*] blk_load scan_in[*]}]
+set_input_delay {*}$core -min $block_hold_budget [get_ports {blk_data[*] blk_valid[*] scan_in[*]}]
+set_input_delay {*}$core -min $load_hold_budget [get_ports blk_load]
 set_output_delay {*}$core -max 2000 $tile_outputs
 set_output_delay {*}$core -min 0 $tile_outputs
