@@ -20,7 +20,7 @@ LIBRARY_CELL = re.compile(r".*_ASAP7_75t_(R|L|SL)")
 CLOCK_NAMES = ("clkbuf_", "clkload", "clock_", "delaybuf_")
 HOLD = re.compile(r"(hold)\d+")
 PORT = re.compile(r"(input|output|scan_in_buffer_|scan_out_buffer_)\d+")
-TAP = re.compile(r"(bcast_tap_)\d+_\d+")
+TAP = re.compile(r"(bcast_tap_)\d+_\d+w?")
 REPAIR = re.compile(r"(place|wire|rebuffer|split|load_slew|max_length|max_cap|delaybuf)\d*")
 SYNTHESIS = re.compile(r"_\d+_")
 

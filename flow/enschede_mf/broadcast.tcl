@@ -13,11 +13,14 @@ estimate_parasitics -placement
 # because the 105 um column pitch is about the best repeater spacing on M4 to M6
 # (0.38 r c L^2 equal to a BUFx4f delay of about 15 ps at SS) and keeps each stage's slew
 # well inside the 35% margin at the placement estimate's 32 ohm/um.
-# cells by the number of taps that a tap drives: none, one, or one either side (a root
-# in column 1 drove 330 um of wire and reached 320.3 ps of slew as a BUFx6f)
+# Cells by the number of taps that a tap drives: none or one. A root with columns on both
+# sides drove about 330 um of wire, and its far ends read 320.3 ps of slew as a BUFx6f
+# and, as a BUFx12f, 378.1 and 358.4 ps at sign-off (run release-1.2b): the wire's
+# resistance, not the cell, set it. Such a root is now two taps side by side on the
+# driver's net: one drives its own column and the east side, the other (its name ends
+# in w) the west side, so that no tap drives more than one column's pitch of trunk.
 set tap_cell BUFx4f_ASAP7_75t_L
 set trunk_cell BUFx6f_ASAP7_75t_L
-set root_cell BUFx12f_ASAP7_75t_L
 set tap_inputs {chunk_data chunk_valid chunk_active chunk_first blk_data blk_valid}
 set centre_y [expr {($::spine_bottom + $::spine_top) / 2}]
 set column_pitch [expr {$::tile_width + $::channel}]
@@ -149,19 +152,36 @@ foreach net [dict keys $columns_of] {
   }]]
   set root [lindex $order end 0]
   set children {}
+  set west_child {}
   foreach item $order {
     set column [lindex $item 0]
-    set loads [concat [dict get $pins_of $column] [dict get [dict merge [list $column {}] $children] $column]]
-    set cell [lindex [list $tap_cell $trunk_cell $root_cell] \
-      [llength [dict get [dict merge [list $column {}] $children] $column]]]
+    set kids [dict get [dict merge [list $column {}] $children] $column]
+    set location [tap_location [dict get $pins_of $column] $centre_y [expr {$index % 2}]]
+    if {$column == $root && $west_child ne ""} {
+      insert_buffer -buffer_cell $trunk_cell -net $net -load_pins [list $west_child] \
+        -location $location \
+        -buffer_name bcast_tap_${index}_${column}w \
+        -net_name bcast_net_${index}_${column}w
+      set kids [lsearch -all -inline -not -exact $kids $west_child]
+      incr taps
+    }
+    set loads [concat [dict get $pins_of $column] $kids]
+    set cell [lindex [list $tap_cell $trunk_cell] [llength $kids]]
+    if {$cell eq ""} {
+      utl::error FLW 915 "broadcast tap of column $column on [get_full_name $net] has [llength $kids] children"
+    }
     insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
-      -location [tap_location [dict get $pins_of $column] $centre_y [expr {$index % 2}]] \
+      -location $location \
       -buffer_name bcast_tap_${index}_$column \
       -net_name bcast_net_${index}_$column
     set tap [[get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"] instance]
     if {$column != $root} {
       set parent [expr {$column > $root ? $column - 1 : $column + 1}]
-      dict lappend children $parent [get_pins -of_objects $tap -filter "direction == input"]
+      set input [get_pins -of_objects $tap -filter "direction == input"]
+      dict lappend children $parent $input
+      if {$column < $root} {
+        set west_child $input
+      }
     }
     incr taps
   }
