@@ -18,6 +18,11 @@ set_false_path -setup -from [get_ports {test_mode scan_en}]
 # included, which sat about 17 ps after the top's own registers in run top-route-1, so
 # the scan outputs get 20 ps more hold to repair here.
 set_output_delay {*}$core -min -20 [get_ports {scan_out[*]}]
+# For the same reason the inputs on the core clock get 20 ps more setup budget here: in
+# run release-1.2b flat timing read in_tkeep[2] to u_pass_control's slot count 3.6 ps
+# short at SS, where the top alone met it.
+set_input_delay {*}$core -max 400 [get_ports {in_tdata[*] in_tkeep[*] in_tlast in_tvalid scan_in[*]}]
+set_input_delay {*}$core -max 445 [get_ports rec_tready]
 
 # hold margin by class
 # The flow repairs hold with 6 ps of margin. On the routed top of run release-1.1b,
