@@ -4,16 +4,15 @@ source $::env(TOP_FLOW)/outline.tcl
 estimate_parasitics -placement
 
 # The chunk broadcast and the block data reach all eight tiles. Each bit gets one tap a
-# tile column on the spine, driving the column's two tile pins. A pin pair sits at p and
-# W - p of the column, since the north row is turned by 180 degrees, so every point
-# between them is as short, and the tap goes at the south pin's x, which spreads the
-# column's taps along it. Where an SRAM lies within 10 um, the tap goes to the strip
-# below or above it instead, because 403 taps at one point of the window banks' gap
-# overflowed the global route. The taps form a chain outwards from the column nearest
-# the driver, one column a stage, because the 105 um column pitch is about the best
-# repeater spacing on M4 to M6 (0.38 r c L^2 equal to a BUFx4f delay of about 15 ps at
-# SS) and keeps each stage's slew well inside the 35% margin at the placement
-# estimate's 32 ohm/um.
+# tile column on the spine's centre line, driving the column's two tile pins. A pin
+# pair sits at p and W - p of the column, since the north row is turned by 180 degrees,
+# so every point between them is as short, and the tap goes at the south pin's x,
+# which spreads the column's taps along it. Where an SRAM lies within 10 um, the tap
+# goes to the strip below or above it instead, alternately, because 403 taps at one
+# point of the window banks' gap overflowed the global route. The taps form a chain outwards from the column nearest the driver, one column a stage,
+# because the 105 um column pitch is about the best repeater spacing on M4 to M6
+# (0.38 r c L^2 equal to a BUFx4f delay of about 15 ps at SS) and keeps each stage's slew
+# well inside the 35% margin at the placement estimate's 32 ohm/um.
 # Cells by the number of taps that a tap drives: none or one. A root with columns on both
 # sides drove about 330 um of wire, and its far ends read 320.3 ps of slew as a BUFx6f
 # and, as a BUFx12f, 378.1 and 358.4 ps at sign-off (run release-1.2b): the wire's
@@ -23,6 +22,7 @@ estimate_parasitics -placement
 set tap_cell BUFx4f_ASAP7_75t_L
 set trunk_cell BUFx6f_ASAP7_75t_L
 set tap_inputs {chunk_data chunk_valid chunk_active chunk_first blk_data blk_valid}
+set centre_y [expr {($::spine_bottom + $::spine_top) / 2}]
 set column_pitch [expr {$::tile_width + $::channel}]
 
 proc pin_x {pin} {
@@ -34,35 +34,22 @@ proc column_centre {column} {
   return [expr {[column_x $column] + $::tile_width / 2}]
 }
 
-# A bit's taps share one height, so that its trunk runs straight along the spine, and
-# the bits take TAP_LEVELS heights in turn over the spine, less 3 um at each edge. Any
-# height between a column's two pins is as short for both, since they face each other
-# across the spine. In run release-1.2b all taps stood near the centre line, and the
-# top's drop peaked under the taps of column 2.
-set ::tap_levels 16
-proc tap_location {pins level} {
+proc tap_location {pins centre_y side} {
   set south [lindex [lsort -real -index 1 [lmap pin $pins {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     list $x $y
   }]] 0]
   set x [expr {[lindex $south 0] / double($::dbu)}]
-  set low [expr {$::spine_bottom + 3}]
-  set high [expr {$::spine_top - 3}]
-  set y [expr {$low + ($level % $::tap_levels) * ($high - $low) / ($::tap_levels - 1)}]
-  # out of an SRAM within 10 um, to its nearer edge inside the spine
+  set below $centre_y
+  set above $centre_y
   foreach box $::sram_boxes {
     lassign $box west south_edge east north_edge
-    if {$x > $west - 10 && $x < $east + 10 && $y > $south_edge - 1.5 && $y < $north_edge + 1.5} {
-      set below [expr {$south_edge - 1.5}]
-      set above [expr {$north_edge + 1.5}]
-      if {($y - $below < $above - $y && $below >= $low) || $above > $high} {
-        set y $below
-      } else {
-        set y $above
-      }
+    if {$x > $west - 10 && $x < $east + 10 && $centre_y > $south_edge && $centre_y < $north_edge} {
+      set below [expr {min($below, $south_edge - 1.5)}]
+      set above [expr {max($above, $north_edge + 1.5)}]
     }
   }
-  return [list $x $y]
+  return [list $x [expr {$side ? $above : $below}]]
 }
 
 # The synthesis and placement buffers on these nets go first, so that each bit is one net
@@ -169,7 +156,7 @@ foreach net [dict keys $columns_of] {
   foreach item $order {
     set column [lindex $item 0]
     set kids [dict get [dict merge [list $column {}] $children] $column]
-    set location [tap_location [dict get $pins_of $column] $index]
+    set location [tap_location [dict get $pins_of $column] $centre_y [expr {$index % 2}]]
     if {$column == $root && $west_child ne ""} {
       insert_buffer -buffer_cell $trunk_cell -net $net -load_pins [list $west_child] \
         -location $location \
