@@ -7,8 +7,15 @@ set block [ord::get_db_block]
 # record staging tree sinks 90 um from its buffer (90 ps of clock slew at TT in run
 # top-route-1). Sinks farther than leaf_reach from their buffer move to copies of it,
 # placed at their centres and fed from the same net, so that they keep the leaf's depth.
-# Only register sinks move: the trunk and the tile branches are long on purpose.
+# Only register sinks move: the trunk and the tile branches are long on purpose. A clock
+# gate moves too where it lies beyond gate_reach: in runs top-trial-1.2e and
+# top-trial-1.2g the tree builder hung the record staging gate 153 um from its leaf
+# buffer, the staging branch read 150 ps in that buffer and the gate at SS, and every
+# other branch was padded towards it (insertion up to 626.4 ps at SS after the tree).
+# Every other gate lay within 2 um of its driver there. Moving all gates beyond 30 um
+# (run top-trial-1.2f) left the merges' branches up to 64 ps past their targets.
 set leaf_reach 30.0
+set gate_reach 100.0
 set dbu [$block getDbUnitsPerMicron]
 set split_leaves 0
 proc distance {a b} {
@@ -24,9 +31,17 @@ foreach net [$block getNets] {
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set far {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![regexp {^(S?DFF|SDF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} continue
+    if {![$iterm isInputSignal]} continue
+    set sink_master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(S?DFF|SDF|DLL|DHL)} $sink_master]} {
+      set reach $leaf_reach
+    } elseif {[string match ICG* $sink_master]} {
+      set reach $gate_reach
+    } else {
+      continue
+    }
     lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach * $dbu} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
       lappend far $iterm
     }
   }
