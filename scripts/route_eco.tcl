@@ -100,6 +100,12 @@ for {set round 0} {$round < 10 && $setup < $margin} {incr round} {
 close $report
 puts "route_eco: $tried swaps tried, kept [expr {[llength $kept] ? [join [lmap {vt count} $kept {format "%d to %s" $count [string trimleft $vt _]}] {, }] : {none}}]"
 
+# hold, one mode and the fast corner at a time, where the level names its modes
+if {[info exists ::env(HOLD_ECO_SDCS)]} {
+  set ::env(HOLD_ECO_ODB) $::env(RESULTS_DIR)/hold_eco.odb
+  source [file join [file dirname [info script]] hold_eco.tcl]
+}
+
 # slew and capacitance on the extracted wires, for the record; a miss here goes back to
 # repair at global route
 report_check_types -max_slew -max_capacitance -violators

@@ -118,6 +118,11 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 # the last setup misses after extraction are mended by threshold-voltage swaps on the
 # routed database, before the final report writes it
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/scripts/route_eco.tcl
+# and hold is read once more in each sign-off mode at the fast corner alone, and mended
+# by swaps to a slower threshold voltage, with a margin for the difference between the
+# flow's extraction and sign-off's (hold read 1.8 ps less in the flow in run release-1.1b)
+export HOLD_ECO_SDCS = $(foreach mode,func shift mbist,$(TOP_ROOT)/flow/constraints/enschede_mf_$(mode).sdc)
+export HOLD_ECO_MARGIN = 3
 
 # routing: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
