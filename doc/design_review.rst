@@ -7,9 +7,10 @@ case, and the plan was changed as stated before any RTL was written. Findings
 DR-1 to DR-11 come from the first review, and R2-1 to R2-5 from a second
 reading of the corrected plan. F-1 to F-4 are design faults that sign-off found
 in the first routed top (run top-route-1), after the RTL freeze, and F-5 and F-6
-faults of the layout found in release 1.0. C-1 to C-6 are causes of the hold
+faults of the layout found in release 1.0. C-1 to C-5 are causes of the hold
 and buffer cost of release 1.1, read from its databases and sign-off's power
-report, and F-7 a fault that a trial of release 1.2 found.
+report, F-7 a fault that a trial of release 1.2 found, and F-8 to F-11 faults
+that run release-1.2b found.
 
 Bench runs are runs of the top-level testbench selected with ``+test=NAME``.
 Flow runs are named by the stage that they reach. A flow run that has not been
@@ -271,3 +272,38 @@ made yet is named as the run that will cover the finding.
      - Scan stitching gives each chain's ``scan_in`` a port buffer beside
        its first flop.
      - runs tile-trial-1.2c and release-1.2b (electrical)
+   * - F-8
+     - The routed top passed hold in the flow and missed it at sign-off by
+       up to 8.9 ps at FF (run release-1.2b). The flow times both corners in
+       one session, where the AXI4-Lite clock, generated from the core
+       clock, took the slow corner's latency at the fast corner too.
+     - high
+     - The route ECO reads hold once more in each sign-off mode with the
+       fast corner alone, in a process of its own, and mends endpoints
+       under 3 ps by swaps to a slower threshold voltage that keep setup
+       (plan, Vt mix).
+     - run release-1.2c (slack), flat-timing
+   * - F-9
+     - Two broadcast tap inputs exceeded the slew limit (378.1 and
+       358.4 ps against 320 ps, run release-1.2b): the chunk bits' root tap
+       in column 1 drove both sides, up to 323 um of routed wire.
+     - high
+     - Such a root is two taps on the driver's net, one for each side (plan,
+       Broadcast repeaters).
+     - run release-1.2c (electrical), broadcast-report
+   * - F-10
+     - Flat timing missed setup by 3.6 ps at SS from ``in_tkeep[2]`` into
+       the pass control (run release-1.2b), since it refers the port budgets
+       to the mean clock over the tiles' registers too, which is later than
+       the top's own.
+     - medium
+     - The flow SDC gives the core clock's inputs 20 ps more input delay.
+     - run release-1.2c (flat-timing)
+   * - F-11
+     - The boundary budgets of ``blk_load`` (20 ps) and ``chunk_data``
+       (50 ps) were above the routed top's margins at T7 (9.3 ps) and T1
+       (47.7 ps) in run release-1.2b.
+     - medium
+     - ``blk_load`` has a budget of 0 ps and ``chunk_data`` 40 ps (plan,
+       Boundary hold budget).
+     - run release-1.2c (boundary-margin)

@@ -507,6 +507,18 @@ route ECO kept 107 of 289 swaps, 69 of them to SLVT. The fill step also
 places SLVT filler and decap cells, since SLVT is in the top's list of
 threshold voltages.
 
+The route ECO of the top then reads hold once more, in each sign-off mode
+(func, shift, mbist) with the fast corner alone, each in a process of its own
+(``scripts/hold_eco_check.tcl``), since the flow's session with both corners
+gave the AXI4-Lite clock, generated from the core clock, the slow corner's
+latency at the fast corner too, and the routed top of run release-1.2b passed
+the flow's hold while sign-off read -8.9 ps. Each cell on the data path of an
+endpoint under 3 ps, the capturing register left out, tries the next slower
+threshold voltage (SLVT to LVT, LVT to RVT); the swap is kept where the worst
+setup through the cell stays at the ECO's setup margin of 8 ps or where it
+was. Up to three rounds run, and ``hold_eco.rpt`` lists the endpoints, the
+swaps kept and any endpoint left.
+
 Timing budgets
 --------------
 
@@ -618,16 +630,24 @@ tile width (93.58 um), so every point on the spine between them reaches both
 with the same wire. The column centre is such a point for every bit.
 
 Each bit therefore gets one repeater (a tap) for each tile column, placed by
-``flow/enschede_mf/broadcast.tcl`` after global placement on the spine's
-centre line at the x of the south tile's pin, which spreads a column's 403
+``flow/enschede_mf/broadcast.tcl`` after global placement at the x of the
+south tile's pin, on the spine's centre line, which spreads a column's 403
 taps along it. The tap drives the column's two tile pins. Where an SRAM lies
 within 10 um of that point, the tap goes to the strip below or above the SRAM,
 alternately from bit to bit. In run top-trial-1.2b all of a column's taps
 stood at its centre, and those of column 1, in the window banks' gap,
 overflowed the global route there until its extra iterations moved the wires.
+In run release-1.2b the top's drop peaked under the taps of column 2. A trial
+that spread the bits over 16 heights of the spine (run top-trial-1.2e) came
+out with the top's tree at 549.6 to 620.2 ps at SS after the tree, 49 ps later
+than release-1.2b and over the limit of 595 ps, and the taps went back to the
+centre line; the cause of the later tree was not isolated.
 The taps form a chain outwards from the column nearest the bit's driver, one
 column pitch (105.2 um) a stage, which is about the spacing at which the
-wire's delay equals a repeater's.
+wire's delay equals a repeater's. Where that column has columns on both sides,
+as column 1 has for the chunk bits, its tap is two taps side by side on the
+driver's net, one for each side, so that no tap drives more than one column
+pitch of trunk.
 
 =====================================  ==========================================
 item                                   value
@@ -640,11 +660,12 @@ delay of 105 um at 32.3 ohm/um         0.38 r c L^2 = 23 ps, against about
 leaf tap                               BUFx4f (LVT), two tile pins and up to
                                        about 160 um of wire
 tap that drives another tap            BUFx6f (LVT)
-chunk bits                             root tap in column 1 (the bank gap),
-                                       chains 1-0 and 1-2-3
+chunk bits                             two root taps in column 1 (the bank
+                                       gap), chains 1-0 and 1-2-3
 block-data bits                        root tap in column 0 (input unit at the
                                        west end), chain 0-1-2-3
-taps                                   4 a bit, 1,612 in all
+taps                                   4 a block bit and 5 a chunk bit, 1,872
+                                       in all (run top-trial-1.2g)
 =====================================  ==========================================
 
 The script first removes the buffers that synthesis and placement put on these
@@ -662,6 +683,5 @@ the block bits. Two tap inputs fed from column 1 exceeded the slew limit of
 320 ps at sign-off (378.1 and 358.4 ps). A chunk bit's root tap lies in a
 strip beside the banks and drives the taps of columns 0 and 2 and a pin
 across the banks, up to 323 um of routed wire, which the repair at global
-route passed within its margin. The plan for column 1 is therefore open: two
-chains from the driver, one west and one east, would keep every stage to one
-direction.
+route passed within its margin. Column 1's root is therefore split in two
+since then, one tap for each side.
