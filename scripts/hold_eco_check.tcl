@@ -22,8 +22,8 @@ set out [open $::env(HOLD_ECO_OUT) w]
 set count 0
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
-  # The points begin with the clock network up to the launching register's clock pin,
-  # which is left alone; the data path follows it.
+  # The data path starts at the startpoint (the launching register's output or an input
+  # port); any clock network before it is left alone.
   set start [get_full_name [get_property $path startpoint]]
   set insts {}
   set data 0
@@ -31,10 +31,8 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
     set pin [get_property $point pin]
     set pin_name [get_full_name $pin]
     if {!$data} {
-      if {$pin_name eq $start} {
-        set data 1
-      }
-      continue
+      if {$pin_name ne $start} continue
+      set data 1
     }
     if {![get_property $pin is_port]} {
       set name [get_full_name [$pin instance]]
