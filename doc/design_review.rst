@@ -280,7 +280,7 @@ made yet is named as the run that will cover the finding.
      - high
      - The route ECO reads hold once more in each sign-off mode with the
        fast corner alone, in a process of its own, and mends endpoints
-       under 3 ps by swaps to a slower threshold voltage that keep setup
+       under 5 ps by swaps to a slower threshold voltage that keep setup
        (plan, Vt mix).
      - run release-1.2c (slack), flat-timing
    * - F-9

@@ -513,7 +513,8 @@ The route ECO of the top then reads hold once more, in each sign-off mode
 gave the AXI4-Lite clock, generated from the core clock, the slow corner's
 latency at the fast corner too, and the routed top of run release-1.2b passed
 the flow's hold while sign-off read -8.9 ps. Each cell on the data path of an
-endpoint under 3 ps, the capturing register left out, tries the next slower
+endpoint under 5 ps (the launching register included, the capturing register
+left out), tries the next slower
 threshold voltage (SLVT to LVT, LVT to RVT); the swap is kept where the worst
 setup through the cell stays at the ECO's setup margin of 8 ps or where it
 was. Up to three rounds run, and ``hold_eco.rpt`` lists the endpoints, the

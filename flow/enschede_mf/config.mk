@@ -120,9 +120,11 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/scripts/route_eco.tcl
 # and hold is read once more in each sign-off mode at the fast corner alone, and mended
 # by swaps to a slower threshold voltage, with a margin for the difference between the
-# flow's extraction and sign-off's (hold read 1.8 ps less in the flow in run release-1.1b)
+# flow's extraction and sign-off's: the routed top read 1.8 ps less hold in the flow
+# than at sign-off in run release-1.1b, and the routed tile of run tile-trial-1.2d 3.3 ps
+# more in the same one-corner check (4.31 ps) than at sign-off (1.00 ps)
 export HOLD_ECO_SDCS = $(foreach mode,func shift mbist,$(TOP_ROOT)/flow/constraints/enschede_mf_$(mode).sdc)
-export HOLD_ECO_MARGIN = 3
+export HOLD_ECO_MARGIN = 5
 
 # routing: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
