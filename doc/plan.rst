@@ -365,6 +365,16 @@ A tile's registers count at its clock pin plus the latency that the tile's
 timing view gives (166.6 ps mean at SS in tile-route-2). ``lite_clk`` is
 padded at its root towards the same target.
 
+The latest branch sets that target, and the balancing only pads. Before it,
+the script moves register sinks farther than 30 um from their leaf buffer to
+a copy of the buffer at their centre, fed from the same net, and clock gates
+farther than 100 um. In runs top-trial-1.2e and top-trial-1.2g the tree
+builder hung the record staging gate 153 um from its leaf buffer; that
+branch set the target at 564.5 and 572.9 ps, and the tree came out at up to
+626.4 ps at SS. With the gate moved (run top-trial-1.2h) the target was
+501.9 ps and the tree 488.4 to 551.0 ps. Moving every gate beyond 30 um (run
+top-trial-1.2f) left the merges' branches up to 64 ps past their targets.
+
 A delay buffer is a coarse step. It was first estimated at 30 ps, and one
 ahead of the second tile column cost 74 ps at SS in run release-1.0, where a
 long wire fed it, so that ``g_tile[1]`` and ``g_tile[6]`` were clocked about
@@ -640,9 +650,11 @@ stood at its centre, and those of column 1, in the window banks' gap,
 overflowed the global route there until its extra iterations moved the wires.
 In run release-1.2b the top's drop peaked under the taps of column 2. A trial
 that spread the bits over 16 heights of the spine (run top-trial-1.2e) came
-out with the top's tree at 549.6 to 620.2 ps at SS after the tree, 49 ps later
-than release-1.2b and over the limit of 595 ps, and the taps went back to the
-centre line; the cause of the later tree was not isolated.
+out with the top's tree 49 ps later after the tree, and the taps went back to
+the centre line; a later trial found the cause in the clock tree (a far clock
+gate, see Clock tree) with the taps on the centre line too, so the spread
+taps were not the cause, but they were not routed, and their drop was never
+measured.
 The taps form a chain outwards from the column nearest the bit's driver, one
 column pitch (105.2 um) a stage, which is about the spacing at which the
 wire's delay equals a repeater's. Where that column has columns on both sides,

@@ -157,6 +157,73 @@ against 1,036 for the taps alone. After the tree the hold repair left one
 scan hop at -12.6 ps (``u_result/g_block[0].u_block_best/own_offset[2]``,
 RSZ-0064), which the repair at global route mended.
 
+After run release-1.2b
+----------------------
+
+These trials ran on a new build machine, so nothing of the earlier builds was
+left. Each ran the flow of main with the change named, and each change is in the
+commit given; 1.2d, 1.2f and 1.2h ran it before it was committed.
+
+======================  ============  ==========================================  ==============
+run                     level         what changed against release-1.2b            stage reached
+======================  ============  ==========================================  ==============
+tile-trial-1.2d         ``mf_tile``   boundary budgets ``chunk_data`` 40 ps,      routed, views
+                                      ``blk_load`` 0 ps (a242884)
+top-trial-1.2d          enschede_mf   split root taps (d4fcad8), taps spread      placement
+                                      over 16 heights (b0b3fa5), views of the
+                                      placed tile-trial-1.2d
+top-trial-1.2e          enschede_mf   as top-trial-1.2d, views of the routed      detailed route,
+                                      tile-trial-1.2d                             stopped
+top-trial-1.2f          enschede_mf   top-trial-1.2e's placement, every clock     clock tree
+                                      gate beyond 30 um of its leaf buffer
+                                      moved to a copy of the buffer
+top-trial-1.2g          enschede_mf   taps on the centre line again, split roots  clock tree
+                                      kept (1c20ced)
+top-trial-1.2h          enschede_mf   top-trial-1.2g's placement, clock gates     clock tree
+                                      beyond 100 um only (6804e95)
+======================  ============  ==========================================  ==============
+
+The tile's flow read setup -0.53 ps before the route ECO and +9.40 ps after
+it (5 swaps to LVT), and hold -0.97 ps with both corners loaded. Sign-off's
+slack and electrical items alone (not a full run) passed on it with setup
++9.4 ps and hold +1.00 ps, the same as release-1.2b. The tile took 36 hold
+buffers in its flow (10 and 26 in the two hold repairs), against 51 in
+release-1.2b.
+
+On the routed tile, the hold pass of the route ECO (``scripts/hold_eco.tcl``)
+was tried by hand with the tile's two sign-off modes and a margin of 15 ps,
+since the tile's flow does not run it. Its one-corner check read 4.31 ps in
+func and 5.14 ps in shift, where sign-off read 1.00 ps; the 16 endpoints under
+5 ps were all fed from input ports through port buffers already at RVT, so
+the first version, which left out the launching register, tried no swap. With
+the launching register included (ef0219d) it kept 9 swaps, LVT scan flops to
+RVT, and shift rose to 9.92 ps. The top's margin is 5 ps for that 3.3 ps
+difference (d1374ba).
+
+==================================  ==========================  ==========================
+figure                              top-trial-1.2e / 1.2g       top-trial-1.2h
+==================================  ==========================  ==========================
+broadcast taps                      1,868 on 403 nets           1,868 (1.2g's placement)
+setup after placement repair (flow) -31.7 / -31.0 to 0.0 ps     as 1.2g
+insertion at SS after the tree      549.6 to 620.2 ps /         488.4 to 551.0 ps,
+                                    559.3 to 626.4 ps           skew 62.6 ps
+balance target of the branches      564.5 / 572.9 ps            501.9 ps
+hold buffers after the tree         624 (1.2e)                  551
+worst setup, hold after the tree    +10.07, +5.95 ps (1.2e)     +10.12, +6.00 ps
+==================================  ==========================  ==========================
+
+Spreading the taps did not cause the later tree: with the taps back on the
+centre line (1.2g) it came out as late. In both, the tree builder hung the
+record staging gate 153 um from its leaf buffer, which read 73.9 ps and the
+gate 75.7 ps at SS; the staging branch was then the latest one that the
+balancing does not pad, and every other branch was padded towards it. Moving
+every gate beyond 30 um (1.2f) brought the target to 521.1 ps but left the
+merges' branches up to 64 ps past theirs (506.5 to 620.7 ps, skew 114.2 ps,
+hold -33.7 ps after the tree), so only gates beyond 100 um move (1.2h). The
+taps stayed on the centre line, since 1.2e was not routed and the drop under
+the spread taps was never measured. No trial of this series was routed to the
+end: 1.2e was stopped in detailed routing for the release run.
+
 What was not checked
 --------------------
 
