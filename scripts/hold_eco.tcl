@@ -108,13 +108,7 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
       set inst [sta::sta_to_db_inst $sta_inst]
       set from [$inst getMaster]
       set master_name [$from getName]
-      set master NULL
-      foreach {fast slow} $slower {
-        if {[string match *$fast $master_name]} {
-          set master [$db findMaster [string range $master_name 0 end-[string length $fast]]$slow]
-          break
-        }
-      }
+      set master [route_eco_swap_master $master_name $slower]
       if {$master eq "NULL"} continue
       set through [hold_eco_setup_through $inst]
       incr hold_tried

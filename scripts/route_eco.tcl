@@ -38,8 +38,16 @@ foreach net [$block getNets] {
 # nor the worst hold slack gets worse; the kept swaps are listed in route_eco.rpt. The
 # extracted slack differs from sign-off's by a few ps, so setup keeps a margin.
 set margin 8
-set db [ord::get_db]
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+# the master that a swap along the pairs {from to ...} gives, or NULL
+proc route_eco_swap_master {master_name pairs} {
+  foreach {from to} $pairs {
+    if {[string match *$from $master_name]} {
+      return [[ord::get_db] findMaster [string range $master_name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
 proc endpoint_slack {endpoint} {
   return [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
 }
@@ -70,13 +78,7 @@ for {set round 0} {$round < 10 && $setup < $margin} {incr round} {
     foreach inst $insts {
       set from [$inst getMaster]
       set name [$from getName]
-      set master NULL
-      foreach {slow fast} $faster {
-        if {[string match *$slow $name]} {
-          set master [$db findMaster [string range $name 0 end-[string length $slow]]$fast]
-          break
-        }
-      }
+      set master [route_eco_swap_master $name $faster]
       if {$master eq "NULL"} continue
       set before [endpoint_slack $endpoint]
       if {$before >= $margin} break
