@@ -198,7 +198,9 @@ func and 5.14 ps in shift, where sign-off read 1.00 ps; the 16 endpoints under
 the first version, which left out the launching register, tried no swap. With
 the launching register included (ef0219d) it kept 9 swaps, LVT scan flops to
 RVT, and shift rose to 9.92 ps. The top's margin is 5 ps for that 3.3 ps
-difference (d1374ba).
+difference (d1374ba). Given a mode whose SDC does not exist, the pass
+stopped the stage with the failed check's log (STA-0340), as a check that
+cannot run must.
 
 ==================================  ==========================  ==========================
 figure                              top-trial-1.2e / 1.2g       top-trial-1.2h
