@@ -338,3 +338,69 @@ is the standard-cell area reported by the placer.
      - 0 (router)
      - not read
      - release-1.2b.rst
+   * - tile-trial-1.2d
+     - mf_tile
+     - a242884
+     - routed, views, sign-off slack and electrical
+     - +9.4 (sign-off)
+     - 0 (sign-off)
+     - +1.00 (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - trials-1.2.rst
+   * - top-trial-1.2d
+     - enschede_mf
+     - b0b3fa5, views of the placed tile-trial-1.2d
+     - placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - trials-1.2.rst
+   * - top-trial-1.2e
+     - enschede_mf
+     - b0b3fa5, views of tile-trial-1.2d
+     - detailed route, stopped
+     - +10.07 (tree)
+     - 0 (tree)
+     - +5.95 (tree)
+     - not read
+     - not read
+     - not read
+     - trials-1.2.rst
+   * - top-trial-1.2f
+     - enschede_mf
+     - top-trial-1.2e's placement, every gate beyond 30 um moved
+     - clock tree
+     - +10.09
+     - 0
+     - -33.66
+     - not run
+     - not run
+     - not read
+     - trials-1.2.rst
+   * - top-trial-1.2g
+     - enschede_mf
+     - 1c20ced
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - trials-1.2.rst
+   * - top-trial-1.2h
+     - enschede_mf
+     - 6804e95 on top-trial-1.2g's placement
+     - clock tree
+     - +10.12
+     - 0
+     - +6.00
+     - not run
+     - not run
+     - not read
+     - trials-1.2.rst

@@ -14,6 +14,7 @@
 set hold_margin $::env(HOLD_ECO_MARGIN)
 set hold_rounds [expr {[info exists ::env(HOLD_ECO_ROUNDS)] ? $::env(HOLD_ECO_ROUNDS) : 3}]
 set ::hold_eco_check_script [file join [file dirname [info script]] hold_eco_check.tcl]
+set ::hold_eco_root [file dirname [file dirname [file normalize [info script]]]]
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 
 # Runs the one-corner check of every mode side by side and returns a dict from endpoint
@@ -27,7 +28,9 @@ proc hold_eco_read {round} {
     set out $::env(RESULTS_DIR)/hold_eco_${round}_$mode.txt
     set log $::env(LOG_DIR)/hold_eco_${round}_$mode.log
     file delete -force $out
-    lappend jobs "HOLD_ECO_SDC='$sdc' HOLD_ECO_OUT='$out' openroad -no_init -exit '$::hold_eco_check_script' > '$log' 2>&1 || { echo '$log' failed; tail -20 '$log'; exit 1; }"
+    # from the repository's root, as sign-off reads the modes: the shift and mbist SDCs
+    # source the func SDC by a path relative to it
+    lappend jobs "cd '$::hold_eco_root' && HOLD_ECO_SDC='$sdc' HOLD_ECO_OUT='$out' openroad -no_init -exit '$::hold_eco_check_script' > '$log' 2>&1 || { echo '$log' failed; tail -20 '$log'; exit 1; }"
     lappend outs $out $log
   }
   # the modes run together; `wait` alone would lose their exit codes
