@@ -9,8 +9,8 @@ reading of the corrected plan. F-1 to F-4 are design faults that sign-off found
 in the first routed top (run top-route-1), after the RTL freeze, and F-5 and F-6
 faults of the layout found in release 1.0. C-1 to C-5 are causes of the hold
 and buffer cost of release 1.1, read from its databases and sign-off's power
-report, F-7 a fault that a trial of release 1.2 found, and F-8 to F-11 faults
-that run release-1.2b found.
+report, F-7 a fault that a trial of release 1.2 found, F-8 to F-11 faults
+that run release-1.2b found, and F-12 one that run release-1.2c found.
 
 Bench runs are runs of the top-level testbench selected with ``+test=NAME``.
 Flow runs are named by the stage that they reach. A flow run that has not been
@@ -307,3 +307,12 @@ made yet is named as the run that will cover the finding.
      - ``blk_load`` has a budget of 0 ps and ``chunk_data`` 40 ps (plan,
        Boundary hold budget).
      - run release-1.2c (boundary-margin)
+   * - F-12
+     - One clock pin exceeded the slew limit (``clock_split_10/A``, 372.3 ps
+       against 320 ps, run release-1.2c): the tree script moved a clock gate
+       beyond 100 um of its leaf buffer to a copy of that buffer, fed from a
+       driver 200 um away with no repeater.
+     - high
+     - Open. A copy whose feed lies that far needs a repeater or a feed
+       nearer the gate.
+     - not yet covered by a run

@@ -404,3 +404,25 @@ is the standard-cell area reported by the placer.
      - not run
      - not read
      - trials-1.2.rst
+   * - release-1.2c
+     - mf_tile
+     - d1374ba
+     - rebuilt from an empty build in one run, sign-off and release run
+     - +9.40 (sign-off)
+     - 0 (sign-off)
+     - +1.00 (sign-off)
+     - 0
+     - 0 (router)
+     - 3,653.5 (cells)
+     - release-1.2c.rst
+   * - release-1.2c
+     - enschede_mf
+     - d1374ba, finish stage again at c8d2d6d
+     - routed; sign-off: hold passes, 1 clock slew pin over
+     - +8.05 (flow, route ECO)
+     - not read
+     - passes (sign-off, every mode)
+     - 0
+     - 0 (router)
+     - not read
+     - release-1.2c.rst

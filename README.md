@@ -22,16 +22,40 @@ repeaters), BUFx4f clock leaves in the tile, and a sustained top run that
 counts each tile at its own sustained power. The trials are in
 `runs/trials-1.2.rst`.
 
-Two full runs of `make signoff` were made, each in a fresh clone with an empty
-build folder. Both signed off the tile and failed the top:
+Three runs of `make signoff` were made, each in a fresh clone with an empty
+build folder. Each signed off the tile; none signed off the top:
 
 | run | commit | tile | top |
 |---|---|---|---|
 | release-1.2a (`runs/release-1.2a.rst`) | c08d178 | SIGNOFF PASS, 27 and 28 with `--release` | setup -21.8 ps, hold -15.2 ps, 1 slew pin over |
 | release-1.2b (`runs/release-1.2b.rst`) | cb9c8b9 | SIGNOFF PASS, 27 and 28 with `--release` | setup +8.19 ps, hold -8.9 ps at 4 endpoints, 2 slew pins over (378.1 and 358.4 ps against 320 ps); 27 and 28 items passed |
+| release-1.2c (`runs/release-1.2c.rst`) | d1374ba, top's finish stage and sign-off at c8d2d6d | SIGNOFF PASS, 27 and 28 with `--release` | hold passes in every mode; 1 clock pin over the slew limit (`clock_split_10/A`, 372.3 ps against 320 ps); the slack item fails only on the stale pending row of release-1.2b's hold miss; the rest of the sign-off had not ended when this was written |
 
 Release 1.2 is therefore not signed off, and release 1.1 below remains the
-signed-off state of the design. The misses of release-1.2b and their causes:
+signed-off state of the design. Release-1.2c is not a clean run either: the
+top's finish stage stopped in the new hold pass of the route ECO (it read the
+shift and mbist SDCs from the wrong folder), and after the fix (c8d2d6d) the
+stage and the top's sign-off were run again in the same clone.
+
+What release-1.2c changed against release-1.2b, and what it showed:
+
+- Column 1's root tap of each chunk bit is two taps on the driver's net, one
+  a side (plan, Broadcast repeaters). Both broadcast slew misses are gone.
+- The route ECO reads hold once more in each sign-off mode at the fast corner
+  alone and mends it by threshold-voltage swaps (plan, Vt mix). It kept 4
+  swaps, and sign-off's hold passes in every mode.
+- The tree script moves a clock gate farther than 100 um from its leaf buffer
+  to a copy of the buffer (plan, Clock tree). That took the tree after the
+  tree stage from up to 626.4 ps (trials) to 488.4 to 551.0 ps at SS, but one
+  copy hangs 200 um from its feed, and its input is the one slew miss left.
+- The tile's budgets are 40 ps on `chunk_data` and 0 ps on `blk_load`, and
+  the flow SDC gives the core clock's inputs 20 ps more setup budget, for the
+  two own checks that failed in release-1.2b; whether they now pass was not
+  known when this was written.
+- The top's hop order of the scan chains is unchanged: no run has tried to
+  order them by clock arrival.
+
+The misses of release-1.2b and their causes:
 
 - Two broadcast tap inputs fed from column 1 exceed the slew limit. The root
   taps of the chunk bits sit in the strips beside the window banks and drive
@@ -39,9 +63,8 @@ signed-off state of the design. The misses of release-1.2b and their causes:
   which the repair at global route judged within its 35% margin.
 - Four endpoints miss hold by up to 8.9 ps: one path from the AXI4-Lite
   clock's configuration registers into `u_pass_control`, and three into
-  `g_merge[6]`. The class margins of the top's flow SDC come from release
-  1.1's layout and did not cover the drop between global route and the routed
-  top on these paths.
+  `g_merge[6]`. The flow timed both corners in one session, where the
+  AXI4-Lite clock took the slow corner's latency at the fast one too.
 - Two own checks failed in the same run: `flat-timing` (setup -3.6 ps at SS
   from `in_tkeep[2]` into `u_pass_control`, and the hold miss above) and
   `boundary-margin` (`blk_load` of `g_tile[7]` 9.3 ps after the tile's mean
@@ -49,7 +72,7 @@ signed-off state of the design. The misses of release-1.2b and their causes:
   The other own checks passed, among them `clock-tree-report` (495.8 to
   581.7 ps at SS, skew 85.9 ps) and `ir-budget`.
 
-Each miss stands in `signoff/pending` with its figure.
+Each open miss stands in `signoff/pending` with its figure; the hold row is gone, since release-1.2c passed hold.
 
 Targets of this job, measured in run release-1.2b on the tile signed off
 there and the top that failed sign-off:
