@@ -69,7 +69,9 @@ had no cell that a slower threshold voltage could slow. The four swaps were
 ``g_merge[6]``'s ``group_length[46]`` (SLVT to LVT), ``input272`` (SLVT to
 LVT, then RVT) and one AND2 of the record FIFO (LVT to RVT).
 
-Sign-off of the top, as far as it had run when this was written:
+Sign-off of the top ended ``SIGNOFF FAIL enschede_mf (not signed off): 27
+passed; failed: slack; open: electrical``, with setup +8.05 ps at SS, hold
++5.44 ps at FF and 261.26 mW at the virus (its figures line):
 
 .. code-block:: text
 
@@ -79,7 +81,8 @@ Sign-off of the top, as far as it had run when this was written:
            fail slew/func/SS: 1 pins over; worst clock_split_10/A 0.3723 ns (at most 0.32)
    PASS  lock, placement, size, design, structure, crossings, equiv, grid,
          parasitics, corners, exceptions, clocks, constrained, sdc, bench,
-         rtl, macros, coverage, gatesim, ir
+         rtl, macros, coverage, gatesim, ir, routing, mutants, and the rest
+         of the 27
 
 Hold now passes in every mode at every corner; the slack item fails only
 because the pending row for release-1.2b's hold miss no longer matches a
@@ -99,7 +102,7 @@ against 1.733% and 1.684% in release-1.2b.
 What was not run or not read
 ----------------------------
 
-The record was written while the top's sign-off, its release run and the
-later own checks (flat-timing, clock-tree-report, boundary-margin, ir-budget,
+The record was written after the top's sign-off, while its release run and
+the later own checks (flat-timing, clock-tree-report, boundary-margin, ir-budget,
 views, ir-maps, power-breakdown, broadcast-report) were still running; none
 of their verdicts is claimed here.
