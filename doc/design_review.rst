@@ -313,6 +313,13 @@ made yet is named as the run that will cover the finding.
        beyond 100 um of its leaf buffer to a copy of that buffer, fed from a
        driver 200 um away with no repeater.
      - high
-     - Open. A copy whose feed lies that far needs a repeater or a feed
-       nearer the gate.
-     - not yet covered by a run
+     - The tree script gives a copy's feed repeaters of its driver's master,
+       evenly along the way, where the feed is longer than 150 um, the
+       longest that passed in run release-1.2c (149.7 um). The same wire made
+       the gate's branch late at FF against the balance at SS: flat timing of
+       release-1.2c missed hold by 4.0 ps from tile 3 into ``g_merge[3]``,
+       whose edge gate the copy clocks. On release-1.2c's placement, the
+       tree stage with the repeaters read the worst input of the chain at
+       136.8 ps in the placement estimate (the first repeater), where the
+       copy without them read 272.6 ps (372.3 ps once routed).
+     - release-1.2d

@@ -23,6 +23,41 @@ proc distance {a b} {
   lassign [[$b getInst] getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
+# The feed of a copy is the net that feeds the leaf buffer, and its driver can lie as far
+# from the copy as the far sinks lie from the leaf buffer: in run release-1.2c a clock gate
+# copy hung 213.7 um from its feed's driver and read 372.3 ps of slew at SS at its input,
+# against the kit's 320 ps. A feed longer than feed_reach gets repeaters of its driver's
+# master, evenly along the way to the copy, so that no stretch is longer than feed_reach.
+# Copies 74.5, 84.9 and 149.7 um from their feeds passed there. The long feed also made
+# its branch late at FF against the balance at SS: flat timing of release-1.2c missed hold
+# by 4.0 ps from tile 3 into g_merge[3], whose edge gate it clocks, with 145.2 ps in the
+# copy and its wire at FF. With a reach of 90 um, a trial put 5 repeaters into the tree
+# and the hold repair after the tree ended 1.4 ps short on a scan hop; so only feeds
+# beyond the longest that passed get repeaters.
+set ::feed_reach 150.0
+set ::feed_repeaters 0
+proc feed_towards {feed x y name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver [[$feed getFirstOutput] getInst]
+  lassign [$driver getLocation] from_x from_y
+  set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set stretches [expr {int(ceil($length / ($::feed_reach * $dbu)))}]
+  for {set step 1} {$step < $stretches} {incr step} {
+    set repeater [odb::dbInst_create $block [$driver getMaster] ${name}_feed_$step]
+    $repeater setLocation \
+      [expr {$from_x + round(($x - $from_x) * $step / double($stretches))}] \
+      [expr {$from_y + round(($y - $from_y) * $step / double($stretches))}]
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_feed_${step}_net]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $output
+    set feed $output
+    incr ::feed_repeaters
+  }
+  return $feed
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -72,7 +107,7 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect [feed_towards $feed $centre_x $centre_y $name]
     [$buffer findITerm Y] connect $output
     foreach iterm $cluster {
       $iterm disconnect
@@ -80,7 +115,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "cts_repair: $split_leaves clock leaves split beyond $leaf_reach um"
+puts "cts_repair: $split_leaves clock leaves split beyond $leaf_reach um, $::feed_repeaters feed repeaters beyond $::feed_reach um"
 
 # Balance
 # Each tile's registers are clocked at its clock pin plus the latency in its view, the
@@ -390,9 +425,13 @@ puts [format "cts_repair: %d leaves trimmed, leaves now %.1f to %.1f ps from the
 # SRAMs on the register tree
 # The SRAMs need about 50 ps of hold on every input, and the bank read into the far tiles
 # is the tightest path, so each SRAM is clocked ahead of the registers (sram_clock_lead).
-# Its clock pin (25 fF) gets a buffer of its own, fed from the nearest net below clock_tap
-# whose driver's output arrives within 20 ps of 35 ps more ahead, and which passes no clock
-# gate.
+# Its clock pin (25 fF) gets a buffer of its own, fed from a net below clock_tap that
+# passes no clock gate. The buffer and the wire to it add about 35 ps, and more where the
+# net's driver lies far: in a trial with the feed repeaters above, the nearest net in the
+# window of arrivals lay 96.9 um away, and two SRAMs were clocked at 456 ps, 52 ps ahead
+# of the latest leaf where release-1.2c had them 100 to 110 ps ahead. So the nets are
+# tried nearest first, and the first that clocks the SRAM from 40 ps before to 5 ps after
+# its goal is kept; failing that, the one nearest 15 ps before the goal.
 set sram_lead $::sram_clock_lead
 set sram_buffer 35.0
 set tree {}
@@ -420,6 +459,8 @@ while {[llength $nets]} {
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set srams 0
+set sram_goal [expr {$latest - $sram_lead}]
+set sram_tries 6
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "mf_tile" || [[$inst findITerm clk] getNet] ne "NULL"} continue
@@ -429,24 +470,45 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set candidates [lmap entry $tree {
     lassign $entry net net_x net_y arrival
-    if {abs($arrival - ($latest - $sram_lead - $sram_buffer)) > 20} continue
+    set offset [expr {$arrival + $sram_buffer - $sram_goal}]
+    if {$offset < -60 || $offset > 20} continue
     list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net $arrival
   }]
   if {![llength $candidates]} {
-    utl::error FLW 932 "no net of the register tree near [expr {$latest - $sram_lead - $sram_buffer}] ps for [$inst getName]"
+    utl::error FLW 932 "no net of the register tree near [expr {$sram_goal - $sram_buffer}] ps for [$inst getName]"
   }
-  lassign [lindex [lsort -integer -index 0 $candidates] 0] distance net arrival
   set buffer [odb::dbInst_create $block $::clock_buffer_master clock_sram_[incr srams]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
   set output [odb::dbNet_create $block clock_sram_${srams}_net]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  puts [format "cts_repair: %s/clk from %s at %.1f ps, %.1f um away" \
-    [$inst getName] [$net getName] $arrival [expr {$distance / double($dbu)}]]
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  set best {}
+  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$sram_tries - 1}]] {
+    lassign $candidate distance net arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set clocked [get_property $pin arrival_max_rise]
+    if {$clocked >= $sram_goal - 40 && $clocked <= $sram_goal + 5} {
+      set best [list 0 $candidate $clocked]
+      break
+    }
+    set miss [expr {abs($clocked - ($sram_goal - 15))}]
+    if {![llength $best] || $miss < [lindex $best 0]} {
+      set best [list $miss $candidate $clocked]
+    }
+  }
+  lassign $best miss candidate clocked
+  lassign $candidate distance net arrival
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  puts [format "cts_repair: %s/clk from %s at %.1f ps, %.1f um away, clocked at %.1f ps against %.1f ps" \
+    [$inst getName] [$net getName] $arrival [expr {$distance / double($dbu)}] $clocked $sram_goal]
 }
+estimate_parasitics -placement
 
 # lite_clk's tree is padded at its root to the latest branch of clk
 set lite_net [[$block findBTerm s_axil_aclk] getNet]
@@ -501,6 +563,51 @@ foreach corner {slow fast} {
 
 source $::env(TOP_FLOW)/slvt.tcl
 source [file join [file dirname [info script]] .. .. scripts tree_repair.tcl]
+
+# Leftover hold
+# The hold repair gives up on an endpoint where it may not add delay (RSZ-0064): on
+# release-1.2c's placement with the feed repeaters above, it ended 38.1 ps short on one
+# scan hop, g_merge[0]'s merge_distance[7] into u_window's chunk_q[210]/SI, an abutting
+# pair clocked 68 ps apart at FF, with no hold buffer on the hop. An endpoint still short
+# of the hold margin whose own setup slack exceeds twice the missing delay and 100 ps
+# takes delay cells (HB4xp67, about 37 ps at FF) in front of its pin alone, as many as
+# the miss needs, for at most four rounds.
+set hold_cell [get_lib_cells */HB4xp67_ASAP7_75t_R]
+unset_dont_use $hold_cell
+set hold_mends 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  # the paths are read out first, since a later timing query frees them
+  set ends [lmap path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+      -group_path_count 200 -endpoint_path_count 1] {
+    list [get_property $path endpoint] [expr {$::env(HOLD_SLACK_MARGIN) - [get_property $path slack]}]
+  }]
+  set short {}
+  foreach end $ends {
+    lassign $end pin missing
+    if {[get_property $pin slack_max] < max(100.0, 2 * $missing)} continue
+    lappend short [list $pin $missing]
+  }
+  if {![llength $short]} break
+  foreach entry $short {
+    lassign $entry pin missing
+    set net [get_nets -of_objects $pin]
+    set count [expr {int(ceil($missing / 37.0))}]
+    for {set cell 0} {$cell < $count} {incr cell} {
+      incr hold_mends
+      insert_buffer -buffer_cell [lindex $hold_cell 0] -net [get_full_name $net] -load_pins [list $pin] \
+        -buffer_name hold_mend_$hold_mends -net_name hold_mend_${hold_mends}_net
+      set net [get_nets -of_objects $pin]
+    }
+  }
+  puts [format "cts_repair: leftover hold, round %d: %d endpoints, %d delay cells in all" \
+    $round [llength $short] $hold_mends]
+}
+set_dont_use $hold_cell
+if {$hold_mends} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # repaired tree and timing
 foreach corner {slow fast} {
