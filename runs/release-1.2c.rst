@@ -102,7 +102,33 @@ against 1.733% and 1.684% in release-1.2b.
 What was not run or not read
 ----------------------------
 
-The record was written after the top's sign-off, while its release run and
-the later own checks (flat-timing, clock-tree-report, boundary-margin, ir-budget,
-views, ir-maps, power-breakdown, broadcast-report) were still running; none
-of their verdicts is claimed here.
+The record was first written after the top's sign-off, while its release run and
+the later own checks were still running. The session ended during the top's
+release run (its log ends after the mutants item, so no verdict of it is
+claimed) and during ``make flat-timing``. Three own checks were run again
+afterwards, in the same clone on the same databases (``make flat-timing``,
+``make boundary-margin``, ``make clock-tree-report``):
+
+=====================  =======  ==============================================
+own check              result   figures
+=====================  =======  ==============================================
+flat-timing            FAIL     setup passes in func, shift and mbist at SS;
+                                hold -4.0 ps at FF in func and mbist (11
+                                endpoints, tns -9.0 ps): eight from tiles
+                                3 and 4 into ``g_merge[3]``, whose edge gate
+                                the far gate copy above clocks (145.2 ps in
+                                the copy and its wire at FF, worst -4.0 ps),
+                                two from tile 2 into ``g_merge[2]`` (-0.62
+                                and -0.36 ps); shift passes
+boundary-margin        PASS     every tile input at FF at least its budget
+                                after the tile's mean register clock; the
+                                tight budgets fail, as they must
+clock-tree-report      FAIL     insertion 464.8 to 565.3 ps at SS, skew
+                                100.5 ps against 100 ps; the latest register
+                                is ``g_merge[3]``'s ``group_exit[37]``, behind
+                                the far gate copy, the earliest
+                                ``u_result/index_pipe[24]``
+=====================  =======  ==============================================
+
+ir-budget, views, ir-maps, power-breakdown and broadcast-report were not run
+on this run's databases.

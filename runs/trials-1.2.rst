@@ -226,6 +226,55 @@ taps stayed on the centre line, since 1.2e was not routed and the drop under
 the spread taps was never measured. No trial of this series was routed to the
 end: 1.2e was stopped in detailed routing for the release run.
 
+After run release-1.2c
+----------------------
+
+Each trial ran the top's tree stage alone (ORFS ``do-cts``) on a copy of
+release-1.2c's placed top, with the views of release-1.2c's routed tile, and
+the tree script of main with the change named. Trials 1.2i-a to 1.2i-c ran
+on eight threads, 1.2i-d and 1.2i-e on twelve, as the release run does; c and
+d gave the same figures. 1.2j and 1.2k ran on two threads up to the balance
+target and were stopped there.
+
+==========  ==========================================  =====================================
+run         what changed                                 after the tree (flow, both corners)
+==========  ==========================================  =====================================
+1.2i-a      feeds longer than 90 um get repeaters        5 repeaters, target 508.1 ps, two
+                                                         SRAMs clocked at 456 ps (fed from a
+                                                         net 96.9 um away); hold +6.02 ps
+1.2i-b      as a, SRAM feeds kept by the SRAM's          SRAMs as in release-1.2c (396.4 to
+            measured arrival                             401.6 ps); hold -1.40 ps (RSZ-0064)
+1.2i-c, d   as b, feeds longer than 150 um only          2 repeaters, target 508.1 ps; hold
+                                                         -38.13 ps on one scan hop (RSZ-0064)
+1.2i-e      as d, and delay cells for the endpoints     3 endpoints, 4 delay cells; setup
+            that the hold repair leaves (bdf5f39)        +10.04 ps, hold +6.02 ps
+1.2j, 1.2k  as d, with (j) and without (k) repeaters,   target 508.1 ps (j) and 501.9 ps (k),
+            printing the leaf that sets the target      both set by ``clock_split_4/A``
+==========  ==========================================  =====================================
+
+The hold repair after the tree is fragile here: with the same placement it
+passed in 1.2i-a and stalled in 1.2i-b and 1.2i-c on different scan hops,
+each from a register clocked early into one clocked late.
+
+At SS 1.2i-e read insertion 494.1 to 562.3 ps and skew 68.2 ps, where
+release-1.2c's tree stage read 488.4 to 551.0 ps and 62.6 ps. The balance
+target is set by one leaf, the copy ``clock_split_4`` of a record staging
+leaf 149.7 um from its feed, and it came out 6.2 ps later once the far gate
+copy's feed had repeaters (1.2j against 1.2k); why that feed's change moves
+this leaf was not found. In the placement estimate the worst clock input of
+1.2i-d was 169.1 ps (``clock_delay_233/A``), the first feed repeater of the
+gate copy 136.8 ps, where release-1.2c's tree read 272.6 ps at
+``clock_split_10/A`` (372.3 ps routed).
+
+In release-1.2c's routed database the own check ``make clock-tree-report``
+read insertion 464.8 to 565.3 ps at SS and skew 100.5 ps, over the 100 ps
+target: the latest register was ``g_merge[3]``'s ``group_exit[37]``, behind
+the far gate copy, and the earliest ``u_result/index_pipe[24]``. ``make
+flat-timing`` on the same database missed hold by 4.0 ps in func and mbist
+at FF, tile 3 into ``g_merge[3]`` (the gate copy's wire read 145.2 ps at FF),
+and passed setup in every mode; ``make boundary-margin`` passed.
+
+
 What was not checked
 --------------------
 
