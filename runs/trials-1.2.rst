@@ -275,6 +275,35 @@ at FF, tile 3 into ``g_merge[3]`` (the gate copy's wire read 145.2 ps at FF),
 and passed setup in every mode; ``make boundary-margin`` passed.
 
 
+Scan hops of release-1.2c
+-------------------------
+
+``scripts/scan_hops.tcl`` (run by hand in the top's flow environment on
+release-1.2c's routed top, with sign-off's FF extraction) pairs each SI pin
+with the register that launches into it through any hold buffers, and bins
+the hops by the difference of their clock arrivals at FF:
+
+=====================  ======  =============
+capture - launch (ps)  hops    hold buffers
+=====================  ======  =============
+-80 to -60             2       1
+-60 to -40             59      68
+-40 to -20             47      39
+-20 to 0               795     262
+0 to 20                1,859   457
+20 to 40               50      39
+40 to 60               58      29
+60 to 80               1       1
+=====================  ======  =============
+
+Of 2,871 hops between registers, 109 are clocked more than 20 ps later at
+the capturing register, and they carry 69 of the 896 hold buffers on hops.
+Ordering the chains by clock arrival, which no run has tried, could save at
+most those; the other buffers sit on hops within 20 ps of skew, where the
+flow's hold margins and uncertainty ask for the delay. Why hops clocked 40 to
+60 ps earlier at the capture still carry 68 buffers was not looked into.
+
+
 What was not checked
 --------------------
 
