@@ -375,6 +375,30 @@ branch set the target at 564.5 and 572.9 ps, and the tree came out at up to
 501.9 ps and the tree 488.4 to 551.0 ps. Moving every gate beyond 30 um (run
 top-trial-1.2f) left the merges' branches up to 64 ps past their targets.
 
+A copy hangs on the net that feeds the leaf buffer, and that net's driver can
+lie as far from the copy as the moved sinks lay from the leaf buffer. In run
+release-1.2c one gate copy hung 213.7 um from its feed's driver, with no
+repeater: its input read 372.3 ps of slew at SS against the kit's 320 ps,
+and the wire made the branch of ``g_merge[3]``'s edge gate late at FF against
+a balance made at SS, so flat timing missed hold by 4.0 ps from tile 3 into
+that merge. A feed longer than 150 um, the longest that passed there
+(149.7 um), now gets repeaters of its driver's master, evenly along the way.
+
+Each SRAM's clock pin gets a buffer of its own on a net of the register tree
+that passes no clock gate, so that it is clocked about 80 ps before the
+registers (``sram_clock_lead``). The nets are tried nearest first, and the
+first that clocks the SRAM within 40 ps before to 5 ps after that goal is
+kept: picking by the driver's arrival alone, a trial fed two SRAMs from a net
+96.9 um away and clocked them only 52 ps ahead of the latest leaf.
+
+The hold repair after the tree can give up on an endpoint (RSZ-0064). In the
+trials on release-1.2c's placement it ended 1.4 ps and 38.1 ps short on one
+scan hop each, from a register clocked early into one clocked late, with no
+buffer on the hop. An endpoint still short of the hold margin after the
+repair, whose own setup slack exceeds 100 ps and twice the miss, takes HB4xp67
+delay cells in front of its pin alone (4 cells on 3 endpoints in release-1.2d's
+tree stage).
+
 A delay buffer is a coarse step. It was first estimated at 30 ps, and one
 ahead of the second tile column cost 74 ps at SS in run release-1.0, where a
 long wire fed it, so that ``g_tile[1]`` and ``g_tile[6]`` were clocked about
