@@ -22,14 +22,16 @@ repeaters), BUFx4f clock leaves in the tile, and a sustained top run that
 counts each tile at its own sustained power. The trials are in
 `runs/trials-1.2.rst`.
 
-Three runs of `make signoff` were made, each in a fresh clone with an empty
-build folder. Each signed off the tile; none signed off the top:
+Four runs of `make signoff` were made, each in a fresh clone with an empty
+build folder. Each signed off the tile; the fourth, release-1.2d, also the top
+with `--record`:
 
 | run | commit | tile | top |
 |---|---|---|---|
 | release-1.2a (`runs/release-1.2a.rst`) | c08d178 | SIGNOFF PASS, 27 and 28 with `--release` | setup -21.8 ps, hold -15.2 ps, 1 slew pin over |
 | release-1.2b (`runs/release-1.2b.rst`) | cb9c8b9 | SIGNOFF PASS, 27 and 28 with `--release` | setup +8.19 ps, hold -8.9 ps at 4 endpoints, 2 slew pins over (378.1 and 358.4 ps against 320 ps); 27 and 28 items passed |
 | release-1.2c (`runs/release-1.2c.rst`) | d1374ba, top's finish stage and sign-off at c8d2d6d | SIGNOFF PASS, 27 and 28 with `--release` | SIGNOFF FAIL, 27 passed: setup +8.05 ps, hold +5.44 ps at FF (every mode), 261.26 mW at the virus; slack fails only on the stale pending row of release-1.2b's hold miss, electrical open on 1 clock pin (`clock_split_10/A`, 372.3 ps against 320 ps); its release run did not end; own checks run afterwards on its databases: `flat-timing` hold -4.0 ps at FF (behind the same clock pin), `clock-tree-report` skew 100.5 ps (over 100), `boundary-margin` passed |
+| release-1.2d (`runs/release-1.2d.rst`) | bdf5f39, one clean run | SIGNOFF PASS, 27 and 28 with `--release` | SIGNOFF PASS, 29 with `--record`: setup +8.10 ps, hold +0.59 ps at FF, 261.25 mW at the virus; the `--release` run and the later own checks had not ended when this row was written |
 
 Release 1.2 is therefore not signed off, and release 1.1 below remains the
 signed-off state of the design. Release-1.2c is not a clean run either: the
