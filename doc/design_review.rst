@@ -321,5 +321,7 @@ made yet is named as the run that will cover the finding.
        whose edge gate the copy clocks. On release-1.2c's placement, the
        tree stage with the repeaters read the worst input of the chain at
        136.8 ps in the placement estimate (the first repeater), where the
-       copy without them read 272.6 ps (372.3 ps once routed).
+       copy without them read 272.6 ps (372.3 ps once routed). In run
+       release-1.2d the electrical item passed (worst clock or data pin
+       272.9 ps at SS) and flat timing passed hold in every mode (+1.5 ps).
      - release-1.2d

@@ -426,3 +426,36 @@ is the standard-cell area reported by the placer.
      - 0 (router)
      - not read
      - release-1.2c.rst
+   * - top-trial-1.2i-e
+     - enschede_mf
+     - bdf5f39 on release-1.2c's placement
+     - clock tree
+     - +10.04
+     - 0
+     - +6.02
+     - not run
+     - not run
+     - not read
+     - trials-1.2.rst
+   * - release-1.2d
+     - mf_tile
+     - bdf5f39
+     - rebuilt from an empty build in one run, SIGNOFF PASS (27, 28 with --release)
+     - +9.40 (sign-off)
+     - 0 (sign-off)
+     - +1.00 (sign-off)
+     - 0
+     - 0 (router)
+     - 3,653.5 (cells)
+     - release-1.2d.rst
+   * - release-1.2d
+     - enschede_mf
+     - bdf5f39
+     - rebuilt from an empty build in one run, SIGNOFF PASS (29 with --record, 30 with --release)
+     - +8.10 (sign-off)
+     - 0 (sign-off)
+     - +0.59 (sign-off)
+     - 0
+     - 0 (router)
+     - 4,731.9 (cells)
+     - release-1.2d.rst

@@ -18,10 +18,10 @@ REGISTER = re.compile(r"(DFF|SDF|DHL|DLL)")
 BUFFER = re.compile(r"(BUF|HB|INV|CKINV)")
 LIBRARY_CELL = re.compile(r".*_ASAP7_75t_(R|L|SL)")
 CLOCK_NAMES = ("clkbuf_", "clkload", "clock_", "delaybuf_")
-HOLD = re.compile(r"(hold)\d+")
+HOLD = re.compile(r"(hold_mend_|hold)\d+")
 PORT = re.compile(r"(input|output|scan_in_buffer_|scan_out_buffer_)\d+")
-TAP = re.compile(r"(bcast_tap_)\d+_\d+w?")
-REPAIR = re.compile(r"(place|wire|rebuffer|split|load_slew|max_length|max_cap|delaybuf)\d*")
+TAP = re.compile(r"(bcast_tap_)\d+_\d+(w\d*)?")
+REPAIR = re.compile(r"(place|wire|rebuffer|split|load_slew|max_length|max_cap|delaybuf|clone)\d*")
 SYNTHESIS = re.compile(r"_\d+_")
 
 # class and the prefixes that it takes, where they are not read from the data

@@ -9,95 +9,87 @@ match record a block. Input arrives on 64-bit AXI4-Stream, records leave on
 the block. It is built in ASAP7 for 1.06 GHz (943 ps) and is hardened as two
 levels: the tile `mf_tile`, placed eight times, and the top `enschede_mf`.
 
-![Routed top, release 1.1 (run release-1.1; run release-1.1b drew the same picture)](runs/release-1.1.png)
+![Routed top, release 1.2 (run release-1.2d)](runs/release-1.2d.png)
 
-## Release 1.2, not signed off
+## Release 1.2: signed off at both levels by run release-1.2d, with two targets and one own check missed
+
+Release 1.2 is commit bdf5f39. One `make signoff` in a fresh clone of that
+commit with an empty build folder (run release-1.2d, `runs/release-1.2d.rst`)
+rebuilt both levels to GDS and signed both off, with `--record` and with
+`--release`:
+
+- `SIGNOFF PASS mf_tile`: 27 items, 28 with `--release`; setup +9.4 ps at SS,
+  hold +1.00 ps at FF, 25.351 mW at the virus, IR drop 0.557% VDD and 0.461%
+  VSS.
+- `SIGNOFF PASS enschede_mf`: 29 items with `--record`, 30 with `--release`;
+  setup +8.10 ps at SS, hold +0.59 ps at FF (every mode), 261.25 mW at the
+  virus with the tiles at their own power, IR drop 1.687% VDD and 1.659% VSS,
+  no slew or capacitance pin over.
 
 Release 1.2 cuts the hold buffers and the repair buffers of release 1.1 at
 their causes, with the function, outline, clock and targets unchanged: a hold
 budget at the tile's inputs (plan, Boundary hold budget), hold margins by
 class of register at the top with single HB4xp67 delay cells, planned
 repeaters for the chunk broadcast and the block data (plan, Broadcast
-repeaters), BUFx4f clock leaves in the tile, and a sustained top run that
-counts each tile at its own sustained power. The trials are in
+repeaters), BUFx4f clock leaves in the tile, a top tree that moves far sinks
+and gates to copies of their leaf buffers with repeated feeds (plan, Clock
+tree), a hold pass in the route ECO in each sign-off mode, and a sustained
+top run that counts each tile at its own sustained power. The trials are in
 `runs/trials-1.2.rst`.
 
-Four runs of `make signoff` were made, each in a fresh clone with an empty
-build folder. Each signed off the tile; the fourth, release-1.2d, also the top
-with `--record`:
+Targets of this job, measured in run release-1.2d:
+
+| target | release 1.1 | release-1.2d |
+|---|---|---|
+| SIGNOFF PASS at both levels, `--record` and `--release` | PASS, PASS | PASS, PASS, met |
+| hold buffers, eight tiles and the top | 9,615 (8 x 802 + 3,199) | 1,540 (8 x 51 + 1,132), met (at most 2,000) |
+| top power at the virus, tiles at their own power | 271.1 mW | 261.25 mW, met (at most 262) |
+| tile power at the virus | 26.587 mW | 25.351 mW, lower, met |
+| top's own cells at the virus | 28.21 mW | 28.22 mW, not lower (missed) |
+| top power, sustained, tiles at their sustained power | 256.6 mW (tiles at the virus power) | 124.32 mW |
+| setup at SS / hold at FF, sign-off, top | +8.03 / +8.22 ps | +8.10 / +0.59 ps, met |
+| flat timing (`make flat-timing`), every mode | +8.9 / +775.5 / +4.7 ps | setup +10.0 ps, hold +1.5 ps, met |
+| clock tree at SS (`make clock-tree-report`) | 447.5 to 521.2 ps, skew 73.7 ps | 482.9 to 574.4 ps, skew 91.5 ps, met (595 ps, 100 ps) |
+| top IR drop at the virus | 1.307% VDD, 1.351% VSS | 1.687% VDD, 1.659% VSS |
+| IR sum of both levels x 1.25 (`make ir-budget`) | 2.37% VDD, 2.31% VSS | 2.805% VDD, 2.649% VSS: within 3%, but higher than release 1.1 (missed) |
+| broadcast and block-data trees | 2,710 buffers after placement without the plan (run top-trial-1.2a) | 1,907 buffers routed, 1,868 of them planned taps |
+| every own check passing | all passed | `boundary-margin` failed (below); the others passed |
+
+What is missed, and what limits it:
+
+- `boundary-margin` fails: `chunk_valid` reaches `g_tile[0]` and `g_tile[7]`,
+  the tiles at the west end of the spine, 27.8 and 27.3 ps after their mean
+  register clock at FF, against its budget of 30 ps. The top's own hold check
+  against the tiles' fast views passes there, since the tile's paths behind
+  that pin have slack, so the budget is not enforced at the top. The tree of
+  release-1.2d clocks the tiles a few ps later than release-1.2c's (where the
+  check passed, with 44.4 ps on `g_tile[7]`); no fix was run. It stands in
+  `signoff/pending` as the project's own row.
+- The top's own cells draw 28.22 mW at the virus against 28.21 mW in release
+  1.1, although they lost about 2,000 hold buffers: the broadcast's taps draw
+  11.55 mW, since the broadcast toggles its 256 wires to eight tiles in every
+  cycle of the virus, and that switching is counted at the cells that drive
+  it, whoever places them (`make power-breakdown`).
+- The IR sum of both levels at 1.25 times the virus is higher than release
+  1.1's, though within 3%: the top's worst node is a broadcast tap of column
+  2 on the spine's centre line, where a column's taps stand in one row.
+- The top's hold margin at sign-off is +0.59 ps, on the scan input
+  `g_tile[7].u_tile/scan_in[2]`, which the flow's one-corner check reads
+  14 ps worse (-13.54 ps) and whose path has no cell that the hold pass can
+  swap.
+- The hop order of the top's scan chains was not changed. On release-1.2c's
+  routed top, the hops clocked more than 20 ps later at capture carry 69 of
+  the 896 hold buffers on hops (`runs/trials-1.2.rst`), so ordering could
+  save at most those.
+
+Earlier runs of release 1.2, each a `make signoff` in a fresh clone:
 
 | run | commit | tile | top |
 |---|---|---|---|
 | release-1.2a (`runs/release-1.2a.rst`) | c08d178 | SIGNOFF PASS, 27 and 28 with `--release` | setup -21.8 ps, hold -15.2 ps, 1 slew pin over |
 | release-1.2b (`runs/release-1.2b.rst`) | cb9c8b9 | SIGNOFF PASS, 27 and 28 with `--release` | setup +8.19 ps, hold -8.9 ps at 4 endpoints, 2 slew pins over (378.1 and 358.4 ps against 320 ps); 27 and 28 items passed |
 | release-1.2c (`runs/release-1.2c.rst`) | d1374ba, top's finish stage and sign-off at c8d2d6d | SIGNOFF PASS, 27 and 28 with `--release` | SIGNOFF FAIL, 27 passed: setup +8.05 ps, hold +5.44 ps at FF (every mode), 261.26 mW at the virus; slack fails only on the stale pending row of release-1.2b's hold miss, electrical open on 1 clock pin (`clock_split_10/A`, 372.3 ps against 320 ps); its release run did not end; own checks run afterwards on its databases: `flat-timing` hold -4.0 ps at FF (behind the same clock pin), `clock-tree-report` skew 100.5 ps (over 100), `boundary-margin` passed |
-| release-1.2d (`runs/release-1.2d.rst`) | bdf5f39, one clean run | SIGNOFF PASS, 27 and 28 with `--release` | SIGNOFF PASS, 29 with `--record`: setup +8.10 ps, hold +0.59 ps at FF, 261.25 mW at the virus; the `--release` run and the later own checks had not ended when this row was written |
-
-Release 1.2 is therefore not signed off, and release 1.1 below remains the
-signed-off state of the design. Release-1.2c is not a clean run either: the
-top's finish stage stopped in the new hold pass of the route ECO (it read the
-shift and mbist SDCs from the wrong folder), and after the fix (c8d2d6d) the
-stage and the top's sign-off were run again in the same clone.
-
-What release-1.2c changed against release-1.2b, and what it showed:
-
-- Column 1's root tap of each chunk bit is two taps on the driver's net, one
-  a side (plan, Broadcast repeaters). Both broadcast slew misses are gone.
-- The route ECO reads hold once more in each sign-off mode at the fast corner
-  alone and mends it by threshold-voltage swaps (plan, Vt mix). It kept 4
-  swaps, and sign-off's hold passes in every mode.
-- The tree script moves a clock gate farther than 100 um from its leaf buffer
-  to a copy of the buffer (plan, Clock tree). That took the tree after the
-  tree stage from up to 626.4 ps (trials) to 488.4 to 551.0 ps at SS, but one
-  copy hangs 200 um from its feed, and its input is the one slew miss left.
-- The tile's budgets are 40 ps on `chunk_data` and 0 ps on `blk_load`, and
-  the flow SDC gives the core clock's inputs 20 ps more setup budget, for the
-  two own checks that failed in release-1.2b; whether they now pass was not
-  known when this was written.
-- The top's hop order of the scan chains is unchanged: no run has tried to
-  order them by clock arrival.
-
-The misses of release-1.2b and their causes:
-
-- Two broadcast tap inputs fed from column 1 exceed the slew limit. The root
-  taps of the chunk bits sit in the strips beside the window banks and drive
-  taps on both sides and a pin across the banks, up to 323 um of routed wire,
-  which the repair at global route judged within its 35% margin.
-- Four endpoints miss hold by up to 8.9 ps: one path from the AXI4-Lite
-  clock's configuration registers into `u_pass_control`, and three into
-  `g_merge[6]`. The flow timed both corners in one session, where the
-  AXI4-Lite clock took the slow corner's latency at the fast one too.
-- Two own checks failed in the same run: `flat-timing` (setup -3.6 ps at SS
-  from `in_tkeep[2]` into `u_pass_control`, and the hold miss above) and
-  `boundary-margin` (`blk_load` of `g_tile[7]` 9.3 ps after the tile's mean
-  clock against 20 ps, the chunk data of `g_tile[1]` 47.7 ps against 50 ps).
-  The other own checks passed, among them `clock-tree-report` (495.8 to
-  581.7 ps at SS, skew 85.9 ps) and `ir-budget`.
-
-Each open miss stands in `signoff/pending` with its figure; the hold row is gone, since release-1.2c passed hold.
-
-Targets of this job, measured in run release-1.2b on the tile signed off
-there and the top that failed sign-off:
-
-| target | release 1.1 | release-1.2b |
-|---|---|---|
-| hold buffers, eight tiles and the top | 9,615 (8 x 802 + 3,199) | 1,559 (8 x 51 + 1,151), met (at most 2,000) |
-| top power at the virus, tiles at their own power | 271.1 mW | 261.24 mW, met (at most 262) |
-| tile power at the virus | 26.587 mW | 25.351 mW, lower |
-| top's own cells at the virus | 28.21 mW | 28.22 mW, not lower (missed) |
-| top power, sustained, tiles at their sustained power | 256.6 mW (tiles at the virus power) | 124.39 mW |
-| top IR drop at the virus | 1.307% VDD, 1.351% VSS | 1.733% VDD, 1.684% VSS, at broadcast taps in column 2 |
-| IR sum of both levels x 1.25 | 2.37% VDD, 2.31% VSS | 2.86% VDD, 2.68% VSS: within 3%, but higher than release 1.1 (missed) |
-| broadcast and block-data trees | 2,710 buffers after placement without the plan (run top-trial-1.2a) | 1,682 buffers routed, 1,612 of them planned taps |
-| top setup at SS (sign-off) | +8.03 ps | +8.19 ps |
-
-The top's own power did not fall, although it lost about 2,000 hold buffers
-and its repair buffers and taps number 3,631 against 4,851 repair buffers in
-release 1.1: the broadcast's taps and the remaining repair
-buffers draw 12.68 mW against 12.13 mW for all repair buffers of release 1.1,
-since the broadcast switches the same wires in every cycle of the virus
-(`make power-breakdown`, `runs/release-1.2b.rst`). The drop rose where the
-taps of a column stand in one row on the spine's centre line.
+| release-1.2d (`runs/release-1.2d.rst`) | bdf5f39, one clean run | SIGNOFF PASS, 27 and 28 with `--release` | SIGNOFF PASS, 29 with `--record` and 30 with `--release`: setup +8.10 ps, hold +0.59 ps, 261.25 mW; `boundary-margin` failed (2.7 ps), the other own checks passed |
 
 ## Release 1.1
 
@@ -181,6 +173,9 @@ estimates.
 These cover what `signoff` does not measure. Each has been seen to fail on a
 bad input from `tests/cases/`, and each ran and passed in release-1.1b.
 
+The results of run release-1.2d are in the section Release 1.2 above; every
+own check but `boundary-margin` passed there.
+
 | make target | what it checks | result in release-1.1b |
 |---|---|---|
 | `xcheck` | four-state Icarus run: no control output unknown after reset | passes; the run without reset fails |
@@ -194,7 +189,7 @@ bad input from `tests/cases/`, and each ran and passed in release-1.1b.
 | `clock-tree-report` | insertion and skew over every register, tiles included | passes at 521.2 ps and 73.7 ps at SS (FF: 270.4 to 329.2 ps, 58.8 ps); the tight limits fail as they must |
 | `ir-budget` | worst tile drop plus worst top drop of each rail at the virus, times 1.25, within 3% | passes: 2.37% (VDD) and 2.31% (VSS) against 3%; the hand-written pair fails on VDD |
 | `ir-maps` | IR maps of the virus and sustained runs at both levels, scale in mV and percent of the supply | maps of both runs at both levels in `runs/` (`release-1.1-ir-*.png`, the same files drawn again in run release-1.1b); worst 9.46 mV (1.351%, VSS) at the top and 4.12 mV (0.588%, VDD) in the tile |
-| `boundary-margin` | every chunk, block and scan input of every tile arrives at FF at least its boundary hold budget after the tile's mean register clock, flat across both levels | added for release 1.2; on the databases of the rebuild of 9c7209b, with the budgets of commit 5072211 (30 and 20 ps), it passed and its tight budgets failed as they must; in run release-1.2b it failed on two tiles (see Release 1.2) and its tight budgets failed |
+| `boundary-margin` | every chunk, block and scan input of every tile arrives at FF at least its boundary hold budget after the tile's mean register clock, flat across both levels | added for release 1.2; on the databases of the rebuild of 9c7209b, with the budgets of commit 5072211 (30 and 20 ps), it passed and its tight budgets failed as they must; in run release-1.2b it failed on two tiles, in run release-1.2c it passed, and in run release-1.2d it failed on `chunk_valid` of two tiles by up to 2.7 ps (see Release 1.2); its tight budgets failed each time |
 | `views` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode for both levels, with digests | written from the release databases under `build/views/`, each level with its manifest (not committed) |
 
 Known weaknesses of the testbench, from the mutant runs: the top's draw
