@@ -146,8 +146,9 @@ Power by class
 did not know (``bcast_tap_207_1w13623``: the tool appends a number to the
 name that the broadcast script gives), and on repair clones (``clone*``) and
 the tree stage's delay cells (``hold_mend_*``) once that was mended. With
-its classes mended (the commit after this record's run), it was run again in
-the same clone on the same databases:
+its classes mended (commit 1ac116a, whose script was copied into the clone
+once the run had ended), it was run again in the same clone on the same
+databases:
 
 =====================  ==============  ===============  ===============
 top, class             release 1.1     release-1.2d     release-1.2d
