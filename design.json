@@ -15,6 +15,7 @@
     "rtl/mf_record_fifo.sv",
     "rtl/mf_reset_sync.sv",
     "rtl/mf_result.sv",
+    "rtl/mf_revision.sv",
     "rtl/mf_sram_record.sv",
     "rtl/mf_sram_stage.sv",
     "rtl/mf_sram_window.sv",

@@ -351,3 +351,9 @@ reaches the TAP one core cycle later.
        their register names.
      - rtl: the unpacked arrays became memories in synthesis and came back
        under other names, so 271 registers were compared with the wrong bits
+
+In release 1.3 the wrapper ``mf_revision`` replaces the two synthesized
+version constants, ``ID[15:8]`` and bits 31:28 of the IDCODE, with one pair of
+tie cells a bit, and keeps their values, so neither the function nor the
+testbench changes. The reason is that a fix after tapeout must be possible in
+metal alone and must be told apart by software (plan, Revision).

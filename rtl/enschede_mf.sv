@@ -138,6 +138,10 @@ module enschede_mf
   logic [7:0] bist_addr;
   logic bist_data_ones;
 
+  // revision
+  logic [7:0] id_version;
+  logic [3:0] idcode_version;
+
   // reset synchronizers
   mf_reset_sync u_clk_reset (
     .clk(clk),
@@ -342,7 +346,8 @@ module enschede_mf
     .status_mbist(status_word),
     .status_busy(status_busy),
     .pass_count(pass_count),
-    .record_count(record_count)
+    .record_count(record_count),
+    .id_version(id_version)
   );
 
   // mbist request into clk, status back into tck
@@ -393,7 +398,13 @@ module enschede_mf
     .tdo(tdo),
     .tdo_en(tdo_en),
     .mbist_request(mbist_request_tck),
-    .mbist_status_sync(mbist_status_tck)
+    .mbist_status_sync(mbist_status_tck),
+    .idcode_version(idcode_version)
+  );
+
+  mf_revision u_revision (
+    .id_version(id_version),
+    .idcode_version(idcode_version)
   );
 
 endmodule

@@ -28,7 +28,8 @@ module mf_config
   input  logic [8:0] status_mbist,
   input  logic status_busy,
   input  logic [31:0] pass_count,
-  input  logic [31:0] record_count
+  input  logic [31:0] record_count,
+  input  logic [7:0] id_version
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
@@ -101,7 +102,7 @@ module mf_config
   always_comb begin
     read_resp = RESP_OKAY;
     case (ar_word)
-      WORD_ID: read_value = ID_VALUE;
+      WORD_ID: read_value = {ID_VALUE[31:16], id_version, ID_VALUE[7:0]};
       WORD_CTRL: read_value = {31'd0, cfg_enable};
       WORD_MIN_LEN: read_value = {26'd0, cfg_min_len};
       WORD_STATUS: read_value = {23'd0, status_mbist[8:1], status_busy};

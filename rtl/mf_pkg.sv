@@ -24,8 +24,11 @@ package mf_pkg;
   localparam int MIN_LEN_RESET = 3;
   localparam int MIN_LEN_MAX = 2 * TILE_BYTES;
 
-  localparam logic [31:0] ID_VALUE = {16'h4D46, 8'h01, 8'(TILE_BYTES)};
-  localparam logic [31:0] IDCODE_VALUE = 32'h04D4_6001;
+  // the version fields are driven by tie pairs in mf_revision
+  localparam logic [7:0] ID_VERSION = 8'h01;
+  localparam logic [3:0] IDCODE_VERSION = 4'h0;
+  localparam logic [31:0] ID_VALUE = {16'h4D46, ID_VERSION, 8'(TILE_BYTES)};
+  localparam logic [31:0] IDCODE_VALUE = {IDCODE_VERSION, 28'h4D4_6001};
 
   typedef struct packed {
     logic [RUN_BITS-1:0] min_len;

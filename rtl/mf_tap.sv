@@ -8,7 +8,8 @@ module mf_tap
   output logic tdo,
   output logic tdo_en,
   output logic mbist_request,
-  input  logic [8:0] mbist_status_sync
+  input  logic [8:0] mbist_status_sync,
+  input  logic [3:0] idcode_version
 );
 
   localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
@@ -102,7 +103,7 @@ module mf_tap
       status_shift <= 9'd0;
       single_shift <= 1'b0;
     end else if (state == CAPTURE_DR) begin
-      idcode_shift <= IDCODE_VALUE;
+      idcode_shift <= {idcode_version, IDCODE_VALUE[27:0]};
       status_shift <= mbist_status_sync;
       single_shift <= 1'b0;
     end else if (state == SHIFT_DR) begin

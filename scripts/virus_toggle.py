@@ -15,6 +15,9 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = os.path.join("build", "virus_toggle")
 BINARY = os.path.join(OUT, "obj", "Vvirus_toggle_dump")
 WRAPPER = "scripts/virus_toggle_dump.sv"
+TIE_CELLS = os.path.join(OUT, "tie_cells.v")
+KIT_CELLS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell",
+                         "asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 
 MATCH = re.compile(r"^virus_toggle_dump\.bench\.dut\.g_tile\[(\d+)\]\.u_tile\.match$")
 COUNTER = re.compile(r"^virus_toggle_dump\.bench\.dut\.g_tile\[\d+\]\.u_tile\.u_runs"
@@ -45,7 +48,7 @@ def package_value(name):
 def sources():
     rtl = sorted(glob.glob("rtl/*.sv"))
     rtl.remove("rtl/mf_pkg.sv")
-    return ["rtl/mf_pkg.sv"] + rtl + sorted(glob.glob("tb/models/*.sv")) + ["tb/enschede_mf_tb.sv", WRAPPER]
+    return ["rtl/mf_pkg.sv"] + rtl + sorted(glob.glob("tb/models/*.sv")) + [TIE_CELLS, "tb/enschede_mf_tb.sv", WRAPPER]
 
 
 # build
@@ -56,6 +59,16 @@ def build():
     if not os.path.exists(config) or open(config).read() != TRACE_CONFIG:
         with open(config, "w") as handle:
             handle.write(TRACE_CONFIG)
+
+    # the revision's tie cells take the kit's own models
+    with open(KIT_CELLS) as handle:
+        models = "".join(re.findall(r"^module TIE(?:HI|LO)x1_ASAP7_75t_R .*?^endmodule\n", handle.read(), re.S | re.M))
+    if models.count("endmodule") != 2:
+        raise CheckError("%s lacks the tie cells" % KIT_CELLS)
+    if not os.path.exists(TIE_CELLS) or open(TIE_CELLS).read() != models:
+        with open(TIE_CELLS, "w") as handle:
+            handle.write(models)
+
     files = sources() + [config]
     if os.path.exists(BINARY) and os.path.getmtime(BINARY) > max(os.path.getmtime(path) for path in files):
         return
