@@ -75,8 +75,12 @@ tile-grt: tile-cts
 tile-route: tile-grt
 	$(TILE_FLOW) route
 
+# the GDS is written again without the writer's time stamps, so that a rebuild keeps its digest
+GDS_STAMPS = $(PYTHON_EXE) $(CURDIR)/scripts/gds_stamps.py
+
 tile-gds: tile-route
 	$(TILE_FLOW) finish
+	$(GDS_STAMPS) $(TILE_RESULTS)/6_final.gds
 
 tile-views: tile-gds
 	$(call tile_views,6_final)
@@ -180,6 +184,7 @@ top-route: top-grt
 
 top-gds: top-route
 	$(TOP_FLOW) finish
+	$(GDS_STAMPS) $(TOP_RESULTS)/6_final.gds
 
 # TILE_CLOCK_LATENCY (ps) clocks the top's registers as late as the tile's own, as the
 # balanced tree will; take it from the tile's timing view
@@ -223,11 +228,15 @@ VIEWS_MANIFEST = $(PYTHON_EXE) scripts/views_manifest.py
 # a view and its source, noted for the manifest: level, name, source
 view_source = printf '%s\t%s\n' $(2) "$(3)" >> $(VIEWS_DIR)/$(1)/sources.txt
 view_copy = cp $(3) $(VIEWS_DIR)/$(1)/$(2) && $(call view_source,$(1),$(2),$(3))
+# the routed database, its DEF and the GDS of each level are the start of a later ECO,
+# which compares them with the manifest's digests
 
 views:
 	rm -rf $(VIEWS_DIR)/mf_tile $(VIEWS_DIR)/enschede_mf $(VIEWS_DIR)/logs
 	mkdir -p $(VIEWS_DIR)/mf_tile $(VIEWS_DIR)/enschede_mf $(VIEWS_DIR)/logs
 
+	$(call view_copy,mf_tile,mf_tile.odb,$(TILE_RESULTS)/6_final.odb)
+	$(call view_copy,mf_tile,mf_tile.def,$(TILE_RESULTS)/6_final.def)
 	$(call view_copy,mf_tile,mf_tile.gds,$(TILE_RESULTS)/6_final.gds)
 	$(call view_copy,mf_tile,mf_tile.lef,$(TILE_RESULTS)/mf_tile.lef)
 	$(call view_copy,mf_tile,mf_tile.v,$(TILE_RESULTS)/6_final.v)
@@ -242,6 +251,8 @@ views:
 	done
 	$(VIEWS_MANIFEST) $(VIEWS_DIR)/mf_tile $(CURDIR) $(VIEWS_REPORTS)
 
+	$(call view_copy,enschede_mf,enschede_mf.odb,$(TOP_RESULTS)/6_final.odb)
+	$(call view_copy,enschede_mf,enschede_mf.def,$(TOP_RESULTS)/6_final.def)
 	$(call view_copy,enschede_mf,enschede_mf.gds,$(TOP_RESULTS)/6_final.gds)
 	$(call view_copy,enschede_mf,enschede_mf.v,$(TOP_RESULTS)/6_final.v)
 	for corner in SS TT FF; do \
@@ -261,6 +272,55 @@ views:
 	done
 	$(call view_source,enschede_mf,enschede_mf.lef,$(VIEWS_TOP_SESSION))
 	$(VIEWS_MANIFEST) $(VIEWS_DIR)/enschede_mf $(CURDIR) $(VIEWS_REPORTS)
+
+# Metal-only ECO of the top on its base database. Its start must equal the base in the
+# manifest of make views, or it stops. The edits reconnect cells, the touched nets are
+# routed again, and the flow's report and GDS steps run in a variant of their own without
+# the route ECO, whose threshold-voltage swaps and hold pass would change base layers.
+.PHONY: eco-top eco-checkout
+ECO_VARIANT ?= eco
+ECO_EDITS ?= eco/revision_2.edits
+ECO_PATCH ?= eco/revision_2.patch
+ECO_START ?= $(TOP_RESULTS)
+ECO_VIEWS ?= $(VIEWS_DIR)/enschede_mf
+ECO_RESULTS = $(TOP_WORK)/results/asap7/enschede_mf/$(ECO_VARIANT)
+ECO_LOGS = $(TOP_WORK)/logs/asap7/enschede_mf/$(ECO_VARIANT)
+ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) PRE_FINAL_REPORT_TCL= HOLD_ECO_SDCS=
+ECO_CHECKOUT ?= $(CURDIR)/build/eco/checkout
+
+# The database itself is not compared: the router numbers its pin access points in the
+# order that its threads find them, so that two builds of one layout differ there. The DEF,
+# written from it, and the netlist and the GDS repeat.
+ECO_START_CHECK = $(PYTHON_EXE) scripts/eco_start.py
+ECO_START_FILES = enschede_mf.def=$(ECO_START)/6_final.def enschede_mf.v=$(ECO_START)/6_final.v \
+  enschede_mf.gds=$(ECO_START)/6_final.gds
+
+# a manifest with another digest of the DEF must stop the stage
+eco-top:
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(PYTHON_EXE) tests/cases/eco_manifest_damage.py $(ECO_VIEWS)/manifest.txt $(ECO_LOGS)/manifest_bad.txt
+	$(ECO_START_CHECK) $(ECO_LOGS)/manifest_bad.txt $(ECO_START_FILES) > $(ECO_LOGS)/start_bad.log; test $$? -eq 1
+	grep -q '^FAIL eco start: .*6_final.def is ' $(ECO_LOGS)/start_bad.log
+	$(ECO_START_CHECK) $(ECO_VIEWS)/manifest.txt $(ECO_START_FILES)
+	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	for mode in func shift mbist; do \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_hold_pins.tcl RUN_LOG_NAME_STEM=6_0_hold_$$mode \
+	    ECO_HOLD_ODB=$(ECO_RESULTS)/6_0_start.odb ECO_HOLD_SPEF=$(ECO_VIEWS)/enschede_mf_FF.spef \
+	    ECO_HOLD_SDC=$(CURDIR)/flow/constraints/enschede_mf_$$mode.sdc ECO_HOLD_OUT=$(ECO_RESULTS)/6_0_hold_$$mode.txt || exit 1; \
+	done
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_EDITS=$(abspath $(ECO_EDITS)) \
+	  ECO_HOLD_PINS="$(foreach mode,func shift mbist,$(ECO_RESULTS)/6_0_hold_$(mode).txt)"
+	$(ECO_FLOW) do-6_report do-gds
+	$(GDS_STAMPS) $(ECO_RESULTS)/6_final.gds
+
+# the ECO's RTL, a copy of the checkout with the patch applied, for its rtl and equiv items
+eco-checkout:
+	rm -rf $(ECO_CHECKOUT)
+	mkdir -p $(ECO_CHECKOUT)
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_CHECKOUT)
+	patch -d $(ECO_CHECKOUT) -p1 < $(ECO_PATCH)
 
 # own checks that signoff does not make
 .PHONY: xcheck latency
@@ -299,6 +359,22 @@ scan-shift-tile:
 
 scan-shift-top:
 	$(PYTHON_EXE) scripts/scan_shift.py $(SCAN_DIR)/top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+
+# spare groups of both levels, by kind, ties, scan, clock and distance; a copy of the tile
+# without its centre group must fail on the count of groups and on the distance
+.PHONY: spares
+SPARES_DIR = $(CURDIR)/build/spares
+SPARES_STAGE ?= 6_final
+SPARES = openroad -python -exit scripts/spare_check.py
+spares:
+	mkdir -p $(SPARES_DIR)
+	openroad -python -exit tests/cases/spares_damage.py $(TILE_RESULTS)/$(SPARES_STAGE).odb $(SPARES_DIR)/tile_bad.odb g1_1
+	$(SPARES) tile $(SPARES_DIR)/tile_bad.odb > $(SPARES_DIR)/tile_bad.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL groups: 8 groups' $(SPARES_DIR)/tile_bad.log
+	grep -q '^FAIL distance: ' $(SPARES_DIR)/tile_bad.log
+	$(SPARES) tile $(TILE_RESULTS)/$(SPARES_STAGE).odb > $(SPARES_DIR)/tile.log 2>&1; status=$$?; cat $(SPARES_DIR)/tile.log; \
+	$(SPARES) top $(TOP_RESULTS)/$(SPARES_STAGE).odb > $(SPARES_DIR)/top.log 2>&1 || status=1; cat $(SPARES_DIR)/top.log; \
+	exit $$status
 
 # flat timing and clock tree across the tiles and the top, in sta with one corner a session
 .PHONY: flat-timing clock-tree-report
@@ -433,7 +509,7 @@ ir-estimate:
 	IR_LEVEL=tile IR_ODB=$(IR_DIR)/tile.odb IR_SDC=$(IR_DIR)/tile.sdc $(IR_RUN) > $(IR_DIR)/tile.log
 	IR_LEVEL=top IR_ODB=$(IR_DIR)/top.odb IR_SDC=$(IR_DIR)/top.sdc IR_POWER=$(IR_POWER) \
 	  TILE_LIB=$(IR_DIR)/mf_tile_typical.lib BUMPS=flow/enschede_mf/bumps.toml \
-	  TILE_MW=$$($(if $(IR_TILE_REPORT),$(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(IR_TILE_REPORT),awk '$$1 == "Total" { print $$5 * 1000 }' $(IR_DIR)/tile.power.rpt)) \
+	  TILE_MW=$$($(if $(IR_TILE_REPORT),$(PYTHON_EXE) -c 'import json; import sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(IR_TILE_REPORT),awk '$$1 == "Total" { print $$5 * 1000 }' $(IR_DIR)/tile.power.rpt)) \
 	  $(IR_RUN) > $(IR_DIR)/top.log
 	for rail in VDD:0.70 VSS:0.0; do \
 	  net=$${rail%:*}; volts=$${rail#*:}; \

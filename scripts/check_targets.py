@@ -63,6 +63,10 @@ def is_clock_gate(inst):
     return inst.getMaster().getName().startswith("ICG")
 
 
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
 def loads(net):
     """The input pins that a net reaches, through the buffers that repair adds."""
     found = []
@@ -128,8 +132,11 @@ class Design:
         self.macros = [inst for inst in self.instances if inst.getMaster().isBlock()]
         self.cells = [inst for inst in self.instances
                       if not inst.getMaster().isBlock() and not is_physical(inst.getMaster())]
-        self.flops = {inst.getName(): inst for inst in self.cells
-                      if inst.getMaster().isSequential() and not is_clock_gate(inst)}
+        registers = [inst for inst in self.cells if inst.getMaster().isSequential() and not is_clock_gate(inst)]
+        # Spare flops wait for a metal-only change with their clock tied low and on no chain,
+        # so they are a class of their own and are neither traced to a clock nor scanned.
+        self.flops = {inst.getName(): inst for inst in registers if not is_spare(inst)}
+        self.spare_flops = {inst.getName() for inst in registers if is_spare(inst)}
 
     def setting(self, name):
         if name not in self.flow:
@@ -259,6 +266,9 @@ def scan_flops(design):
     loose = [name for name in scanned if name not in enabled]
     if loose:
         problems.append(f"{loose[0]} is not enabled by scan_en")
+    enabled_spares = sorted(design.spare_flops & enabled)
+    if enabled_spares:
+        problems.append(f"spare flop {enabled_spares[0]} is enabled by scan_en")
     gates = [inst.getName() for inst in design.cells if is_clock_gate(inst)]
     opened = {iterm.getInst().getName() for iterm in loads(design.port("test_mode").getNet())
               if iterm.getMTerm().getName() == "SE"}
@@ -270,6 +280,7 @@ def scan_flops(design):
                 f"{len(gates) - len(forced)} of {len(gates)} clock gates opened by test_mode")
     if skipped:
         measured += f", {len(skipped)} flops of {design.flow['SCAN_SKIP_CLOCKS']} left out"
+    measured += f", {len(design.spare_flops)} spare flops left out (clock tied low, on no chain)"
     return verdict(problems, measured)
 
 
@@ -285,6 +296,10 @@ def scan_chains(design, first_bit):
         net = design.port(start).getNet()
         members = []
         while net is not None and end not in ports(net):
+            spares = [iterm.getInst().getName() for iterm in loads(net)
+                      if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() in design.spare_flops]
+            if spares:
+                problems.append(f"{start} reaches spare flop {spares[0]}")
             following = [iterm.getInst() for iterm in loads(net)
                          if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() in design.flops]
             if len(following) != 1 or following[0].getName() in seen:

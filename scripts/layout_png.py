@@ -26,17 +26,28 @@ colors = {
     "u_block": 0xe0c020,
     "other": 0x909090,
     "broadcast": 0x000000,
+    "spare": 0xff00c0,
 }
+
+# a spare group is a few um long, so it is drawn as a square of this share of the die width
+SPARE_MARK = 0.012
 
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
 layers = {}
+die_width = None
 for line in open(boxes_path):
     group, *coords = line.split()
     x0, y0, x1, y1 = (float(value) for value in coords)
+    if group == "die":
+        die_width = x1 - x0
     if group not in colors:
         group = "other"
+    if group == "spare" and die_width:
+        half = SPARE_MARK * die_width / 2
+        x_mid, y_mid = (x0 + x1) / 2, (y0 + y1) / 2
+        x0, y0, x1, y1 = x_mid - half, y_mid - half, x_mid + half, y_mid + half
     if group not in layers:
         layers[group] = layout.layer(len(layers) + 1, 0, group)
     box = db.DBox(x0, y0, x1, y1)

@@ -23,11 +23,13 @@ PORT = re.compile(r"(input|output|scan_in_buffer_|scan_out_buffer_)\d+")
 TAP = re.compile(r"(bcast_tap_)\d+_\d+(w\d*)?")
 REPAIR = re.compile(r"(place|wire|rebuffer|split|load_slew|max_length|max_cap|delaybuf|clone)\d*")
 SYNTHESIS = re.compile(r"_\d+_")
+SPARE = re.compile(r"spare_g\d+_\d+_[a-z]+\d+")
 
 # class and the prefixes that it takes, where they are not read from the data
 CLASSES = {"registers": "DFF*, SDF*, DHL*, DLL* cells", "clock gates": "ICG* cells", "clock buffers": None,
            "hold buffers": None, "port buffers": None, "broadcast taps": None, "other repair buffers": None,
            "logic": "every other standard cell", "SRAMs": "fakeram*, power.macro_mw included", "tiles": None,
+           "spare cells": "spare_*, tied and unclocked for metal-only changes",
            "physical cells": None}
 
 
@@ -102,6 +104,9 @@ def classify(inst):
         return "SRAMs", None
     if not LIBRARY_CELL.fullmatch(cell):
         raise BreakdownError(f"{name} ({cell}, {kind}) fits no class")
+    # spare gates, buffers, flops and ties draw only leakage until a change uses them
+    if SPARE.fullmatch(leaf):
+        return "spare cells", None
     if REGISTER.match(cell):
         return "registers", None
     if cell.startswith("ICG"):

@@ -4,6 +4,18 @@
 # wires goes back to the tree and route stages.
 set_propagated_clock [all_clocks]
 
+# the flow SDC's setup margin by class is for the estimates before routing, and comes off
+# here, where the wires are extracted
+if {[info exists ::env(SETUP_CLASS_PINS)]} {
+  set channel [open $::env(TOP_FUNC_SDC)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nset setup_uncertainty ([0-9.]+)\n} $text -> setup_uncertainty]} {
+    error "route_eco.tcl: $::env(TOP_FUNC_SDC) sets no setup_uncertainty"
+  }
+  set_clock_uncertainty -setup $setup_uncertainty [get_pins $::env(SETUP_CLASS_PINS)]
+}
+
 # The wires are extracted in a process of their own, because extraction reorders the
 # database's wires, and the DEF written from them then loses short segments in the GDS.
 set ::env(ROUTE_ECO_ODB) $::env(RESULTS_DIR)/route_eco.odb

@@ -17,6 +17,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^D[HL]Lx\w+_ASAP7_75t_\w+$")
+# spare flops wait with their clock tied low for a metal-only change and belong to no chain
+SPARE = re.compile(r"^spare_")
 
 
 def bit_index(name):
@@ -30,6 +32,7 @@ class Module:
         self.ranges = {}
         self.instances = []
         self.aliases = []
+        self.spares = 0
 
 
 def tokens(text):
@@ -259,9 +262,15 @@ def trace(module, blocks):
                 break
 
     chained = {step for chain in chains for step in chain[4]}
-    loose = [name for cell, name, _ in module.instances if SCAN_FLOP.match(cell) and name not in chained]
+    spares = [name for cell, name, _ in module.instances if SCAN_FLOP.match(cell) and SPARE.match(name)]
+    stitched = [name for name in spares if name in chained]
+    if stitched:
+        errors.append("%d spare flops are on a chain, such as %s" % (len(stitched), ", ".join(stitched[:3])))
+    loose = [name for cell, name, _ in module.instances
+             if SCAN_FLOP.match(cell) and name not in chained and not SPARE.match(name)]
     if loose and not errors:
         errors.append("%d scan flops are on no chain, such as %s" % (len(loose), ", ".join(loose[:3])))
+    module.spares = len(spares)
     return chains, errors
 
 
@@ -330,6 +339,8 @@ def main():
         print("SCAN ERROR %s: %s" % (top, message))
         failed = True
 
+    for name, module in modules.items():
+        print("%s: %d spare flops on no chain" % (name, module.spares))
     print("%-14s %-14s %7s %9s" % ("scan_in", "scan_out", "flops", "inverted"))
     for start, end, length, inverted, _ in chains:
         print("%-14s %-14s %7d %9s" % (start, end, length, "yes" if inverted else "no"))

@@ -72,7 +72,7 @@ def main():
     rows = [("file", "bytes", "sha256", "source")]
     for name, source in entries:
         path = level_dir / name
-        rows.append((name, str(path.stat().st_size), digest(path)[:16], source))
+        rows.append((name, str(path.stat().st_size), digest(path), source))
     widths = [max(len(row[column]) for row in rows) for column in range(3)]
     lines = [f"{level_dir.name} hand-off views",
              f"checkout {commit(root)}"]

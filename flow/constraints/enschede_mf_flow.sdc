@@ -32,15 +32,39 @@ set_input_delay {*}$core -max 445 [get_ports rec_tready]
 # elsewhere. The tiles' scan inputs, driven from the top's ports, read 20.7 ps less
 # after routing than at global route in run release-1.2a. Their clock pins
 # carry the difference as more hold uncertainty here.
-set hold_classes {
-  24 {g_tile*/clk}
-  12 {u_window/*/CLK u_result/g_block*/CLK}
-  6 {u_pass_control/*/CLK u_result/g_merge*/CLK u_input/*/CLK u_result/u_record/*/CLK u_result/u_record_fifo/*/CLK}
-}
+set tile_hold_extra 24
+set hold_classes [list \
+  $tile_hold_extra {g_tile*/clk} \
+  12 {u_window/*/CLK u_result/g_block*/CLK} \
+  6 {u_pass_control/*/CLK u_result/g_merge*/CLK u_input/*/CLK u_result/u_record/*/CLK u_result/u_record_fifo/*/CLK}]
 
 # A pin's uncertainty replaces its clock's for setup too, so setup is given again.
 foreach {extra patterns} $hold_classes {
   set pins [get_pins $patterns]
   set_clock_uncertainty -setup $setup_uncertainty $pins
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $pins
+}
+
+# setup margin by class
+# The tiles' outputs into the merges are the one class that the estimates before routing
+# read optimistic. On the routed netlist of run release-1.2d at SS the global-route
+# estimate read it at +8.17 ps and extraction at -26.76 ps (the route ECO then took 198
+# swaps), while every other class read 5 to 35 ps better once extracted. The estimate
+# clocks the merges' registers late, since their tree's double-spaced nets extract at 0.08
+# to 0.15 fF/um against the layers' 0.17 to 0.19, and the tiles' output nets beside the
+# tiles' obstructions extract 30% above it. With 35 ps more setup uncertainty on the
+# merges' clock pins the global-route estimate read the class at -26.83 ps. route_eco.tcl
+# takes the margin off again, since it reads extracted wires.
+set merge_setup_extra 35
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $merge_setup_extra}] [get_pins $::env(SETUP_CLASS_PINS)]
+
+# boundary hold budget of the tiles
+# Once the tree is built, each budgeted tile pin gets what its budget asks beyond the
+# tile's hold arc and the uncertainty above, so that hold repair adds the delay before the
+# broadcast fans out where a pin would come inside its budget. The top's own timing views
+# leave it out, since it is a repair target, not a timing arc.
+if {[info exists ::clock_tree_built] && $::clock_tree_built && ![info exists ::top_views]} {
+  source $::env(TOP_FLOW)/tile_hold_budget.tcl
+  set budget_pins [apply_tile_hold_budget $::env(TILE_HOLD_BUDGET) [expr {$hold_uncertainty + $tile_hold_extra}]]
+  puts "boundary hold budget: $budget_pins tile pin edges get extra hold"
 }

@@ -4,12 +4,9 @@ source $::env(TOP_FLOW)/outline.tcl
 estimate_parasitics -placement
 
 # The chunk broadcast and the block data reach all eight tiles. Each bit gets one tap a
-# tile column on the spine's centre line, driving the column's two tile pins. A pin
-# pair sits at p and W - p of the column, since the north row is turned by 180 degrees,
-# so every point between them is as short, and the tap goes at the south pin's x,
-# which spreads the column's taps along it. Where an SRAM lies within 10 um, the tap
-# goes to the strip below or above it instead, alternately, because 403 taps at one
-# point of the window banks' gap overflowed the global route. The taps form a chain outwards from the column nearest the driver, one column a stage,
+# tile column in the spine, driving the column's two tile pins. A pin pair sits at p and
+# W - p of the column, since the north row is turned by 180 degrees, so every point
+# between them is as short. The taps form a chain outwards from the column nearest the driver, one column a stage,
 # because the 105 um column pitch is about the best repeater spacing on M4 to M6
 # (0.38 r c L^2 equal to a BUFx4f delay of about 15 ps at SS) and keeps each stage's slew
 # well inside the 35% margin at the placement estimate's 32 ohm/um.
@@ -34,22 +31,47 @@ proc column_centre {column} {
   return [expr {[column_x $column] + $::tile_width / 2}]
 }
 
-proc tap_location {pins centre_y side} {
-  set south [lindex [lsort -real -index 1 [lmap pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    list $x $y
-  }]] 0]
-  set x [expr {[lindex $south 0] / double($::dbu)}]
-  set below $centre_y
-  set above $centre_y
+# Taps are spread over the centre region rather than set in one row, because a
+# column's 400 taps on the centre line made the top's worst static drop there (11.8 mV,
+# run release-1.2d). A bit's taps take one place in every column, so that the chain
+# between columns keeps its pitch: x at its south pin or at its north pin, and y within
+# 12 um of the centre line, both from a two-dimensional low-discrepancy sequence over the
+# bits. Every such point is as short to both pins. A point between the pins would be as
+# short too, but the pins of all bits lie about the column's centre line, so points
+# between them crowd there, and the drop at the crowd of column 1 was 10.4 mV at global
+# route in the estimate of make ir-estimate.
+# Where an SRAM lies within 10 um, the tap goes to the strip below or above it instead,
+# alternately, spread over the strip's height, because 403 taps at one point of the
+# window banks' gap overflowed the global route.
+set ::tap_band 12
+proc clear_of_srams {x y index} {
+  set across [expr {fmod(0.5 + $index * 0.5698402910, 1.0)}]
   foreach box $::sram_boxes {
     lassign $box west south_edge east north_edge
-    if {$x > $west - 10 && $x < $east + 10 && $centre_y > $south_edge && $centre_y < $north_edge} {
-      set below [expr {min($below, $south_edge - 1.5)}]
-      set above [expr {max($above, $north_edge + 1.5)}]
+    if {$x > $west - 10 && $x < $east + 10 && $y > $south_edge - 1.5 && $y < $north_edge + 1.5} {
+      if {$index % 2} {
+        set low [expr {$north_edge + 1.5}]
+        set high [expr {$::spine_top - 1.5}]
+      } else {
+        set low [expr {$::spine_bottom + 1.5}]
+        set high [expr {$south_edge - 1.5}]
+      }
+      set y [expr {$low + $across * ($high - $low)}]
     }
   }
-  return [list $x [expr {$side ? $above : $below}]]
+  return [list $x $y]
+}
+
+proc tap_location {pins centre_y index} {
+  set points [lsort -real -index 1 [lmap pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+  }]]
+  set along [expr {fmod(0.5 + $index * 0.7548776662, 1.0)}]
+  set across [expr {fmod(0.5 + $index * 0.5698402910, 1.0)}]
+  set x [expr {$along < 0.5 ? [lindex $points 0 0] : [lindex $points end 0]}]
+  set y [expr {$centre_y + (2 * $across - 1) * $::tap_band}]
+  return [clear_of_srams $x $y $index]
 }
 
 # The synthesis and placement buffers on these nets go first, so that each bit is one net
@@ -156,10 +178,17 @@ foreach net [dict keys $columns_of] {
   foreach item $order {
     set column [lindex $item 0]
     set kids [dict get [dict merge [list $column {}] $children] $column]
-    set location [tap_location [dict get $pins_of $column] $centre_y [expr {$index % 2}]]
+    set location [tap_location [dict get $pins_of $column] $centre_y $index]
     if {$column == $root && $west_child ne ""} {
+      # The west trunk's tap goes two thirds of the way to its child, which keeps the path
+      # as long and takes it out of the root column, where the roots of the chunk
+      # broadcast doubled the taps.
+      lassign [[sta::sta_to_db_pin $west_child] getAvgXY] found child_x child_y
+      set west_location [clear_of_srams \
+        [expr {([lindex $location 0] + 2 * $child_x / double($::dbu)) / 3}] \
+        [expr {([lindex $location 1] + 2 * $child_y / double($::dbu)) / 3}] $index]
       insert_buffer -buffer_cell $trunk_cell -net $net -load_pins [list $west_child] \
-        -location $location \
+        -location $west_location \
         -buffer_name bcast_tap_${index}_${column}w \
         -net_name bcast_net_${index}_${column}w
       set kids [lsearch -all -inline -not -exact $kids $west_child]

@@ -11,6 +11,7 @@ TILE_VIEWS ?= $(TOP_ROOT)/build/flow_tile/results/asap7/mf_tile/base
 export TILE_LEF ?= $(TILE_VIEWS)/mf_tile.lef
 export TILE_LIB_SLOW ?= $(TILE_VIEWS)/mf_tile_slow.lib
 export TILE_LIB_FAST ?= $(TILE_VIEWS)/mf_tile_fast.lib
+export TILE_HOLD_BUDGET ?= $(TILE_VIEWS)/mf_tile_hold_budget.tcl
 
 SRAM_NAMES = fakeram7_64x256 fakeram_256x64 fakeram7_256x32
 SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
@@ -52,6 +53,8 @@ OUTLINE = $(PYTHON_EXE) $(TOP_ROOT)/scripts/top_outline.py --lef $(TILE_LEF) --s
 export DIE_AREA := $(shell $(OUTLINE) die)
 export CORE_AREA := $(shell $(OUTLINE) core)
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+# the revision's tie pairs get dont_touch before the dead logic and tie fanout passes
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/revision_keep.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -125,6 +128,8 @@ export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/scripts/route_eco.tcl
 # more in the same one-corner check (4.31 ps) than at sign-off (1.00 ps)
 export HOLD_ECO_SDCS = $(foreach mode,func shift mbist,$(TOP_ROOT)/flow/constraints/enschede_mf_$(mode).sdc)
 export HOLD_ECO_MARGIN = 5
+# registers whose setup the flow SDC reads with a margin until routing
+export SETUP_CLASS_PINS = u_result/g_merge*/CLK
 
 # routing: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2

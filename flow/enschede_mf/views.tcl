@@ -27,6 +27,7 @@ close $channel
 set ::env(TOP_FUNC_SDC) $views_sdc
 
 set ::clock_tree_built 1
+set ::top_views 1
 read_sdc $::env(SDC_FILE)
 
 # Sign-off's modes hold scan_en and test_mode by case analysis, so the flow SDC makes

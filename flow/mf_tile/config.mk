@@ -45,7 +45,8 @@ export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 4
 export SCAN_COLUMNS = 4
 export SCAN_EDGE = north
-export POST_GLOBAL_PLACE_TCL = $(REPOSITORY)/scripts/scan_stitch.tcl
+# then the spare groups
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/placed_checks.tcl
 
 # clock tree

@@ -46,3 +46,8 @@ source [file join [file dirname [info script]] .. .. scripts views_slew.tcl]
 limit_input_slew $lib [lmap port $data_inputs {get_full_name $port}] $input_slew_limit
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# the boundary hold budget for the top's flow
+if {$corner eq "fast"} {
+  source [file join [file dirname [info script]] hold_budget.tcl]
+}

@@ -25,6 +25,9 @@ def swap_to_slvt(db, cells, share):
     for inst in cells:
         if slvt + swapped >= share * len(cells):
             break
+        # odb refuses to swap a dont_touch cell, such as a spare
+        if inst.isDoNotTouch():
+            continue
         name = re.sub(r"_ASAP7_75t_[RL]$", "_ASAP7_75t_SL", inst.getMaster().getName())
         master = db.findMaster(name)
         if master is not None and master != inst.getMaster() and inst.swapMaster(master):
