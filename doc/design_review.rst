@@ -10,7 +10,10 @@ in the first routed top (run top-route-1), after the RTL freeze, and F-5 and F-6
 faults of the layout found in release 1.0. C-1 to C-5 are causes of the hold
 and buffer cost of release 1.1, read from its databases and sign-off's power
 report, F-7 a fault that a trial of release 1.2 found, F-8 to F-11 faults
-that run release-1.2b found, and F-12 one that run release-1.2c found.
+that run release-1.2b found, and F-12 one that run release-1.2c found. E-1 to
+E-6 come from a review of the release 1.3 design (plan, ECO readiness)
+against the statement of work and the design as built at release 1.2. They
+are open until the release 1.3 run covers them.
 
 Bench runs are runs of the top-level testbench selected with ``+test=NAME``.
 Flow runs are named by the stage that they reach. A flow run that has not been
@@ -325,3 +328,66 @@ made yet is named as the run that will cover the finding.
        release-1.2d the electrical item passed (worst clock or data pin
        272.9 ps at SS) and flat timing passed hold in every mode (+1.5 ps).
      - release-1.2d
+   * - E-1
+     - A tile carries nine spare ``SDFHx1`` flops with tied clock pins. The
+       flow's check for unclocked registers after detailed placement stops
+       the tile's flow, and CI and the release with it. The scan targets of
+       the floorplan and top checks cannot trace those flops' clocks to a
+       port, ``make scan-shift`` counts nine scan flops on no chain, and
+       ``make power-breakdown`` finds spare buffers in no class.
+     - high
+     - Every check of the project that counts registers, clocks, chains or
+       cell classes names the spare cells (``spare_*``) as a class of their
+       own, with the reason (plan, Spare cells).
+     - open: to be covered by the release 1.3 run (the own checks named,
+       and ``make spares``)
+   * - E-2
+     - The GDS writer stores the time of writing in the library and in
+       every structure, so two clean builds of one layout give different
+       digests, and an ECO could start from a rebuild that had drifted and
+       still pass its ``[frozen]`` items.
+     - high
+     - The GDS is written without time stamps, the digests of database,
+       DEF and GDS stand in the release record, and the ECO stage compares
+       its rebuilt start with them before it runs (plan, Base database and
+       ECO stage).
+     - open: to be covered by the release 1.3 run (digests of the base
+       database, compared by the ECO stage)
+   * - E-3
+     - Both levels run threshold-voltage swaps before the final report, and
+       the top a hold pass. An ECO stage followed by the report and GDS
+       steps runs them again, a path that loses a fraction of a picosecond
+       gets a swap, and a swap changes a base layer, so ``[frozen]`` fails.
+     - high
+     - The ECO stage runs without the swap and hold passes of the route ECO
+       and repairs only by reconnecting spare cells and by metal (plan, Base
+       database and ECO stage).
+     - open: to be covered by the release 1.3 run (frozen item of the ECO's
+       sign-off configuration)
+   * - E-4
+     - The top's worst static drop (11.8 mV on VDD, run release-1.2d) sits
+       on the row of column 2's broadcast taps and must fall to release
+       1.1's 9.15 mV. Decap draws only its leakage in a static analysis, so
+       it adds current and lowers no drop.
+     - medium
+     - No decap. The taps of a column are spread over several rows of the
+       centre region, or the region is strapped more densely, and a strap
+       states the tracks that it takes from the broadcast (plan, Broadcast
+       repeaters).
+     - open: to be covered by the release 1.3 run (sign-off ir on the top)
+   * - E-5
+     - ``lite_clk`` is clocked 19 ps after ``clk``'s target (run
+       release-1.2d). That lateness is hold margin on the paths from the
+       AXI4-Lite registers into ``u_pass_control``, which start near -27 ps
+       without it, beyond what the route ECO's swap pass mended.
+     - medium
+     - The padding stays, with its purpose stated, unless delay cells chosen
+       at FF replace it (plan, Clock tree).
+     - open: to be covered by the release 1.3 run (the top's hold at FF)
+   * - E-6
+     - The first statement of the top's spare cells understated their
+       share. About 400 spare cells are about 1.1% of the top's own cells.
+     - low
+     - Corrected (plan, Spare cells).
+     - open: to be covered by the release 1.3 run (spare cell count of the
+       top)

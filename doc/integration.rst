@@ -8,24 +8,47 @@ and ``s_axil_aclk`` enter at the southwest corner. Supply comes from bumps over
 the whole outline. Port functions and the register map are given in the
 interface, and record and stream rules in the specification.
 
-In run release-1.1b (commit 3a1bc55) both the tile and the top pass sign-off,
-with ``--record`` and with ``--release``, every one of the project's own checks
-passed in the same run, and the views come from that run. Run release-1.1 at
-commit a21276f gave the same layout and figures, and figures below that name
-it hold for release-1.1b too. Figures that name run top-route-2 were measured
-on an earlier layout. The flows of later commits build the layout of
-release 1.2, whose top failed sign-off in run release-1.2b, so views for
-integration must still come from commit 3a1bc55.
+The views for integration are those of release 1.2, commit bdf5f39. In run
+release-1.2d, one ``make signoff`` of that commit from an empty build folder,
+the tile and the top both passed sign-off with ``--record`` and with
+``--release``, and ``make views`` wrote the views from the databases that
+sign-off read. Of the project's own checks, ``boundary-margin`` failed in
+that run. It concerns the tile inputs inside the block (Tile boundary
+budgets), not the block's ports. Figures that name an earlier run (release-1.1,
+release-1.1b or top-route-2) were not measured again in release-1.2d, and
+each says what it still holds for.
 
 Hand-off views
 --------------
 
 ``make views`` copies or writes the views of both levels into
 ``build/views/mf_tile`` and ``build/views/enschede_mf``, from the databases
-that sign-off read and from the extraction made by sign-off. Each folder has a
-``manifest.txt`` that gives every file with its size, digest and source, and
-the sign-off verdict of each level. The target fails when an input is missing
-or when a database differs from the one that sign-off recorded.
+that sign-off read and from the extraction made by sign-off:
+
+==================================  ====================================================
+folder                              files
+==================================  ====================================================
+``build/views/mf_tile``             ``mf_tile.gds``, ``mf_tile.lef``, ``mf_tile.v``,
+                                    ``mf_tile_slow.lib``, ``mf_tile_typical.lib``,
+                                    ``mf_tile_fast.lib``, ``mf_tile_SS.spef``,
+                                    ``mf_tile_TT.spef``, ``mf_tile_FF.spef``,
+                                    ``mf_tile_func.sdc``, ``mf_tile_shift.sdc``,
+                                    ``manifest.txt``
+``build/views/enschede_mf``         ``enschede_mf.gds``, ``enschede_mf.lef``,
+                                    ``enschede_mf.v``, ``enschede_mf_slow.lib``,
+                                    ``enschede_mf_typical.lib``,
+                                    ``enschede_mf_fast.lib``, ``enschede_mf_SS.spef``,
+                                    ``enschede_mf_TT.spef``, ``enschede_mf_FF.spef``,
+                                    ``enschede_mf_func.sdc``, ``enschede_mf_shift.sdc``,
+                                    ``enschede_mf_mbist.sdc``, ``manifest.txt``
+==================================  ====================================================
+
+Each ``manifest.txt`` names the checkout's commit and the sign-off verdict of
+each level, and gives every file with its size, the first 16 hex digits of
+its SHA-256 digest and its source. The target fails when an input is missing
+or when a database differs from the one that sign-off recorded. In run
+release-1.2d it passed. The digests of that run are in its manifests only and
+are not copied into the run record.
 
 .. list-table::
    :header-rows: 1
@@ -148,11 +171,45 @@ chip's scan router may change ``scan_in`` at any time outside shift. Nothing
 samples ``scan_out`` outside shift, so its budget there is 100 ps, which only
 keeps the port timed.
 
+Tile boundary budgets
+---------------------
+
+Inside the block the top drives every chunk, block and scan input of the
+eight tiles from its own clocked logic. The tile's constraints therefore give
+these inputs a minimum input delay, counted like every port budget from the
+mean clock arrival at the tile's registers, and the tile adds no hold delay
+of its own behind them. The same minimum delays stand in the tile's SDC
+views (``mf_tile_func.sdc`` and ``mf_tile_shift.sdc``), so a design that
+places the tile elsewhere must meet them.
+
+==============================================  ==========
+tile inputs                                     hold budget
+==============================================  ==========
+``chunk_data``                                  40 ps
+``chunk_valid``, ``chunk_active``,              30 ps
+``chunk_first``
+``blk_data``, ``blk_valid``, ``scan_in``        20 ps
+``blk_load``                                    0 ps
+``rst_n``, ``test_mode``, ``scan_en``           0 ps
+==============================================  ==========
+
+``make boundary-margin`` reads both levels flat at FF and holds every tile's
+inputs to these budgets. In run release-1.2d ``chunk_valid`` reached
+``g_tile[0]`` and ``g_tile[7]`` 27.8 and 27.3 ps after their mean register
+clock, under its 30 ps, and every other group met its budget. Sign-off's hold
+at FF, which times the top against the tile's fast view, passes on those
+paths, because the tile's paths behind that pin have slack, and flat timing
+passes hold in every mode (+1.5 ps). The miss stands in ``signoff/pending``.
+
 Pin map
 -------
 
 Every signal pin is a 0.24 x 0.024 um rectangle on M4 at x = 0, on the M4
 track grid. The positions below are pin centres in the LEF of run top-route-2.
+The pin script (``flow/enschede_mf/pins.tcl``) and the floorplan script are
+the same at commit bdf5f39 as at d866c7b, where that run made its floorplan,
+so the map holds for release 1.2. The LEF of release-1.2d was not read for
+it.
 
 .. list-table::
    :header-rows: 1
@@ -196,18 +253,23 @@ Clocks
 ``clk`` comes from the chip's clock spine to the pin at the southwest corner.
 Inside the block a trunk runs up the west channel and along the central spine
 to the tiles and the top's registers. Over all 26,116 registers, tiles
-included, the insertion from the pin at SS is 447.5 to 521.2 ps, a skew of
-73.7 ps, against the specification's 595 ps and 100 ps (``make
-clock-tree-report``, run release-1.1b). The merges are clocked up to 50 ps
-later on purpose, the group registers of the first by 15 ps, and set the
-latest arrival.
+included, the insertion from the pin at SS is 482.9 to 574.4 ps, a skew of
+91.5 ps, against the specification's 595 ps and 100 ps, and 302.3 to
+371.9 ps at FF (``make clock-tree-report``, run release-1.2d). The merges are
+clocked up to 50 ps later on purpose, the group registers of the first by
+15 ps, and set the latest arrival. ``lite_clk`` is clocked 19 ps after the
+balance target of ``clk`` (527.5 against 508.1 ps at SS in release-1.2d),
+which is hold margin on its paths into the pass control inside the block.
 
 The port budgets count from the mean arrival at the port registers, which
 sign-off measured as below with the pin driven by ``BUFx2_ASAP7_75t_R`` (run
-release-1.1). The clock tree of the chip must reach each clock pin that much
-earlier than the registers of the neighbours, so that they and the port
-registers share one mean edge. The port registers lie within 20 ps of the
-mean at every corner.
+release-1.1). Release 1.2 clocks the block later (447.5 to 521.2 ps at SS in
+release-1.1b), and its mean arrivals were not read from run release-1.2d, so
+the table is release 1.1's. For release 1.2 the clock tree paths of the
+Liberty views written by ``make views`` apply. The clock tree of the chip
+must reach each clock pin that much earlier than the registers of the
+neighbours, so that they and the port registers share one mean edge. The port
+registers lay within 20 ps of the mean at every corner in release 1.1.
 
 ==============  ==============  ========  ========  ========
 clock           port registers  SS (ps)   TT (ps)   FF (ps)
@@ -218,10 +280,11 @@ clock           port registers  SS (ps)   TT (ps)   FF (ps)
 ==============  ==============  ========  ========  ========
 
 The Liberty views hold the tree of each clock pin as its clock tree path,
-counted without a driver on the pin. At SS the rising edge of ``clk`` reaches
-the top's registers and SRAMs 353.8 to 507.7 ps after the pin. The SRAMs are
-clocked earliest, ahead of the registers that feed them (379.4 to 394.4 ps in
-the flat report above), and each tile adds its own tree behind its clock pin.
+counted without a driver on the pin. In the views of release 1.1 the rising
+edge of ``clk`` reached the top's registers and SRAMs 353.8 to 507.7 ps after
+the pin at SS. The SRAMs are clocked earliest, about 80 ps ahead of the
+registers that feed them, and each tile adds its own tree behind its clock
+pin.
 
 ``s_axil_aclk`` carries ``lite_clk``, which is ``clk`` divided by 2. Its rising
 edges must fall on rising edges of ``clk`` at the block's pins, because paths
@@ -285,13 +348,15 @@ south of it. The M9 straps run north to south, 0.48 um wide and 1.2 um apart on
 each net, with the first VSS strap at x = 1.14 um and the first VDD strap at x
 = 1.74 um. They are the supply pins of the abstract.
 
-Sign-off puts the power at the virus workload at 269.9 mW at TT, 385.6 mA on
-each net at 0.7 V (run top-route-2). The table gives the current of each bump
-in mA, summed over the grid resistors at its feed points in the static IR
-analysis of sign-off. These are estimates, because the power of the SRAMs is
-taken from their typical-only Liberty views and the fixed figures of the
-specification, and each tile counts with the power of its own virus run (26.5
-mW).
+Sign-off puts the power at the virus workload at 261.25 mW at TT, each tile
+counted at the 25.351 mW of its own virus run, and at 124.32 mW on the
+sustained workload, each tile at its sustained power (run release-1.2d). The
+table gives the current of each bump in mA, summed over the grid resistors at
+its feed points in the static IR analysis of sign-off of run top-route-2, at
+269.9 mW (385.6 mA on each net at 0.7 V). The bump currents were not read
+from release-1.2d, whose virus power is 3% lower. All these figures are
+estimates, because the power of the SRAMs is taken from their typical-only
+Liberty views and the fixed figures of the specification.
 
 =========  =========  =========  =========  =========  =========  =========  =========  =========
 y \\ x     41.27      91.27      141.27     191.27     241.27     291.27     341.27     391.27
@@ -311,14 +376,17 @@ levels add, so the share is 0.6% inside a tile, from its M6 pins, and 1.8% in
 the top, from the bumps to the tile pins and the cells of the top. The drop
 in the chip up to the bumps is not part of it.
 
-===========  =======  =============  =============  ==============
-level        share    VDD            VSS            run
-===========  =======  =============  =============  ==============
-``mf_tile``  0.6%     0.588%         0.497%         release-1.1
-top          1.8%     1.31%          1.35%          release-1.1
-===========  =======  =============  =============  ==============
+================  =======  =============  =============  ==============
+level             share    VDD            VSS            run
+================  =======  =============  =============  ==============
+``mf_tile``       0.6%     0.557%         0.461%         release-1.2d
+top               1.8%     1.687%         1.659%         release-1.2d
+sum x 1.25        3%       2.805%         2.649%         release-1.2d
+================  =======  =============  =============  ==============
 
-The top's figures are estimates, for the SRAM power given above.
+The top's figures are estimates, for the SRAM power given above. Its worst
+node on both rails is a broadcast tap of tile column 2 on the spine's centre
+line (11.8 mV on VDD).
 
 The block routes signals on M2 to M7 (the tiles on M2 to M6) and uses M8 and
 M9 for power only. It obstructs all layers over its outline, and no chip
@@ -353,7 +421,9 @@ flops and the 18 flops of its status synchronizer are on ``tck`` and are not
 scanned. The scan flops have only an inverted output, so a chain with an odd
 number of inversions delivers the complement of its input. Lengths and
 polarity below are those of the routed netlists of run top-route-2, traced by
-``make scan-shift``, in which all 36 chains passed.
+``make scan-shift``, in which all 36 chains passed. Run release-1.1b traced
+the same lengths. In run release-1.2d ``make scan-shift`` passed on every
+chain, and its lengths are not copied into the record.
 
 ===========================  =========================  ============  ======  ===========
 ports                        chain                      clock         flops   scan_out
@@ -443,4 +513,5 @@ asserted. A request made while another is pending or running is ignored.
 ``rst_n`` drops a run or a pending request and clears the status, while
 ``trst_n`` lets a run under way complete. In the testbench (``tap_mbist``,
 sign-off bench of run top-route-2) done was seen 2,560 cycles after running,
-with the status at 0x004.
+with the status at 0x004. The RTL has not changed since that run, and the
+bench item passed in run release-1.2d.

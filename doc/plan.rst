@@ -365,6 +365,17 @@ A tile's registers count at its clock pin plus the latency that the tile's
 timing view gives (166.6 ps mean at SS in tile-route-2). ``lite_clk`` is
 padded at its root towards the same target.
 
+The padding of ``lite_clk`` ends one delay buffer past that target. In run
+release-1.2d ``lite_clk`` is clocked at 527.5 ps at SS against the 508.1 ps of
+``clk``'s target, 19 ps late. That lateness is kept as hold margin. The
+AXI4-Lite configuration registers launch on ``lite_clk`` into
+``u_pass_control`` on ``clk``, and a later launch adds directly to the hold
+of those paths. They were the worst endpoints of the route ECO's hold pass in
+release-1.2d (-14.87 ps before its swaps), and without the lateness they
+start near -27 ps (design review, E-5), beyond what the swap pass mended.
+The padding therefore stays unless delay cells chosen at FF on those paths
+replace it.
+
 The latest branch sets that target, and the balancing only pads. Before it,
 the script moves register sinks farther than 30 um from their leaf buffer to
 a copy of the buffer at their centre, fed from the same net, and clock gates
@@ -584,6 +595,27 @@ hop back to the merge is the other path at risk. The pin plan keeps it to a
 short vertical wire, and the merge site holds the 5-bit add and the first two
 compare levels.
 
+Before routing the flow reads one class of paths optimistic: the tiles'
+outputs into the merges. On the routed netlist of run release-1.2d the class
+read +10.5 ps in the placement estimate, +8.2 ps in the global-route estimate
+and -26.8 ps once extracted, and the route ECO took 198 threshold-voltage
+swaps to bring it to +8.1 ps, while every other class read 5 to 35 ps better
+once extracted. The estimates clock the merges' registers about 30 ps late,
+because the register tree's double-spaced nets extract at 0.08 to 0.15 fF/um
+against the layers' 0.17 to 0.19, and the tiles' output nets, beside the
+tiles' obstructions, extract 30% above the estimate. Changing the layers'
+figures moved other classes by as much, so the flow SDC instead gives the
+merges' clock pins 35 ps more setup uncertainty until routing (the global-route
+estimate then read the class at -26.8 ps), and the route ECO takes it off.
+
+The top's one-corner hold check before the route ECO reads the kit's SEQ
+views without the enable condition on the clock gates' CLK to GCLK arcs, as
+sign-off does. With the condition, scan_en held at 1 in shift mode stops every
+rising edge at a clock gate in OpenSTA, the port budgets were referred to a
+register 14.1 ps early, and the check read -13.54 ps at
+``g_tile[7].u_tile/scan_in[2]`` where sign-off read +0.59 ps (run
+release-1.2d).
+
 In run top-route-2 the broadcast met setup at SS, a result that rests on the
 SRAM view and is an estimate. The hop into the merge missed by 49.1 ps at SS
 (``g_tile[6]`` into ``g_merge[5]``), with the tile's output arc at 379.7 ps,
@@ -599,9 +631,26 @@ ports through its own buffers. Each of these therefore reaches a tile pin a
 clock to output and a broadcast later than the tile's registers are clocked.
 The tile's constraints state this as a minimum input delay, counted like
 every port budget from the mean clock arrival at the tile's registers, so
-that the tile adds no hold delay of its own on these inputs. The top meets
-the budget through its own hold check against the hold arcs of the tile's
-fast view, and adds any delay that is still needed before its pins.
+that the tile adds no hold delay of its own on these inputs.
+
+The top's flow carries the budget in its own hold check and repair. The
+tile's fast-corner view session writes, for each budgeted pin and edge, how
+much later than the tile's clock pin the pin must switch beyond the view's
+own hold arc: the mean early register clock inside the tile plus the budget,
+less the wire from the pin to its first load and less the arc. Once the top's
+tree is built, its flow SDC takes off the pin's hold uncertainty and the
+clock variation that the top's check adds on the tile's own clock branch
+(late less early arrival at the tile's clock pin, less that of the trunk up
+to its tile branch), and gives what is left to the pin by ``set_min_delay``,
+which OpenSTA adds to the hold arc. The repair after the tree and at global
+route and the one-corner hold check before the route ECO all read it, so
+that hold delay goes before the broadcast fans out. A check against the fast
+view alone passes wherever the tile's own path behind the pin has slack, and
+in run release-1.2d it let ``chunk_valid`` reach T0 and T7 27.8 and 27.3 ps
+after the tiles' mean clock, inside its 30 ps. On that routed top the new
+check read the ``chunk_valid`` pin of T7 4.6 ps short where ``make
+boundary-margin`` read 2.7 ps, because the tile's clock pin is a lumped load
+at the top and reaches its early clock about 4 ps later than flat.
 
 The budget comes from the routed top of run release-1.1b, which was built
 before the tiles had one. ``make boundary-margin`` reads both levels flat at
@@ -627,9 +676,7 @@ boundary-margin``, under their budgets. ``blk_load`` leaves one register of
 the pass control for each tile, with no repeater, so T7, beside those
 registers, gets it early; it now has a budget of its own, 0 ps, and the
 tiles repair hold on it as in release 1.1 (one bit a tile). The chunk data
-budget is 40 ps, 7.7 ps under the release-1.2b margin; the top adds delay before
-the broadcast fans out where its own check against the tile's fast view
-needs it.
+budget is 40 ps, 7.7 ps under the release-1.2b margin.
 
 ==============================  ================  ======
 inputs                          least margin,     budget
@@ -722,3 +769,115 @@ strip beside the banks and drives the taps of columns 0 and 2 and a pin
 across the banks, up to 323 um of routed wire, which the repair at global
 route passed within its margin. Column 1's root is therefore split in two
 since then, one tap for each side.
+
+In run release-1.2d a column's taps stood in one row on the spine's centre
+line, and the top's worst static drop sat on that row, at a tap of column 2
+(``bcast_tap_258_213877``, 11.8 mV or 1.687% on VDD), which put the IR sum of
+both levels above release 1.1's. The taps are therefore spread, not strapped.
+A bit's tap stands at the x of its south or of its north pin and at a height
+within 12 um of the centre line, both taken from a two-dimensional
+low-discrepancy sequence over the bits, and a bit takes the same place in
+every column, so that the chain between columns keeps its pitch. Any point
+between the two pins of a column is as short to both, so the spread adds no
+broadcast wire. Points at the pins rather than between them spread a column's
+taps evenly over the 52 um that its pins span, since the pins of all bits lie
+about the column's centre line. Near an SRAM a tap goes to the strip below or
+above it, spread over the strip's height. The root of the chunk broadcast lies
+in column 1, whose root taps come in pairs, and the west trunk's tap of each
+pair goes two thirds of the way to its child in column 0, which keeps the
+path as long and halves the taps in column 1's strips. Decap does not serve,
+because the analysis is static and a decap cell draws only its leakage. No
+strap is added, so the broadcast keeps every track of release 1.2.
+
+ECO readiness
+-------------
+
+Release 1.3 prepares the block for a change after tapeout, with the function,
+outline, clocks and targets of release 1.2. A fix must be possible in the
+metal and via layers alone, from the routed database of the release, and
+software must be able to tell the revised part from the first.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries groups of spare cells on a regular grid. A group holds the
+kinds that a small logic or timing fix needs, 15 cells in all:
+
+=====================  ===========  =====
+kind                   master       cells
+=====================  ===========  =====
+inverter               ``INVx2``    2
+buffer                 ``BUFx4f``   1
+NAND                   ``NAND2x1``  2
+NOR                    ``NOR2x1``   2
+AND-OR-invert          ``AOI22x1``  1
+OR-AND-invert          ``OAI22x1``  1
+XOR                    ``XOR2x1``   1
+AND-OR                 ``AO22x1``   1
+delay cell             ``HB4xp67``  1
+scan flop              ``SDFHx1``   1
+tie high               ``TIEHIx1``  1
+tie low                ``TIELOx1``  1
+=====================  ===========  =====
+
+The tile holds a 3 x 3 grid of groups, about 31 x 25 um apart, so that no
+point of its core is more than about 20 um from a group in a straight line.
+That is 135 spare cells a tile. The top holds two rows of 14 groups along the
+spine, at a quarter and three quarters of its height and about 31 um apart, one
+group at the spine's west end, one in each strip between a window bank and a
+tile row, two in the west channel of each tile row and one in each other
+channel between tile columns, 0.4 of the way from the spine to the die's edge:
+43 groups and 645 spare cells, about 1.8% of the top's own cells. A grid point
+over an SRAM moves to the nearest free span beside it. The first layout, two
+rows 36 um apart and one group a west channel (26 groups), left repair
+buffers in the channels up to 35 um from a group, the ports at the spine's
+west end 32 um and the strips beside the window banks 26 um, against about
+25 um. A trial placement of this layout left no cell farther than 22.3 um.
+
+A flow script places the groups after global placement, each at the legal
+site nearest its grid point, before detailed placement. Spare cells are RVT
+and are named ``spare_*``. Their inputs are tied through the tie cells of
+their own group and their outputs are left open, so they add leakage only.
+The gates are dont_touch, so that repair and buffer removal keep them. The
+flops are left free, because a dont_touch flop stops the tree builder. They
+are neither stitched into a chain nor clocked, and their clock pins are tied.
+
+Every count of registers, clocks, chains or cell classes in the project's own
+checks names the spare cells as a class of their own, with the reason: the
+flow's check for unclocked registers after placement, the scan targets of
+``make floorplan-check`` and ``make top-targets-check``, the flop count of
+``make scan-shift`` and the classes of ``make power-breakdown``. A spare
+flop's tied clock pin is the one unclocked register pin that these checks
+accept. ``make spares`` checks the groups of both levels.
+
+Revision
+~~~~~~~~
+
+Software reads the part's revision in two fields: the version field of the
+ID register (``ID[15:8]``, 1) and the version of the TAP's IDCODE (bits 31:28,
+0). Both are driven by the wrapper ``mf_revision``, which holds one
+``TIEHIx1`` and one ``TIELOx1`` for each bit, placed side by side. The bit's
+net is on the cell that gives its present value, and the other cell's output
+is open. A metal-only change moves the net to the other cell, and with it
+the bit that software reads. The cells are instantiated behind the wrapper,
+like the clock gates, and are dont_touch, so that synthesis keeps every pair
+and the read multiplexers cannot fold the values into constants. Release 1.3
+keeps the values of release 1.2 (specification, RTL freeze).
+
+Base database and ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` keeps the base database of each level beside its views: the
+routed database, its DEF, the GDS and the SDC of each mode, each with its
+digest in the level's manifest. The GDS is written without time stamps, so
+that a clean ``make signoff`` at the release commit, with the pinned thread
+counts, gives the same digests. The release record states them.
+
+An ECO is a stage on that database. It first rebuilds its start from the
+release commit and compares the digests with those of the release record,
+and it stops if any of them differs. An RTL or test change is a patch in
+``eco/`` that make applies to a copy. The stage repairs only by reconnecting
+``spare_*`` cells and by metal. It runs no threshold-voltage swap and no hold
+pass of the route ECO, because a swap changes a base layer. The ECO has its
+own sign-off configuration, with the same limits and a ``[frozen]`` table that
+keeps ``base_layers``, ``pins`` and ``outline``.
