@@ -3,9 +3,8 @@
 cd [file dirname [file dirname [file normalize [info script]]]]
 
 # one mode at the fast corner alone, with sign-off's parasitics, as sign-off times hold
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty $lib
-}
+source scripts/fast_liberty.tcl
+read_fast_liberty $::env(FAST_LIB_FILES) [file join [file dirname $::env(ECO_HOLD_OUT)] eco_hold_liberty]
 read_db $::env(ECO_HOLD_ODB)
 read_spef $::env(ECO_HOLD_SPEF)
 set ::clock_tree_built 1

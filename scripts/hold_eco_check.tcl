@@ -4,32 +4,8 @@
 # hold on its paths that sign-off found (run release-1.2b). Writes each endpoint whose
 # hold slack is under HOLD_ECO_MARGIN ps, with its slack and the instances of its worst
 # hold path, for route_eco.tcl to slow down.
-# The kit's SEQ views put 'when : "(ENA) + (!ENA * SE)"' on the clock gates' CLK to GCLK
-# arcs, so with scan_en held at 1 OpenSTA passes no rising edge through an ICG. In run
-# release-1.2d the 2,092 registers behind the top's clock gates then had no clock in
-# shift mode, the port budgets were referred to a register 14.1 ps early, and this check
-# read -13.54 ps at g_tile[7].u_tile/scan_in[2] where sign-off read +0.59. Sign-off reads
-# the SEQ views without that condition, and so does this check.
-set stripped_dir [file join [file dirname $::env(HOLD_ECO_OUT)] hold_eco_liberty]
-file mkdir $stripped_dir
-foreach lib $::env(FAST_LIB_FILES) {
-  if {[string match *SEQ* [file tail $lib]]} {
-    set copy [file join $stripped_dir [file rootname [file tail [regsub {\.gz$} $lib {}]]].lib]
-    set channel [open [expr {[string match *.gz $lib] ? "|gzip -dc $lib" : $lib}]]
-    set text [read $channel]
-    close $channel
-    set count [regsub -all {(timing_type : combinational_(?:rise|fall);\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
-    if {!$count} {
-      error "hold_eco_check.tcl: [file tail $lib] has no clock gate arc with the enable condition"
-    }
-    set channel [open $copy w]
-    puts -nonewline $channel $text
-    close $channel
-    puts "hold_eco_check: [file tail $lib] read without the clock gates' enable condition on $count arcs"
-    set lib $copy
-  }
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] fast_liberty.tcl]
+read_fast_liberty $::env(FAST_LIB_FILES) [file join [file dirname $::env(HOLD_ECO_OUT)] hold_eco_liberty]
 read_db $::env(HOLD_ECO_ODB)
 read_spef $::env(ROUTE_ECO_SPEF)
 set ::clock_tree_built 1
