@@ -82,8 +82,11 @@ record of release-1.2d gives a verdict without a figure, the table says so.
   holds no cell that a swap could slow.
 
 The release 1.3 work (spare cells, revision cells, the ECO stage, the
-boundary budget in the top's hold repair, the broadcast taps over several
-rows) is described in the plan and has no run yet.
+boundary budget in the top's hold repair, the broadcast taps spread over the
+spine) is in the flow and described in the plan. It has been judged in trials
+only (`runs/trials-1.3.rst`), not in a release run, so every figure above is
+still release-1.2d's. The ECO stage has not run on a routed database with
+spare cells, and its detailed route was too slow on a stand-in edit.
 
 ## Building and checking
 
