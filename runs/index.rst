@@ -459,3 +459,36 @@ is the standard-cell area reported by the placer.
      - 0 (router)
      - 4,731.9 (cells)
      - release-1.2d.rst
+   * - top-trial-1.3a
+     - enschede_mf
+     - 8a9cbaa with the boundary budget and the first tap spread, views of release-1.2d
+     - global route
+     - +9.43
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
+     - trials-1.3.rst
+   * - tile-trial-1.3b
+     - mf_tile
+     - 2c4c78c, tile flow as in 856b801 (spare groups)
+     - routed, views, SIGNOFF PASS (28)
+     - +11.24 (sign-off)
+     - 0 (sign-off)
+     - +5.16 (sign-off)
+     - 0
+     - 0 (router)
+     - 3,667.1 (cells)
+     - trials-1.3.rst
+   * - top-trial-1.3c
+     - enschede_mf
+     - 2c4c78c, top flow as in 856b801 with 38 spare groups, views of tile-trial-1.3b
+     - routed; final report stopped (SEQ view copy read while written)
+     - +5.67 (extracted, before the route ECO)
+     - not read
+     - -5.75 (func, one corner, with the budget)
+     - 0
+     - not read
+     - not read
+     - trials-1.3.rst

@@ -14,8 +14,8 @@ top-trial-1.3a      enschede_mf  boundary budget in the hold repair, taps spread
                                  (first form), release-1.2d's tile views
 tile-trial-1.3b     ``mf_tile``  spare groups (3 x 3), hold budget file written    routed, views
                                  with the fast view
-top-trial-1.3c      enschede_mf  everything of commit 856b801 but the last spare   routed, running
-                                 layout (38 groups) and the ECO stage, views of
+top-trial-1.3c      enschede_mf  everything of commit 856b801 but the last spare   routed; final
+                                 layout (38 groups) and the ECO stage, views of    report failed
                                  tile-trial-1.3b
 ==================  ===========  ================================================  ===============
 
@@ -113,6 +113,34 @@ unclocked-register check passed with the nine spare flops:
 
    placed_checks: every register is clocked but 9 spare flops, whose clocks are tied low
 
+Tile with spare groups
+----------------------
+
+tile-trial-1.3b ran the tile flow of commit 856b801 (from a copy of the
+working tree before that commit, whose tile flow differs only in the cost of
+moving a spare group across rows, which the tile's grid points on free rows
+do not pay) from synthesis to views in
+68 minutes on six threads, and ``signoff run signoff/mf_tile.toml`` on it
+gave ``SIGNOFF PASS mf_tile: 28 passed`` (structure, lvs, equiv, rtl, gatesim
+and crossings among them, with the 135 spare cells and nine tied spare
+flops), its record within 2% of release-1.2d's. ``scripts/spare_check.py``
+passed all six items on its routed database.
+
+==========================  ==============  ===============
+figure (tile, sign-off)     release-1.2d    tile-trial-1.3b
+==========================  ==============  ===============
+setup at SS                 +9.4 ps         +11.2 ps
+hold                        +1.00 ps        +5.16 ps
+power at the virus          25.351 mW       25.336 mW
+IR drop                     0.557%          0.582%
+hold buffers                51              28
+placed cells (sign-off)     26,982          27,101
+largest distance to spare   none            19.35 um
+==========================  ==============  ===============
+
+The budget file of its fast view gave a mean register clock of 90.83 ps and
+816 pin edges.
+
 Flow and sign-off correlation
 -----------------------------
 
@@ -145,12 +173,51 @@ by 30%. Layer figures from extraction moved other classes by as much, so the
 merges' clock pins take 35 ps more setup uncertainty until routing; with it
 the global-route estimate read the class at -26.83 ps.
 
+Top with every change
+---------------------
+
+top-trial-1.3c ran the top's flow on the views of tile-trial-1.3b, 12 threads.
+After the tree the target was 522.0 ps (493.6 ps in top-trial-1.3a, on
+release-1.2d's tile views), with an estimated insertion of 505.7 to 570.6 ps
+at SS, and ``lite_clk`` at 526.5 ps. The repair applied the budget to 1,086
+pin edges and inserted 1,062 hold buffers after the tree and 101 at global
+route, where setup read +9.34 ps with the merges' 35 ps margin and overflow
+was 0. Once routed and extracted, before the route ECO, the top read:
+
+.. code-block:: text
+
+   route_eco: before, setup 5.67 ps, hold -11.03 ps
+   hold_eco_check: 6137 tile pin edges get extra hold
+   hold_eco_check: enschede_mf_func.sdc at the fast corner, worst hold -5.75 ps
+   hold_eco_check: 11 endpoints under 5 ps
+
+Release-1.2d read -26.76 ps of setup at the same point, so the merges'
+margin took the class's optimism out before routing. The final report then
+stopped: the three one-corner hold checks of a round run side by side, and
+one read the SEQ view copy that another was writing (``STA-0164 ... syntax
+error``). Each check now writes copies of its own (commit after 3b5e972).
+No sign-off ran on this trial, and its IR drop, boundary margin and clock
+tree are not measured.
+
+ECO detailed route
+------------------
+
+On a copy of release-1.2d's routed top with a stand-in edit of four nets,
+the stage's detailed route first spent 50 minutes in its first iteration
+over the whole die. It now makes every untouched net special for the route,
+gives the nets within 10 um of the touched ones a fixed copy of their wires,
+and routes with the stored pin access: 52 s of detailed route, no violation
+reported by the router, the 40,520 untouched nets identical to the base in
+DEF. The kit's deck run by KLayout on two windows around the edit found one
+new marker that the router did not report (M2.S.6, corner spacing, at
+179.375 134.33 um, between a rerouted via and a via of an untouched net), so
+the ECO's own drc item must judge the edit.
+
 Not run
 -------
 
 The metal-only ECO stage has not run on a routed database with spare groups
-and revision pairs. On a copy of release-1.2d's routed top with a stand-in
-edit of four nets, its detailed route spent 50 minutes in its first
-iteration over the whole die and was stopped, so the stage is too slow for
-the release run as written. The frozen item failed as it must on a copy with
-one cell moved by a site, and passed on a copy with only two reconnections.
+and revision pairs, and its sign-off configuration has not run on an ECO
+result. The frozen item failed as it must on a copy with one cell moved by a
+site, and passed on a copy with only two reconnections. The top of release
+1.3 has not been signed off in any trial.

@@ -4,7 +4,7 @@ cd [file dirname [file dirname [file normalize [info script]]]]
 
 # one mode at the fast corner alone, with sign-off's parasitics, as sign-off times hold
 source scripts/fast_liberty.tcl
-read_fast_liberty $::env(FAST_LIB_FILES) [file join [file dirname $::env(ECO_HOLD_OUT)] eco_hold_liberty]
+read_fast_liberty $::env(FAST_LIB_FILES) [file rootname $::env(ECO_HOLD_OUT)]_liberty
 read_db $::env(ECO_HOLD_ODB)
 read_spef $::env(ECO_HOLD_SPEF)
 set ::clock_tree_built 1

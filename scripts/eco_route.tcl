@@ -314,28 +314,172 @@ foreach net $touched {
 puts "eco: $count edits, [llength $touched] nets routed again: [join [lmap net $touched {$net getName}] {, }]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-# The base keeps the guides of every net, and detailed routing reroutes every net that has
-# guides. Only the touched nets keep theirs, so that the others keep their wires. Note that
-# the router still visits the whole die in each iteration, about 50 minutes on four
-# threads at the top.
-set kept 0
+# untouched nets are made special for the route, since the router otherwise works on every
+# net, about an hour at the top. It neither sees nor keeps a special net's wire, so each wire
+# is detached and attached again after the route, and the nets within 10 um of a touched
+# net's guides, well past a routing window, lend it a copy as special wire.
+set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach net $touched {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set west [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+set south [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+set east [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+set north [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+
+proc eco_near {net} {
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    return 1
+  }
+  foreach guide $guides {
+    set box [$guide getBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    if {$x2 < $::west || $x1 > $::east || $y2 < $::south || $y1 > $::north} continue
+    foreach near $::boxes {
+      if {$x2 >= [lindex $near 0] && $x1 <= [lindex $near 2] && $y2 >= [lindex $near 1] && $y1 <= [lindex $near 3]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# the path iterator leaves out patches (RECT in DEF), and the decoder returns their offsets
+# by reference only, so they are read from the raw wire data (opcode 14)
+proc eco_copy_wire {net wire} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+
+  set patches {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend patches [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
+    }
+  }
+  if {[llength $patches] == 0} {
+    return $swire
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set index 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_RECT} {
+      lassign [lindex $patches $index] dx1 dy1 dx2 dy2
+      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+        [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
+      incr index
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    }
+  }
+  if {$index != [llength $patches]} {
+    error "eco_route.tcl: [$net getName] has [llength $patches] patches, $index decoded"
+  }
+  return $swire
+}
+
+# nets near the touched ones
+foreach net [$block getNets] {
+  if {![$net isSpecial] && $net ni $touched && [$net getWire] ne "NULL" && [eco_near $net]} {
+    set near($net) 1
+  }
+}
+
+# guides of the touched nets only
 foreach net [$block getNets] {
   if {$net ni $touched && [llength [$net getGuides]]} {
     $net clearGuides
-    incr kept
   }
 }
-puts "eco: $kept nets keep their wires"
 
+# the router's pin access crashes writing its access points back while signal nets are
+# special, so the route takes those kept in the database, which macro pins do without. A cell
+# pin with none would stop it with DRT-0218, so every net is then routed as before.
+foreach access_point [$block getAccessPoints] {
+  set accessed([$access_point getMPin]) 1
+}
+set unreached {}
+foreach net $touched {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      if {![info exists accessed($mpin)]} {
+        lappend unreached [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+
+set frozen {}
+set copies {}
 set arguments {}
+if {[llength $unreached]} {
+  puts "eco: no access point for [join $unreached {, }], so every net is routed"
+} else {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || $net in $touched} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      if {[info exists near($net)]} {
+        lappend copies [eco_copy_wire $net $wire]
+      }
+      $wire detach
+    }
+    $net setSpecial
+    lappend frozen $net $wire
+  }
+  puts "eco: [expr {[llength $frozen] / 2}] nets keep their wires, [llength $copies] of them near the touched nets"
+  lappend arguments -no_pin_access
+}
+
 append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$arguments
+
+# wires back
+foreach swire $copies {
+  odb::dbSWire_destroy $swire
+}
+foreach {net wire} $frozen {
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    error "eco_route.tcl: the router wrote a wire on [$net getName]"
+  }
+  if {$wire ne "NULL"} {
+    $wire attach $net
+  }
+}
+if {[file size $::env(REPORTS_DIR)/6_0_eco_drc.rpt] > 0} {
+  error "eco_route.tcl: detailed routing left violations in 6_0_eco_drc.rpt"
+}
 if {![design_is_routed]} {
   error "eco_route.tcl: nets are left unrouted"
 }

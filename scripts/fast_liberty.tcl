@@ -4,6 +4,8 @@
 # shift mode, the port budgets were referred to a register 14.1 ps early, and a hold
 # check read -13.54 ps at g_tile[7].u_tile/scan_in[2] where sign-off read +0.59. Sign-off
 # reads the SEQ views without that condition, and so do the project's one-corner checks.
+# Each session writes its own copies, since the route ECO checks the modes side by side
+# and a copy read while another session writes it fails to parse.
 proc read_fast_liberty {libs copies} {
   file mkdir $copies
   foreach lib $libs {

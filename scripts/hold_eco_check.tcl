@@ -5,7 +5,7 @@
 # hold slack is under HOLD_ECO_MARGIN ps, with its slack and the instances of its worst
 # hold path, for route_eco.tcl to slow down.
 source [file join [file dirname [info script]] fast_liberty.tcl]
-read_fast_liberty $::env(FAST_LIB_FILES) [file join [file dirname $::env(HOLD_ECO_OUT)] hold_eco_liberty]
+read_fast_liberty $::env(FAST_LIB_FILES) [file rootname $::env(HOLD_ECO_OUT)]_liberty
 read_db $::env(HOLD_ECO_ODB)
 read_spef $::env(ROUTE_ECO_SPEF)
 set ::clock_tree_built 1
