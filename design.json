@@ -28,6 +28,7 @@
     "rtl/mf_tile_max.sv",
     "rtl/mf_tile_runs.sv",
     "rtl/mf_window.sv",
+    "rtl/mf_word_sync.sv",
     "rtl/enschede_mf.sv"
   ],
   "inc": [],

@@ -124,7 +124,6 @@ module enschede_mf
   logic mbist_request_tck;
   logic mbist_request_clk;
   logic [7:0] mbist_status;
-  logic [7:0] mbist_status_crossing;
   logic [8:0] status_word;
   logic [8:0] mbist_status_tck;
   logic mbist_running;
@@ -359,11 +358,13 @@ module enschede_mf
     .data_out(mbist_request_clk)
   );
 
-  mf_sync #(
+  mf_word_sync #(
     .WIDTH(9)
   ) u_mbist_status_sync (
-    .clk(tck),
-    .data_in({mbist_status_crossing, status_busy}),
+    .source_clk(clk),
+    .data_in(status_word),
+    .target_clk(tck),
+    .target_rst_n(trst_n),
     .data_out(mbist_status_tck)
   );
 
@@ -375,7 +376,6 @@ module enschede_mf
     .running(mbist_running),
     .done_pulse(mbist_done),
     .status(mbist_status),
-    .status_crossing(mbist_status_crossing),
     .bist_select(bist_select),
     .bist_ce_window0(bist_ce_window0),
     .bist_ce_window1(bist_ce_window1),

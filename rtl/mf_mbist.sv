@@ -6,7 +6,6 @@ module mf_mbist (
   output logic running,
   output logic done_pulse,
   output logic [7:0] status,
-  output logic [7:0] status_crossing,
   output logic bist_select,
   output logic bist_ce_window0,
   output logic bist_ce_window1,
@@ -59,7 +58,8 @@ module mf_mbist (
   logic element_done;
   logic [3:0] mismatch;
 
-  // request from the tap, a pulse of one tck period
+  // Only a rising request counts. The reset takes the request's level, so that a request
+  // still standing on the tck side is not taken again as a new one.
   assign request_edge = request_pulse & ~request_last;
   // Idle is registered to keep the core's long status logic off the start path. It is taken only
   // while a request was already pending, because in_tready then stays low outside a stream and
@@ -68,7 +68,7 @@ module mf_mbist (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_last <= 1'b0;
+      request_last <= request_pulse;
       idle_q <= 1'b0;
       pending <= 1'b0;
     end else begin
@@ -183,11 +183,5 @@ module mf_mbist (
   assign running = (state != IDLE);
   assign done_pulse = (state == FINISH);
   assign status = {pending, fail, |fail, done, running};
-
-  // The tck synchronizer takes the status from this register alone, so that no glitch of the
-  // decode and OR logic above can be captured.
-  always_ff @(posedge clk) begin
-    status_crossing <= status;
-  end
 
 endmodule

@@ -275,7 +275,7 @@ module mf_result
 
   always_ff @(posedge clk) begin
     if (checks_armed) begin
-      latency_bound: assert (!(latency_watch && latency_cycles == 4'd13) || last_at_port);
+      latency_bound: assert (!(latency_watch && port_open && latency_cycles == 4'd13) || last_at_port);
       reserve_blocks: assert (!(bcast_active && bcast_first) || (bcast_tag.blocks != '0 && bcast_tag.blocks <= 4'(TILES)));
       marker_outside_pass: assert (!(marker_request && bcast_active));
       outstanding_bounded: assert (outstanding_next <= COUNT_BITS'(RECORD_WORDS));

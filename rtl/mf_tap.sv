@@ -78,18 +78,21 @@ module mf_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= IR_IDCODE;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= IR_IDCODE;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  // updates take the falling edge, so that they hold while tck stands at 0
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= IR_IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        ir_shift <= IR_IDCODE;
-      end else if (state == SHIFT_IR) begin
-        ir_shift <= {tdi, ir_shift[3:1]};
-      end
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= ir_shift;
-      end
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -119,9 +122,9 @@ module mf_tap
     end
   end
 
-  // the request is a pulse of one tck period rather than a toggle, so that trst_n can clear it
-  // without the core seeing a change
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The request is a level from the falling edge in Update-DR to the next falling edge, and it
+  // stands as long as tck is stopped. The core takes its rising edge alone.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_request <= 1'b0;
     end else begin

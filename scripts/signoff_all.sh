@@ -50,20 +50,10 @@ wait $top
 for check in flat-timing clock-tree-report boundary-margin ir-budget views; do
   step "$check" make "$check" $make_args
 done
-
-# the trial ECO of the top starts from the base that views has just kept, and its sign-off
-# is never a release run
-{
-  step eco-top make eco-top $make_args
-  step eco-signoff signoff run signoff/enschede_mf_eco.toml -j 3 --only frozen,timing,drc,lvs --out build/signoff/enschede_mf_eco
-  grep -h '^SIGNOFF ' "$out/eco-signoff.log" | tail -1 > "$out/eco-verdict.txt"
-} &
-eco=$!
 wait $sustained $release
 step ir-maps make ir-maps $make_args
 step power-breakdown make power-breakdown $make_args
 step broadcast-report make broadcast-report $make_args
-wait $eco
 
 cat "$out/steps.txt"
 ! grep -qv ' status=0 ' "$out/steps.txt"

@@ -73,8 +73,10 @@ reason = "the top's own chains are stitched by placement, so scan_out[35:32] are
 
 [[allow]]
 what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata*", "s_axil_wstrb*"]
-reason = "registers are 32-bit words, so the two low address bits are unused, and the registers hold fewer bits than a data word, so the other data and strobe bits are not read"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+         "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are 32-bit words, so the two low address bits are unused, and CTRL and MIN_LEN take only wdata[5:0] under wstrb[0]"
 
 [[crossing]]
 scheme = "reset"
@@ -97,13 +99,25 @@ reason = "asynchronous TAP reset, released while tck is stopped; it reaches only
 scheme = "synchroniser"
 from = ["u_tap.*"]
 to = ["u_mbist_request_sync.*"]
-reason = "MBIST request toggle from the TAP into the core through a two-flop synchronizer"
+reason = "MBIST request level from the TAP into the core through a two-flop synchronizer; the core takes its rising edge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.*", "u_input.busy*"]
-to = ["u_mbist_status_sync.*"]
-reason = "MBIST status and the busy bit into the tck domain through two-flop synchronizers, stable while the TAP captures them"
+from = ["u_mbist_status_sync.request*"]
+to = ["u_mbist_status_sync.u_request_sync.*"]
+reason = "status handshake request from tck into the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_status_sync.acknowledge*"]
+to = ["u_mbist_status_sync.u_acknowledge_sync.*"]
+reason = "status handshake acknowledge from the core into tck through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_status_sync.hold*"]
+to = ["u_mbist_status_sync.data_out*"]
+reason = "MBIST status and busy word, held in the core from one acknowledge to the next request and taken in tck only once the acknowledge has passed its synchronizer"
 
 [power]
 workload = "test=${workload}"

@@ -45,6 +45,12 @@ foreach {extra patterns} $hold_classes {
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $pins
 }
 
+# The phase tolerance between clk and lite_clk replaces the classes' uncertainty on the
+# paths between them, so their hold margin is given again.
+set lite_hold_extra 6
+set_clock_uncertainty -from clk -to lite_clk -hold [expr {$hold_uncertainty + $lite_lag + $lite_hold_extra}]
+set_clock_uncertainty -from lite_clk -to clk -hold [expr {$hold_uncertainty + $lite_lead + $lite_hold_extra}]
+
 # setup margin by class
 # The tiles' outputs into the merges are the one class that the estimates before routing
 # read optimistic. On the routed netlist of run release-1.2d at SS the global-route

@@ -9,6 +9,14 @@ set hold_uncertainty 8
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
+# phase of s_axil_aclk at its pin, from 15 ps ahead of clk to 60 ps behind it
+set lite_lead 15
+set lite_lag 60
+set_clock_uncertainty -from clk -to lite_clk -setup [expr {$setup_uncertainty + $lite_lead}]
+set_clock_uncertainty -from clk -to lite_clk -hold [expr {$hold_uncertainty + $lite_lag}]
+set_clock_uncertainty -from lite_clk -to clk -setup [expr {$setup_uncertainty + $lite_lag}]
+set_clock_uncertainty -from lite_clk -to clk -hold [expr {$hold_uncertainty + $lite_lead}]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -74,8 +82,9 @@ set_input_delay {*}$jtag -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$jtag -max 8000 [get_ports {tdo tdo_en}]
 set_output_delay {*}$jtag -min 0 [get_ports {tdo tdo_en}]
 
-# tck against the core clocks: the MBIST request toggle and the status bits pass
-# through two-flop synchronizers, so they are bounded to one core period and never held
+# tck against the core clocks: the MBIST request level passes through a two-flop
+# synchronizer and the status word through a request and acknowledge handshake, so
+# each path is bounded to one core period and never held
 set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

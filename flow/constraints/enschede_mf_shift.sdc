@@ -6,8 +6,18 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk -period 5000 [get_ports clk]
 create_clock -name lite_clk -period 5000 [get_ports s_axil_aclk]
 create_clock -name tck -period 20000 [get_ports tck]
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set setup_uncertainty 30
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# phase of s_axil_aclk at its pin, from 15 ps ahead of clk to 60 ps behind it
+set lite_lead 15
+set lite_lag 60
+set_clock_uncertainty -from clk -to lite_clk -setup [expr {$setup_uncertainty + $lite_lead}]
+set_clock_uncertainty -from clk -to lite_clk -hold [expr {$hold_uncertainty + $lite_lag}]
+set_clock_uncertainty -from lite_clk -to clk -setup [expr {$setup_uncertainty + $lite_lag}]
+set_clock_uncertainty -from lite_clk -to clk -hold [expr {$hold_uncertainty + $lite_lead}]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -50,8 +60,9 @@ set_input_delay {*}$jtag -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$jtag -max 8000 [get_ports {tdo tdo_en}]
 set_output_delay {*}$jtag -min 0 [get_ports {tdo tdo_en}]
 
-# tck against the core clocks: the MBIST request toggle and the status bits pass
-# through two-flop synchronizers, so they are bounded to one core period and never held
+# tck against the core clocks: the MBIST request level passes through a two-flop
+# synchronizer and the status word through a request and acknowledge handshake, so
+# each path is bounded to one core period and never held
 set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

@@ -65,9 +65,9 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # scan
-# Flops on tck stay out of the chains. They are the TAP's 69 (state, instruction, ir_shift,
-# idcode_shift, status_shift, single_shift, mbist_request, tdo and tdo_en), which have the
-# asynchronous trst_n that no ASAP7 scan flop has, and the 18 of u_mbist_status_sync.
+# Flops on tck stay out of the chains. They are the TAP's (state, instruction, ir_shift,
+# idcode_shift, status_shift, single_shift, mbist_request, tdo and tdo_en) and the tck side
+# of u_mbist_status_sync, which have the asynchronous trst_n that no ASAP7 scan flop has.
 export SCAN_SKIP_CLOCKS = tck
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/scripts/scan_swap.tcl
 
