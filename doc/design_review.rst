@@ -60,8 +60,8 @@ made yet is named as the run that will cover the finding.
        starts while the eight records of pass p are still in flight. Both
        passes' records arrive and eight have no entry.
      - high
-     - A pass starts only when entries in use plus records in flight plus its
-       own records are at most 256.
+     - Passes and markers are admitted against the FIFO entries in use plus
+       the records in flight (specification, Pass schedule and window).
      - backpressure
    * - DR-5
      - Stream A with ``MIN_LEN`` 3 and stream B with 6, written between them
@@ -96,7 +96,7 @@ made yet is named as the run that will cover the finding.
        start block of every open run and reduce 7 x 32 candidates by start
        block each cycle, well beyond the cell budget and the 14-cycle bound.
        The carry keeps its structure and one-cycle timing at the width that
-       the 2T limit needs, and the encoder joins records at one distance.
+       the 2T limit needs, and each block reports its own longest match.
      - patterns (48-byte match) against the model
    * - DR-9
      - The run merge holds 2,240 registered exit and lead bits, 224 adders
@@ -178,9 +178,11 @@ made yet is named as the run that will cover the finding.
      - The MBIST status reached the ``tck`` synchronizer through decode and OR
        logic that can glitch (sign-off crossings).
      - high
-     - The status word is registered in ``clk`` (``status_crossing``) ahead
-       of the synchronizer. The TAP sees it one cycle later.
-     - tap_mbist, run top-route-2 (crossings)
+     - The status word is copied in ``clk`` by a request and acknowledge
+       handshake (``u_mbist_status_sync``) and taken in ``tck`` only from
+       that copy, so no decode logic and no word of two values is captured.
+     - tap_mbist and the status poll of the testbench, release 1.3
+       (crossings)
    * - F-3
      - Three unpacked register arrays (merge groups, window bank address,
        slot counts) were inferred as memories and mapped back under other

@@ -286,11 +286,13 @@ the pin at SS. The SRAMs are clocked earliest, about 80 ps ahead of the
 registers that feed them, and each tile adds its own tree behind its clock
 pin.
 
-``s_axil_aclk`` carries ``lite_clk``, which is ``clk`` divided by 2. Its rising
-edges must fall on rising edges of ``clk`` at the block's pins, because paths
-between the two clocks are timed inside the block with no offset. Any phase
-error between the two pins adds directly to those paths. ``tck`` is
-asynchronous to both and runs at 20 ns. In scan shift the tester drives
+``s_axil_aclk`` carries ``lite_clk``, which is ``clk`` divided by 2. Each of
+its rising edges must reach the block's pin between 15 ps before and 60 ps
+after the rising edge of ``clk`` that it falls on. The block is signed off
+with this tolerance as inter-clock uncertainty on the paths between the two
+clocks, in every mode. Following the port budgets above puts the edge of
+``s_axil_aclk`` 1.3 ps (SS) to 47.8 ps (FF) after that of ``clk``, inside the
+tolerance. ``tck`` is asynchronous to both and runs at 20 ns. In scan shift the tester drives
 ``clk`` and ``s_axil_aclk`` in phase at 200 MHz.
 
 Resets
@@ -485,8 +487,9 @@ MBIST applies March C- to all four SRAMs at core speed, in the mbist mode with
    SRAM and record FIFO empty, and no pass or record in flight. While it is
    pending, ``in_tready`` is low outside an open stream, so a stream that is
    under way finishes first and a new one waits.
-3. The run takes 2,563 ``clk`` cycles from its start (2.42 us at 943 ps, about
-   121 ``tck`` cycles). ``in_tready`` stays low throughout.
+3. STATUS shows running for 2,563 ``clk`` cycles (2.42 us at 943 ps, about
+   121 ``tck`` cycles), and done is set on the edge at which running clears.
+   ``in_tready`` stays low throughout.
 4. Load MBIST_STATUS and shift out its 9 bits until done is set. The STATUS
    register (offset 0x00C) holds the same bits on AXI4-Lite, and the TAP sees
    them about one ``clk`` cycle and two ``tck`` edges later.
@@ -497,7 +500,7 @@ MBIST applies March C- to all four SRAMs at core speed, in the mbist mode with
 =====  ==================  ======================================================
 bit    name                meaning
 =====  ==================  ======================================================
-0      busy                a stream is open or a pass or record is in flight
+0      busy                engine activity (interface, Register map)
 1      running             the run is under way
 2      done                the last run has finished
 3      fail                some SRAM failed the last run
@@ -509,9 +512,6 @@ bit    name                meaning
 =====  ==================  ======================================================
 
 Done and the fail bits hold until the next run starts or ``rst_n`` is
-asserted. A request made while another is pending or running is ignored.
-``rst_n`` drops a run or a pending request and clears the status, while
-``trst_n`` lets a run under way complete. In the testbench (``tap_mbist``,
-sign-off bench of run top-route-2) done was seen 2,560 cycles after running,
-with the status at 0x004. The RTL has not changed since that run, and the
-bench item passed in run release-1.2d.
+asserted. A request made while another is pending or running is ignored. The
+effect of each reset on a run or a request is given in the specification
+(Resets).

@@ -111,25 +111,30 @@ offset   name        type  reset        fields
 0x014    RECORDS     RO    0x00000000   records sent since ``rst_n``, wraps at 2^32
 =======  ==========  ====  ===========  ==================================================
 
-Busy is set while a stream is open or a pass or record is in flight. Unused
-bits read 0 and ignore writes.
+Busy is set while a stream is open, bytes are staged, or a pass or record is
+in flight. Unused bits read 0 and ignore writes.
 
 Responses and ordering
 ----------------------
 
 - A write takes effect only when ``s_axil_wstrb[0]`` is set. A write to CTRL
   or MIN_LEN with ``s_axil_wstrb[0]`` clear changes nothing and answers OKAY.
-  A write to MIN_LEN with a value outside 3 to 2T leaves the register
-  unchanged and answers SLVERR. A write to a read-only register answers
-  SLVERR whatever its strobes. An address outside the map answers DECERR, and
-  reads there return 0.
+  The value of a MIN_LEN write is ``s_axil_wdata[5:0]``, and bits 31:6 are
+  ignored (a write of 0x43 stores 3 and answers OKAY). A write to MIN_LEN
+  with a value outside 3 to 2T leaves the register unchanged and answers
+  SLVERR. A write to a read-only register answers SLVERR whatever its
+  strobes. An address outside the map answers DECERR, and reads there
+  return 0.
 - Addresses are decoded on bits 11:2, and bits 1:0 are ignored.
 - AW and W may arrive in either order or together. The slave holds one write
   and one read at a time.
 - When a read and a write of the same register are accepted in the same
-  ``lite_clk`` cycle, the read returns the value before the write.
-- A pass that starts on the ``clk`` edge at which CTRL or MIN_LEN changes
-  samples the old value.
+  ``lite_clk`` cycle, the read returns the value before the write. A read
+  accepted in any cycle after the one that completes the write's address and
+  data returns the value after the write.
+- A write to CTRL or MIN_LEN whose response has been given before the last
+  beat of a pass is taken applies to that pass. A write accepted after the
+  pass's first record does not.
 
 Contention
 ----------

@@ -89,8 +89,9 @@ then go in cycles 1 to 4.
 
 The staging SRAM holds 16 passes of 128 bytes. A pass takes 3T = 48 accesses
 of its single port in 128 cycles: 16 input writes, 16 block-load reads and 16
-window-write reads. The record FIFO holds 256 records, and a pass starts only
-when its own records fit beside those already reserved.
+window-write reads. The record FIFO holds 256 records, and its admission limit
+for passes and markers is given in the specification (Pass schedule and
+window).
 
 Pipeline and latency
 --------------------

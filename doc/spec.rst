@@ -41,14 +41,14 @@ bytes are lanes 0 to n-1, where n is the number of consecutive ones in
 ``in_tkeep`` counted from lane 0 (0 to 8). The first beat after reset, after
 MBIST, or after a beat with ``in_tlast`` starts a new stream.
 
-Stream byte i belongs to pass p = i div 128, row R = i mod 128, block
-b = R div T. A pass starts when its 128 bytes are staged, or when its stream
+Stream byte i belongs to pass p = i div 8T, row R = i mod 8T, block
+b = R div T. A pass starts when its 8T bytes are staged, or when its stream
 ends with at least one of its bytes staged. Bytes after the end of the stream
 are invalid.
 
-The window of pass p is stream bytes 128p-4096 to 128p-1, column w = 0 to 4095
+The window of pass p is stream bytes 8Tp-4096 to 8Tp-1, column w = 0 to 4095
 oldest first. A window byte before the start of the stream is invalid. Because
-4096 and 128 are multiples of 32, a chunk (columns 32c to 32c+31) is either
+4096 and 8T are multiples of 32, a chunk (columns 32c to 32c+31) is either
 wholly valid or wholly invalid. The window is emptied at the start of every
 stream and after MBIST.
 
@@ -58,8 +58,8 @@ Matches and records
 A match of block b is a start row R in block b, a window column w and a length
 L >= 1 such that ``X[R+i] == W[w+i]`` for every i < L, where every ``X[R+i]``
 is a valid input byte, every ``W[w+i]`` is a valid window byte with
-w+i <= 4095, and R+i lies in block b or block b+1 (block 7 stops at row 127).
-L is therefore at most 2T. Its distance is ``d = 4096 + R - w`` (1 to 4223)
+w+i <= 4095, and R+i lies in block b or block b+1 (block 7 stops at row 8T-1).
+L is therefore at most 2T. Its distance is ``d = 4096 + R - w`` (1 to 4095+8T)
 and its offset is R - Tb.
 
 The record of block b carries its longest match. Equal lengths are resolved
@@ -72,8 +72,8 @@ block order, and passes keep their order. Note that one diagonal can count in
 the records of two blocks: a run that crosses the edge from block b into b+1
 counts whole for block b and from the edge onward for block b+1.
 
-A match is never longer than 2T. A longer repeat appears as records of
-consecutive blocks at the same distance, which the encoder joins.
+A match is never longer than 2T. Each block reports its own longest match, so
+the records of a longer repeat need not share a distance.
 
 Record format
 -------------
@@ -82,7 +82,7 @@ Record format
 bits        field      meaning
 ==========  =========  =============================================
 5:0         length     0 or ``MIN_LEN`` to 2T
-18:6        distance   0, or 1 to 4223
+18:6        distance   0, or 1 to 4095+8T
 23:19       offset     start row within the block, 0 to T-1
 26:24       block      block index b
 27          end        last record of the stream
@@ -100,14 +100,16 @@ record of the last block with a valid byte in the stream's last pass.
 
 A marker record (marker 1, end 1, block 0, other fields 0) is sent when the
 beat with ``in_tlast`` holds no valid byte and the stream's valid byte count is
-a multiple of 128, including 0. It follows the records of the stream's last
+a multiple of 8T, including 0. It follows the records of the stream's last
 full pass. This holds whatever the timing of the empty beat, so the number of
 records depends only on the stream's bytes. An empty last beat after a partial
 pass adds bytes to nothing and ends that pass, whose last record carries the
 end bit.
 
-The next pass after a marker starts about eight cycles later than it would
-after a stream that ends on a valid byte.
+The next pass after a marker starts five cycles later than it would after a
+stream that ends on a valid byte. Where passes follow each other without a
+wait, its first record then comes 133 cycles after that of the pass before the
+marker instead of 128.
 
 Configuration sampling
 ----------------------
@@ -128,16 +130,16 @@ of the pass are written into slots base to base+T/4-1 in free cycles of their
 banks, each after the pass has read that slot, and base then advances by T/4.
 A slot that has not been written in the current stream is broadcast as invalid.
 
-The staging SRAM is single ported. It holds 256 div 2T pass slots (16 at T=16),
-and every pass, short or full, and every marker takes one slot. It serves, in
-this order of priority, window-write reads, block-load reads and input writes.
+The staging SRAM is single ported. It holds 256 div T pass slots (16 at T=16,
+12 at T=20), and every pass, short or full, and every marker takes one slot. It
+serves, in this order of priority, window-write reads, block-load reads and
+input writes.
 ``in_tready`` is low in a cycle in which the staging port is taken or the
 staging SRAM is full.
 
 A pass starts only when its bytes are staged and loaded into the tiles' next
-block registers, and when the record FIFO can take its records: entries in use
-plus records still in flight plus the pass's own (eight, and one for a marker)
-are at most 256. A started pass never stalls.
+block registers. A pass or a marker starts only when the entries in use plus
+the records still in flight are at most 247. A started pass never stalls.
 
 Pipeline and latency
 --------------------
@@ -164,6 +166,20 @@ in which its eighth record (or the last record of a pass with fewer blocks)
 is valid at ``rec_tdata`` takes at most 14 cycles
 while ``rec_tready`` is high and the record FIFO is empty. An RTL assertion
 checks this bound.
+
+The latency seen at the ports counts from the cycle in which a pass's last
+beat is taken to the cycle in which its first record is valid at ``rec_tdata``.
+For a pass that starts from idle (no other pass, marker or record staged, in
+flight or in the record FIFO when its last beat is taken) it is exactly the
+figure below while ``rec_tready`` is high.
+
+=====  ======
+T      cycles
+=====  ======
+12     157
+16     157
+20     165
+=====  ======
 
 Tile function
 -------------
@@ -232,14 +248,20 @@ reset               effect when asserted alone
 ``rst_n``           Drops the open stream, staged bytes, passes in flight and
                     the record FIFO, and empties the window. An MBIST run or
                     request under way is dropped and the MBIST status clears.
-                    The register file and the TAP keep their state. The next
-                    accepted beat starts a new stream.
-``s_axil_aresetn``  Returns the registers to their reset values and drops an
-                    AXI4-Lite transfer in progress. Passes under way keep
-                    their tags, and passes that start later sample the reset
-                    values.
+                    PASSES and RECORDS return to 0. CTRL, MIN_LEN and the TAP
+                    keep their state. The next accepted beat starts a new
+                    stream.
+``s_axil_aresetn``  Returns CTRL and MIN_LEN to their reset values and drops
+                    an AXI4-Lite transfer in progress. PASSES, RECORDS and
+                    STATUS, the MBIST bits included, keep their values.
+                    Passes under way keep their tags, and passes that start
+                    later sample the reset values.
 ``trst_n``          Puts the TAP into Test-Logic-Reset with IDCODE selected.
-                    An MBIST run under way completes.
+                    An MBIST run under way completes. A request becomes
+                    pending (STATUS bit 8) about two ``clk`` cycles after the
+                    TCK edge that makes it. A pending request is kept and
+                    runs once the engine is idle. The outcome for a request
+                    that is not yet pending is free.
 ==================  =========================================================
 
 Modes
@@ -316,8 +338,7 @@ report, a review or a failing test.
 
 The changes below were made after the freeze for findings of run top-route-1,
 and run top-route-2 was built with all of them (RTL of commit fc466ec). Each
-keeps the behaviour at the ports cycle for cycle, except that the MBIST status
-reaches the TAP one core cycle later.
+keeps the behaviour at the ports cycle for cycle.
 
 .. list-table::
    :header-rows: 1
@@ -338,19 +359,47 @@ reaches the TAP one core cycle later.
      - Forms the output queue's count, loads and data in the same way for a
        kept and a popped head.
      - as above, for the same port
-   * - ``mf_mbist``, ``enschede_mf``
-     - Registers the MBIST status in ``clk`` (``status_crossing``).
-       ``u_mbist_status_sync`` samples only that register and the busy flop,
-       so the MBIST bits of MBIST_STATUS follow those of the STATUS register
-       one core cycle later.
-     - crossings: the tck synchronizer sampled decode and OR logic of
-       ``u_mbist``, which can glitch
    * - ``mf_merge``, ``mf_window``, ``mf_pass_control``, ``mf_result``
      - The register arrays of the merge groups, the bank address, the slot
        counts and the chunk index pipe are packed, so that synthesis keeps
        their register names.
      - rtl: the unpacked arrays became memories in synthesis and came back
        under other names, so 271 registers were compared with the wrong bits
+
+The changes below were made for release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - module
+     - change
+     - reason
+   * - ``mf_tap``
+     - The instruction register and the MBIST request update on the falling
+       edge of TCK in Update-IR, Update-DR and Test-Logic-Reset, as IEEE
+       1149.1 gives. The request is a level that stands until the next
+       falling edge.
+     - bench: with TCK stopped at 0 after Update-DR, no run started until TCK
+       rose again
+   * - ``mf_mbist``
+     - ``rst_n`` loads the request's level into the edge detector, so only a
+       request that rises after the reset makes a run.
+     - bench: a request still standing on the TCK side made a new run after
+       every ``rst_n``
+   * - ``mf_word_sync``, ``enschede_mf``
+     - The MBIST status and busy word crosses into ``tck`` by a request and
+       acknowledge handshake (``u_mbist_status_sync``). The word is copied in
+       ``clk`` and taken in ``tck`` only once the acknowledge has passed its
+       synchronizer, so MBIST_STATUS always shows a value that STATUS held,
+       a few TCK periods late. It replaces a register of the status in
+       ``clk`` and two-flop synchronizers for each bit.
+     - crossings: bits that change on one edge could be captured from two
+       different values
+   * - ``mf_result``
+     - The latency assertion counts only while the record port is open.
+     - bench: the assertion fired on a legal ``rst_n`` in the cycle in which
+       a pass's last record was due
 
 In release 1.3 the wrapper ``mf_revision`` replaces the two synthesized
 version constants, ``ID[15:8]`` and bits 31:28 of the IDCODE, with one pair of
