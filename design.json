@@ -84,7 +84,10 @@
       "+test=patterns",
       "+test=resets",
       "+test=lite",
-      "+test=tap_mbist"
+      "+test=tap_mbist",
+      "+test=mbist_tck",
+      "+test=mbist_reset",
+      "+test=latency_reset"
     ],
     "timescale": "1ns/1ps"
   },
