@@ -481,8 +481,9 @@ MBIST applies March C- to all four SRAMs at core speed, in the mbist mode with
 ``clk`` running. A run is requested and read through the TAP:
 
 1. Load MBIST_CTRL into the instruction register, shift a 1 into its data
-   register and go through Update-DR. The request crosses into ``clk`` through a
-   two-flop synchronizer.
+   register and go through Update-DR. The request is made on the falling
+   edge of TCK in Update-DR and crosses into ``clk`` through a two-flop
+   synchronizer, so TCK may stop at 0 after that edge.
 2. The request is held until the engine is idle: no open stream, staging
    SRAM and record FIFO empty, and no pass or record in flight. While it is
    pending, ``in_tready`` is low outside an open stream, so a stream that is
@@ -491,8 +492,10 @@ MBIST applies March C- to all four SRAMs at core speed, in the mbist mode with
    121 ``tck`` cycles), and done is set on the edge at which running clears.
    ``in_tready`` stays low throughout.
 4. Load MBIST_STATUS and shift out its 9 bits until done is set. The STATUS
-   register (offset 0x00C) holds the same bits on AXI4-Lite, and the TAP sees
-   them about one ``clk`` cycle and two ``tck`` edges later.
+   register (offset 0x00C) holds the same bits on AXI4-Lite. The TAP takes
+   them by a handshake, so each capture shows one value that STATUS held, as
+   it stood up to three TCK periods earlier. After TCK has stood still, the
+   first capture shows the status from before the stop, so poll again.
 5. A run has passed when the status reads 0x004 (done only). The run then
    empties the window and clears the staging and record FIFO pointers, so the
    next beat starts a new stream.
