@@ -9,9 +9,9 @@ set hold_uncertainty 8
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
-# phase of s_axil_aclk at its pin, from 15 ps ahead of clk to 60 ps behind it
+# phase of s_axil_aclk at its pin, from 15 ps ahead of clk to 100 ps behind it
 set lite_lead 15
-set lite_lag 60
+set lite_lag 100
 set_clock_uncertainty -from clk -to lite_clk -setup [expr {$setup_uncertainty + $lite_lead}]
 set_clock_uncertainty -from clk -to lite_clk -hold [expr {$hold_uncertainty + $lite_lag}]
 set_clock_uncertainty -from lite_clk -to clk -setup [expr {$setup_uncertainty + $lite_lag}]
