@@ -12,8 +12,9 @@ and buffer cost of release 1.1, read from its databases and sign-off's power
 report, F-7 a fault that a trial of release 1.2 found, F-8 to F-11 faults
 that run release-1.2b found, and F-12 one that run release-1.2c found. E-1 to
 E-6 come from a review of the release 1.3 design (plan, ECO readiness)
-against the statement of work and the design as built at release 1.2. They
-are open until the release 1.3 run covers them.
+against the statement of work and the design as built at release 1.2. Run
+release-1.3a covers E-1 and E-4 to E-6. E-2 and E-3 stay open until an ECO
+runs on a routed base.
 
 Bench runs are runs of the top-level testbench selected with ``+test=NAME``.
 Flow runs are named by the stage that they reach. A flow run that has not been
@@ -341,8 +342,9 @@ made yet is named as the run that will cover the finding.
      - Every check of the project that counts registers, clocks, chains or
        cell classes names the spare cells (``spare_*``) as a class of their
        own, with the reason (plan, Spare cells).
-     - open: to be covered by the release 1.3 run (the own checks named,
-       and ``make spares``)
+     - run release-1.3a: ``floorplan-check``, ``top-targets-check``,
+       ``scan-shift``, ``power-breakdown`` and ``make spares`` passed with
+       the spares as their own class
    * - E-2
      - The GDS writer stores the time of writing in the library and in
        every structure, so two clean builds of one layout give different
@@ -353,8 +355,8 @@ made yet is named as the run that will cover the finding.
        DEF and GDS stand in the release record, and the ECO stage compares
        its rebuilt start with them before it runs (plan, Base database and
        ECO stage).
-     - open: to be covered by the release 1.3 run (digests of the base
-       database, compared by the ECO stage)
+     - open: run release-1.3a recorded the digests of both levels' DEF,
+       GDS and netlist, but the ECO stage did not run on that base
    * - E-3
      - Both levels run threshold-voltage swaps before the final report, and
        the top a hold pass. An ECO stage followed by the report and GDS
@@ -364,8 +366,8 @@ made yet is named as the run that will cover the finding.
      - The ECO stage runs without the swap and hold passes of the route ECO
        and repairs only by reconnecting spare cells and by metal (plan, Base
        database and ECO stage).
-     - open: to be covered by the release 1.3 run (frozen item of the ECO's
-       sign-off configuration)
+     - open: the ECO stage no longer runs in ``make signoff`` and did not
+       run on a routed base with spare cells
    * - E-4
      - The top's worst static drop (11.8 mV on VDD, run release-1.2d) sits
        on the row of column 2's broadcast taps and must fall to release
@@ -376,7 +378,8 @@ made yet is named as the run that will cover the finding.
        centre region, or the region is strapped more densely, and a strap
        states the tracks that it takes from the broadcast (plan, Broadcast
        repeaters).
-     - open: to be covered by the release 1.3 run (sign-off ir on the top)
+     - run release-1.3a: the top's worst drop is 8.76 mV on VDD, inside
+       ``g_tile[6]``, and no longer at a broadcast tap (sign-off ir)
    * - E-5
      - ``lite_clk`` is clocked 19 ps after ``clk``'s target (run
        release-1.2d). That lateness is hold margin on the paths from the
@@ -385,11 +388,13 @@ made yet is named as the run that will cover the finding.
      - medium
      - The padding stays, with its purpose stated, unless delay cells chosen
        at FF replace it (plan, Clock tree).
-     - open: to be covered by the release 1.3 run (the top's hold at FF)
+     - run release-1.3a: hold at FF +6.97 ps in every mode, with the
+       AXI4-Lite paths held to the phase tolerance of the SDCs (sign-off
+       slack)
    * - E-6
      - The first statement of the top's spare cells understated their
        share. About 400 spare cells are about 1.1% of the top's own cells.
      - low
      - Corrected (plan, Spare cells).
-     - open: to be covered by the release 1.3 run (spare cell count of the
-       top)
+     - run release-1.3a: 645 spare cells in 43 groups at the top
+       (``make spares``), 2.1% of its 31,164 logic cells

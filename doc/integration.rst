@@ -287,12 +287,13 @@ registers that feed them, and each tile adds its own tree behind its clock
 pin.
 
 ``s_axil_aclk`` carries ``lite_clk``, which is ``clk`` divided by 2. Each of
-its rising edges must reach the block's pin between 15 ps before and 60 ps
+its rising edges must reach the block's pin between 15 ps before and 100 ps
 after the rising edge of ``clk`` that it falls on. The block is signed off
 with this tolerance as inter-clock uncertainty on the paths between the two
-clocks, in every mode. Following the port budgets above puts the edge of
-``s_axil_aclk`` 1.3 ps (SS) to 47.8 ps (FF) after that of ``clk``, inside the
-tolerance. ``tck`` is asynchronous to both and runs at 20 ns. In scan shift the tester drives
+clocks, in every mode. A chip tree that follows the port budgets puts the
+edge of ``s_axil_aclk`` 57.2 ps (SS), 77.0 ps (TT) and 87.2 ps (FF) after
+that of ``clk``, from the mean arrivals at the port registers that sign-off
+read in run release-1.3a, inside the tolerance. ``tck`` is asynchronous to both and runs at 20 ns. In scan shift the tester drives
 ``clk`` and ``s_axil_aclk`` in phase at 200 MHz.
 
 Resets

@@ -492,3 +492,14 @@ is the standard-cell area reported by the placer.
      - not read
      - not read
      - trials-1.3.rst
+   * - release-1.3a
+     - both
+     - f8a5b1b (bench 8749395), tile as tile-trial-1.3b
+     - routed, views, SIGNOFF PASS (tile 27/28, top 29/30), every own check passed
+     - +18.28 (sign-off, top); +11.24 (tile)
+     - 0 (sign-off)
+     - +6.97 (sign-off, top); +6.99 (tile, func)
+     - 0
+     - 0 (router)
+     - 4,886.0 (cells, top)
+     - release-1.3a.rst

@@ -18,6 +18,11 @@ release  commit   run             ``mf_tile``           ``enschede_mf``       ow
                                                         lvs open              passed
 =======  =======  ==============  ====================  ====================  ===============================  ==================
 
+Release 1.3 has no release run yet. Run release-1.3a (``release-1.3a.rst``)
+signed off both levels and passed every own check, but it was made in the
+working checkout across several commits, and its phase tolerance between
+``clk`` and ``lite_clk`` was widened after it (commit 75f1468).
+
 Release 1.2 is the current release. Its figures against every target are in
 the README.
 

@@ -9,84 +9,81 @@ sends one 32-bit record a block, with 64-bit AXI4-Stream input, 32-bit
 AXI4-Stream records, AXI4-Lite configuration, an IEEE 1149.1 TAP and memory
 BIST.
 
-![Routed top, run release-1.2d](runs/release-1.2d.png)
+![Routed top, run release-1.3a, spare groups in magenta](runs/release-1.3a.png)
 
-The current release is release 1.2, commit bdf5f39. Run release-1.2d, one
-`make signoff` of that commit in a fresh clone with an empty build folder
-(`runs/release-1.2d.rst`), gave `SIGNOFF PASS` for both levels, with
-`--record` and with `--release`. One of the project's own checks,
-`boundary-margin`, failed in the same run, so the run does not meet the
-whole sign-off rule (every level passes and every own check passes). Its
-miss stands in `signoff/pending`. Earlier releases are listed in
-`runs/releases.rst`.
+Release 1.3 adds spare cells and revision tie pairs for metal-only fixes,
+repairs the TAP's update edge, the MBIST request after a reset, the MBIST
+status crossing and the latency assertion, and gives the phase of
+`s_axil_aclk` against `clk` a tolerance that sign-off holds (specification,
+RTL freeze; integration notes, Clocks).
+
+Run release-1.3a (`runs/release-1.3a.rst`) gave `SIGNOFF PASS` for both
+levels, with `--record` and with `--release`, and every own check passed.
+It built the RTL of commit f8a5b1b and signed it off with the testbench of
+commit 8749395, in the working checkout rather than in a fresh clone, so it
+is not a release run in the sense of `runs/releases.rst`. It also showed
+that the 60 ps phase tolerance of its SDCs is smaller than the 57 to 87 ps
+that the port budgets imply. Commit 75f1468 allows 100 ps, and run
+release-1.3b builds that commit in a fresh clone. Until that run is
+recorded, release 1.2 (commit bdf5f39, run release-1.2d) is the last
+release, and the figures below are release-1.3a's.
 
 ## Targets and results
 
-Every figure comes from run release-1.2d at commit bdf5f39, read from its
-record, from `runs/signoff.csv` (which `--record` wrote in that run) and from
-`runs/index.rst`. Figures that rest on the SRAMs' typical-only views (their
-timing, and their share of power and IR drop) are estimates. Where the
-record of release-1.2d gives a verdict without a figure, the table says so.
+Every figure comes from run release-1.3a, read from its record and from
+`runs/signoff.csv` (which `--record` wrote in that run). Figures that rest on
+the SRAMs' typical-only views (their timing, and their share of power and IR
+drop) are estimates.
 
-| target | limit | release-1.2d (bdf5f39) | open |
+| target | limit | release-1.3a (RTL f8a5b1b, bench 8749395) | open |
 |---|---|---|---|
-| core clock, setup at SS, tile | 943 ps, 5% OCV, 30 ps uncertainty | +9.4 ps (sign-off) | |
-| core clock, setup at SS, top | as above | +8.10 ps (sign-off), `g_tile[3]` exit into `g_merge[3]` | |
-| hold at FF | 0 ps, 8 ps uncertainty | tile +1.00 ps, top +0.59 ps in every mode (sign-off) | the top's worst hold is `g_tile[7].u_tile/scan_in[2]`, which the flow's own check reads at -13.54 ps, and its path has no cell that the hold pass can swap |
-| other clocks | `lite_clk` 530 MHz divided from `clk`, synchronous; `tck` 50 MHz, asynchronous | timed in every mode; sign-off passes | `lite_clk` is clocked 19 ps after `clk`'s target (527.5 against 508.1 ps at SS), kept as hold margin (plan, Clock tree) |
+| core clock, setup at SS, tile | 943 ps, 5% OCV, 30 ps uncertainty | +11.24 ps (sign-off) | |
+| core clock, setup at SS, top | as above | +18.28 ps (sign-off), `g_tile[0]` exit into `g_merge[0]` | |
+| hold at FF | 0 ps, 8 ps uncertainty | tile +6.99 ps (+5.16 ps at its worst corner), top +6.97 ps in every mode (sign-off) | |
+| other clocks | `lite_clk` 530 MHz divided from `clk`, synchronous; `tck` 50 MHz, asynchronous | timed in every mode with the phase tolerance as inter-clock uncertainty; sign-off passes | the tolerance of this run (60 ps) is below what the port budgets imply; 100 ps from commit 75f1468 |
 | modes and test | func, shift at 200 MHz, mbist; full scan and clock gating | every mode passes sign-off; `scan-shift` passed on all 36 chains | |
 | I/O budgets | 380 ps stream in, 425 ps records, 940 ps AXI4-Lite | met at sign-off (slack) | |
 | clock entry | southwest corner | `top-targets-check` passed | |
-| clock tree at SS | insertion at most 595 ps, skew at most 100 ps | 482.9 to 574.4 ps, skew 91.5 ps over 26,116 registers (`clock-tree-report`) | |
-| clock slew | 60 ps at TT | sign-off passes; figure not in the record | |
-| Vt mix | SLVT at most 28% in each tile and the top | tile flow has no SLVT library; `floorplan-check` and `top-targets-check` passed | the top's SLVT share is not in the record (the route ECO made 120 swaps to SLVT) |
+| clock tree at SS | insertion at most 595 ps, skew at most 100 ps | 471.9 to 547.0 ps, skew 75.1 ps over 26,120 registers (`clock-tree-report`) | |
+| clock slew | 60 ps at TT | sign-off passes; its clock slew figure reads 38.1 ps | |
+| Vt mix | SLVT at most 28% in each tile and the top | tile flow has no SLVT library; `floorplan-check` and `top-targets-check` passed | |
 | floorplan | 2:1 top, tile 52% at the floorplan, channels at most 12 um, ports on the west edge | die 93,545.4 um2 (432.54 x 216.27 um), tile 6,979.65 um2 (sign-off); `floorplan-check` and `top-targets-check` passed | |
 | layers | tiles M1 to M6, top to M7, M8 and M9 power only | sign-off routing passes; own checks passed | |
 | supply | bumps at 50 um pitch over the outline | the 8 x 4 bumps of `flow/enschede_mf/bumps.toml` are the sources of sign-off's IR analysis | |
-| IR drop of each level at the virus | tile 0.6%, top 1.8% (3% at 1.25 x, shared out) | tile 0.557% VDD, 0.461% VSS; top 1.687% VDD (11.8 mV), 1.659% VSS (sign-off) | |
-| IR drop, both levels | 3% per rail at 1.25 x the virus | 2.805% VDD, 2.649% VSS (`ir-budget`) | above release 1.1's 2.37% and 2.31% (project target missed) |
+| IR drop of each level at the virus | tile 0.6%, top 1.8% (3% at 1.25 x, shared out) | tile 0.582% VDD, 0.490% VSS; top 1.251% VDD (8.76 mV), 1.290% VSS (sign-off) | |
+| IR drop, both levels | 3% per rail at 1.25 x the virus; not above release 1.1's 2.37% and 2.31% | 2.292% VDD, 2.225% VSS (`ir-budget`) | |
 | power-virus activity | every match bit and run counter toggles each cycle | `virus-toggle` passed | |
-| IR maps, virus and sustained | both workloads, both levels | drawn by `ir-maps`; the top's virus maps are `runs/release-1.2d-ir-enschede_mf_*.png` | the tile's maps and the sustained maps of release-1.2d are not committed |
+| IR maps, virus and sustained | both workloads, both levels | drawn by `ir-maps`; the virus maps of both levels are `runs/release-1.3a-ir-*.png` | the sustained maps are not committed |
 | throughput | 750 bytes per 1000 cycles, 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | |
 | latency to the eighth record | 14 cycles | `latency` passed | |
-| size | about 206,000 cells | 233,168 at synthesis (8 x 25,011 + 33,080) | the placed and routed count is not in the record |
+| size | about 206,000 cells | 233,101 at synthesis (8 x 25,011 + 33,013); 218,748 logic cells placed and routed over both levels (sign-off) | |
 | DRC, LVS | no class beyond a stock block's | both levels pass drc and lvs; `wells-check` passed | |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | both levels pass (sign-off coverage and mutants) | figures not in the record |
-| acceptance | SIGNOFF PASS at both levels from a clean build | tile 27 items, 28 with `--release`; top 29, 30 with `--release` | |
-| hold buffers, eight tiles and the top | at most 2,000 | 1,540 (8 x 51 + 1,132) | |
-| top power at the virus, tiles at their own power | at most 262 mW | 261.25 mW | |
-| tile power at the virus | below release 1.1's 26.587 mW | 25.351 mW | |
-| top's own cells at the virus | below release 1.1's 28.21 mW | 28.22 mW | missed |
-| top power, sustained | reported | 124.32 mW, tiles at their sustained power | |
-| flat timing, every mode | setup at SS and hold at FF at least 0 | setup +10.0 ps (func, mbist), +769.8 ps (shift); hold +1.5 ps (`flat-timing`) | |
-| broadcast and block-data trees | planned taps | 1,907 buffers routed, 1,868 of them taps (`broadcast-report`) | |
-| own checks | every one passes | all but one passed | `boundary-margin` failed by 2.7 ps (pending row) |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | top: 100% of lines and branches, 29 of 30 and 20 of 20 mutants; tile: 100%, 30 of 30 and 18 of 20 (sign-off) | |
+| acceptance | SIGNOFF PASS at both levels from a clean build | tile 27 items, 28 with `--release`; top 29, 30 with `--release` | not a fresh-clone run of one commit (see above) |
+| spare cells | groups within reach of every cell | tile 9 groups, at most 19.35 um (20); top 43 groups, at most 22.71 um (25) (`spares`) | |
+| hold buffers, eight tiles and the top | at most 2,000 | 1,303 (8 x 28 + 1,079) | |
+| top power at the virus, tiles at their own power | at most 262 mW | 261.04 mW | |
+| tile power at the virus | below release 1.1's 26.587 mW | 25.336 mW | |
+| top's own cells at the virus | below release 1.1's 28.21 mW | 28.14 mW | |
+| top power, sustained | reported | 124.30 mW, tiles at their sustained power | |
+| flat timing, every mode | setup at SS and hold at FF at least 0 | setup +14.6 ps (func, mbist), +783.1 ps (shift); hold +7.0 ps (`flat-timing`) | |
+| broadcast and block-data trees | planned taps | 2,123 buffers routed (`broadcast-report`) | |
+| own checks | every one passes | all passed | |
 
 ## Open
 
-- `boundary-margin` fails. `chunk_valid` reaches `g_tile[0]` and
-  `g_tile[7]`, the tiles at the west end of the spine, 27.8 and 27.3 ps
-  after their mean register clock at FF, against its budget of 30 ps. The
-  top's hold check against the tiles' fast views passes there, because the
-  tile's paths behind that pin have slack, so the budget is not enforced at
-  the top. It is the one row of `signoff/pending`, a row of the project's
-  own.
-- The top's own cells draw 28.22 mW at the virus against 28.21 mW in release
-  1.1, although they lost about 2,000 hold buffers. The broadcast toggles its
-  256 wires to eight tiles in every cycle of the virus, and its taps draw
-  11.55 mW (`power-breakdown`).
-- The IR sum of both levels at 1.25 times the virus is within 3% but above
-  release 1.1's. The top's worst node is a broadcast tap of column 2 on the
-  spine's centre line, where a column's taps stand in one row.
-- The top passes hold at sign-off by 0.59 ps, on a scan input whose path
-  holds no cell that a swap could slow.
-
-The release 1.3 work (spare cells, revision cells, the ECO stage, the
-boundary budget in the top's hold repair, the broadcast taps spread over the
-spine) is in the flow and described in the plan. It has been judged in trials
-only (`runs/trials-1.3.rst`), not in a release run, so every figure above is
-still release-1.2d's. The ECO stage has not run on a routed database with
-spare cells, and its detailed route was too slow on a stand-in edit.
+- Run release-1.3b, the release run of commit 75f1468 with the 100 ps
+  phase tolerance, has not been recorded.
+- The trial ECO (`make eco-top`, `eco/revision_2.*`,
+  `signoff/enschede_mf_eco.toml`) is no longer part of `make signoff`. Its
+  sign-off configuration reads the unpatched sources and the base synthesis,
+  so it could not judge a revised netlist against the patched RTL. The
+  scripts stay in the tree, outside the build and CI. They last ran at
+  commit af163c5, on a stand-in edit of a trial top (`runs/trials-1.3.rst`),
+  where the kit's deck found one M2.S.6 marker beside the edit. No ECO has
+  run on a routed base with spare cells.
+- The latency at the ports (specification, Pipeline and latency) is measured
+  for T = 16 only. The figures for T = 12 and 20 are not measured here.
 
 ## Building and checking
 
@@ -94,9 +91,10 @@ spare cells, and its detailed route was too slow on a stand-in edit.
 threads and the top on twelve, runs `signoff run` with `--record` and with
 `--release` on both levels, every own check and `make views`, and writes each
 step's status and time to `build/signoff_run/steps.txt`. It fails at the end
-if any step failed. Run release-1.2d took 5 h 47 min. With
-`SIGNOFF_FROM=top`, `scripts/signoff_all.sh` starts after the flows, on the
-databases already built.
+if any step failed. In run release-1.3a the script took 2 h 10 min, with the
+tile already built (23 min). With `SIGNOFF_FROM=top`,
+`scripts/signoff_all.sh` starts after the flows, on the databases already
+built.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -105,7 +103,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the tile's flow through placement with `floorplan-check`, and
 `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It took 26 minutes on commit d299318, beside run release-1.2d.
+netlist. It took 14 minutes on commit 1c6e08a.
 
 `make views` writes the hand-off views of both levels into `build/views/`,
 each level with a manifest of digests (integration notes, Hand-off views).
@@ -124,7 +122,7 @@ These scripts cover what `signoff` does not measure. Every check up to
 which it must fail, and the target fails if it does not. The sustained
 runs, the maps, the reports and the views have no such case.
 
-| make target | what it checks | release-1.2d |
+| make target | what it checks | release-1.3a |
 |---|---|---|
 | `xcheck` | four-state Icarus run: no control output unknown after reset | passed |
 | `latency` | cycles from each pass's last window read to its last record, at most 14 | passed |
@@ -133,21 +131,27 @@ runs, the maps, the reports and the views have no such case.
 | `top-targets-check` | the routed top's aspect, channels, tile rows, macros, SRAM orientation, pin sides, clock entry, routing layers, SLVT share, scan flops and chains | passed |
 | `scan-shift` | a pattern flushed through every chain of the routed netlists | passed |
 | `wells-check` | every n-well of the top's GDS, tiles flattened, reaches a tap cell | passed |
-| `spares` | the spare groups of each level's final database: groups, cells by kind, tied inputs and open outputs, fixed and dont_touch, spare flops unclocked and on no chain, and the largest distance from a standard cell to a group (tile 20 um, top 25 um); the bad input is a copy of the tile without its centre group (`tests/cases/spares_damage.py`) | not in release 1.2 |
+| `spares` | the spare groups of each level's final database: groups, cells by kind, tied inputs and open outputs, fixed and dont_touch, spare flops unclocked and on no chain, and the largest distance from a standard cell to a group (tile 20 um, top 25 um); the bad input is a copy of the tile without its centre group (`tests/cases/spares_damage.py`) | passed |
 | `flat-timing` | setup at SS and hold at FF across both levels in every mode | passed |
 | `clock-tree-report` | insertion and skew over every register, tiles included | passed |
-| `boundary-margin` | every chunk, block and scan input of every tile arrives at FF at least its hold budget after the tile's mean register clock | failed (`chunk_valid`, 2.7 ps) |
+| `boundary-margin` | every chunk, block and scan input of every tile arrives at FF at least its hold budget after the tile's mean register clock | passed |
 | `ir-budget` | worst tile drop plus worst top drop of each rail at the virus, times 1.25, within 3% | passed |
 | `ir-sustained`, `ir-maps` | power and IR of the sustained workload, each tile at its own sustained power; IR maps of both workloads at both levels | passed |
-| `power-breakdown`, `broadcast-report` | cells and power by class; buffers, wire and power of the broadcast trees | reports; `power-breakdown` stopped on tap and clone names and was run again with its classes mended (commit 1ac116a) |
+| `power-breakdown`, `broadcast-report` | cells and power by class; buffers, wire and power of the broadcast trees | reports |
 | `views` | the hand-off views with digests | passed |
 
 ## Testbench
 
-The top-level testbench and its cases are locked copies in `tb/` and
-`tests/cases/`. The mutant counts below are those of run release-1.1b. Neither
-the testbench nor the RTL has changed since, and the mutants item passed in
-run release-1.2d.
+The top-level testbench (`tb/enschede_mf_tb.sv`) is the project's own. The
+other benches and the cases in `tests/cases/` that the specification holds
+are locked copies. Its twelve runs took 35.8 s together in the sign-off bench of release-1.3a. Three
+runs test the repairs of release 1.3, and each failed on the RTL before them:
+
+| run | what it checks |
+|---|---|
+| `mbist_tck` | MBIST_STATUS polled through the TAP across the start and end of a run follows the order of STATUS; a request with TCK stopped at 0 after Update-DR makes a run; after TCK has stood still during a run, the first capture shows the status from before the stop and the next one done |
+| `mbist_reset` | `rst_n` after a completed run with TCK stopped in Run-Test/Idle, and within one TCK period of a request (idle and within a stream), leaves STATUS at 0x000 and makes no run |
+| `latency_reset` | `rst_n` asserted 150 to 175 cycles after a pass's last beat drops the owed records and fires no assertion |
 
 The bench sees only the best match of each block, so the patterns and streams
 runs sweep the tiles a pass at a time. Every cell of rows 2 to 15 of every
@@ -160,7 +164,7 @@ MIN_LEN. Leads that stay inside one chunk are reached only for the column and
 length pairs that other cases give (64 to 87 of 377 in each tile), and rows 0
 and 1 show only through the carry at column 31 and the runs of two.
 
-The top's draw catches 29 of 30. The survivor, the record FIFO SRAM's chip
+The top's draw catches 29 of 30 in release-1.3a (2 proved equivalent). The survivor, the record FIFO SRAM's chip
 enable stuck at 1, is equivalent at the ports. Both the FIFO and the MBIST
 controller assert write enable only with chip enable, so the added cycles are
 reads and no word changes. Read data is used only in the cycle after a read
