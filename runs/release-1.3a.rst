@@ -190,10 +190,39 @@ after that of ``clk`` at the pins. The SDCs of this run allowed 60 ps, so
 the two rules of the integration notes disagree at TT and FF. Commit
 75f1468 allows 100 ps, and run release-1.3b builds the top with it.
 
+Trial ECO
+---------
+
+``make eco-top TOP_CORES=4`` ran once on this run's base after the run, at
+commit 3481f8e, whose SDCs already allow the 100 ps lag (the base was built
+with 60 ps). It is not part of ``make signoff``. The start check passed
+against the manifest, and the edits of ``eco/revision_2.edits`` were made:
+
+.. code-block:: text
+
+   eco: id_version\[0\] from u_revision/g_id\[0\].g_pair.u_tie_high to u_revision/g_id\[0\].g_pair.u_tie_low, now 0
+   eco: least hold slack at a tile input, g_tile[7].u_tile/scan_in[2] in enschede_mf_func, 14.17 ps
+   eco: spare_g2_0_delay0 in front of g_tile[7].u_tile/scan_in[2]
+   eco: 4 edits, 6 nets routed again: id_version\[0\], id_version\[1\], idcode_version\[0\], spare_g2_0_low, net340, eco_spare_g2_0_delay0
+   eco: 41462 nets keep their wires, 2340 of them near the touched nets
+
+Detailed routing took 5 min 24 s on four threads and ended with one short,
+so the stage stopped:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:idcode_version\[0\] net:clknet_3_6__leaf_tck
+   	bbox = (17.5900, 130.8960) - (17.6270, 130.9140) on Layer M2
+
+The revision pair's unused tie cell has an output pin that no net used in
+the base, and a ``tck`` leaf wire passes over it. That wire is frozen, so
+the router cannot reach the pin without a short. Either the pins of the
+revision pairs must be kept clear of other nets in the base, or the stage
+must free the wires of the nets that it shorts and route again. Neither was
+done, and the ECO's sign-off was not run.
+
 What was not run
 ----------------
 
-- The trial ECO (``make eco-top``) no longer runs in ``make signoff``, and
-  it did not run on this base. Its sign-off configuration reads the
-  unpatched sources.
 - No run measured the latency at the ports for T = 12 or T = 20.

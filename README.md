@@ -79,9 +79,10 @@ drop) are estimates.
   sign-off configuration reads the unpatched sources and the base synthesis,
   so it could not judge a revised netlist against the patched RTL. The
   scripts stay in the tree, outside the build and CI. They last ran at
-  commit af163c5, on a stand-in edit of a trial top (`runs/trials-1.3.rst`),
-  where the kit's deck found one M2.S.6 marker beside the edit. No ECO has
-  run on a routed base with spare cells.
+  commit 3481f8e on the base of run release-1.3a, where detailed routing
+  left one short on M2 between `idcode_version[0]` and a frozen `tck` leaf
+  wire that passes over the unused tie cell's pin (`runs/release-1.3a.rst`,
+  Trial ECO), so no ECO has yet routed clean on a base with spare cells.
 - The latency at the ports (specification, Pipeline and latency) is measured
   for T = 16 only. The figures for T = 12 and 20 are not measured here.
 
