@@ -8,15 +8,13 @@ and ``s_axil_aclk`` enter at the southwest corner. Supply comes from bumps over
 the whole outline. Port functions and the register map are given in the
 interface, and record and stream rules in the specification.
 
-The views for integration are those of release 1.2, commit bdf5f39. In run
-release-1.2d, one ``make signoff`` of that commit from an empty build folder,
+The views for integration are those of release 1.3, commit 75f1468. In run
+release-1.3b, one ``make signoff`` of that commit from an empty build folder,
 the tile and the top both passed sign-off with ``--record`` and with
-``--release``, and ``make views`` wrote the views from the databases that
-sign-off read. Of the project's own checks, ``boundary-margin`` failed in
-that run. It concerns the tile inputs inside the block (Tile boundary
-budgets), not the block's ports. Figures that name an earlier run (release-1.1,
-release-1.1b or top-route-2) were not measured again in release-1.2d, and
-each says what it still holds for.
+``--release``, every own check passed, and ``make views`` wrote the views
+from the databases that sign-off read. Figures that name an earlier run
+(release-1.1, release-1.1b, release-1.2d or top-route-2) were not measured
+again in release-1.3b, and each says what it still holds for.
 
 Hand-off views
 --------------
@@ -47,8 +45,8 @@ Each ``manifest.txt`` names the checkout's commit and the sign-off verdict of
 each level, and gives every file with its size, the first 16 hex digits of
 its SHA-256 digest and its source. The target fails when an input is missing
 or when a database differs from the one that sign-off recorded. In run
-release-1.2d it passed. The digests of that run are in its manifests only and
-are not copied into the run record.
+release-1.3b it passed. The digests of the DEF, GDS and netlist of both
+levels are copied into that run's record.
 
 .. list-table::
    :header-rows: 1
@@ -194,12 +192,9 @@ tile inputs                                     hold budget
 ==============================================  ==========
 
 ``make boundary-margin`` reads both levels flat at FF and holds every tile's
-inputs to these budgets. In run release-1.2d ``chunk_valid`` reached
-``g_tile[0]`` and ``g_tile[7]`` 27.8 and 27.3 ps after their mean register
-clock, under its 30 ps, and every other group met its budget. Sign-off's hold
-at FF, which times the top against the tile's fast view, passes on those
-paths, because the tile's paths behind that pin have slack, and flat timing
-passes hold in every mode (+1.5 ps). The miss stands in ``signoff/pending``.
+inputs to these budgets. In run release-1.3b every group met its budget,
+the closest ``scan_in`` of ``g_tile[7]`` at 28.6 ps against 20 ps, and flat
+timing passed hold in every mode (+6.8 ps).
 
 Pin map
 -------
@@ -252,10 +247,10 @@ Clocks
 
 ``clk`` comes from the chip's clock spine to the pin at the southwest corner.
 Inside the block a trunk runs up the west channel and along the central spine
-to the tiles and the top's registers. Over all 26,116 registers, tiles
-included, the insertion from the pin at SS is 482.9 to 574.4 ps, a skew of
-91.5 ps, against the specification's 595 ps and 100 ps, and 302.3 to
-371.9 ps at FF (``make clock-tree-report``, run release-1.2d). The merges are
+to the tiles and the top's registers. Over all 26,120 registers, tiles
+included, the insertion from the pin at SS is 468.7 to 543.4 ps, a skew of
+74.7 ps, against the specification's 595 ps and 100 ps, and 293.1 to
+353.1 ps at FF (``make clock-tree-report``, run release-1.3b). The merges are
 clocked up to 50 ps later on purpose, the group registers of the first by
 15 ps, and set the latest arrival. ``lite_clk`` is clocked 19 ps after the
 balance target of ``clk`` (527.5 against 508.1 ps at SS in release-1.2d),
@@ -263,21 +258,17 @@ which is hold margin on its paths into the pass control inside the block.
 
 The port budgets count from the mean arrival at the port registers, which
 sign-off measured as below with the pin driven by ``BUFx2_ASAP7_75t_R`` (run
-release-1.1). Release 1.2 clocks the block later (447.5 to 521.2 ps at SS in
-release-1.1b), and its mean arrivals were not read from run release-1.2d, so
-the table is release 1.1's. For release 1.2 the clock tree paths of the
-Liberty views written by ``make views`` apply. The clock tree of the chip
-must reach each clock pin that much earlier than the registers of the
-neighbours, so that they and the port registers share one mean edge. The port
-registers lay within 20 ps of the mean at every corner in release 1.1.
+release-1.3b). The clock tree of the chip must reach each clock pin that much
+earlier than the registers of the neighbours, so that they and the port
+registers share one mean edge.
 
-==============  ==============  ========  ========  ========
-clock           port registers  SS (ps)   TT (ps)   FF (ps)
-==============  ==============  ========  ========  ========
-``clk``         357             466.0     353.9     290.1
-``lite_clk``    70              464.7     322.4     242.3
-``tck``         22              86.7      61.6      47.7
-==============  ==============  ========  ========  ========
+==============  ========  ========  ========
+clock           SS (ps)   TT (ps)   FF (ps)
+==============  ========  ========  ========
+``clk``         486.2     374.4     310.7
+``lite_clk``    431.4     299.5     225.3
+``tck``         87.6      62.7      48.9
+==============  ========  ========  ========
 
 The Liberty views hold the tree of each clock pin as its clock tree path,
 counted without a driver on the pin. In the views of release 1.1 the rising
@@ -291,9 +282,10 @@ its rising edges must reach the block's pin between 15 ps before and 100 ps
 after the rising edge of ``clk`` that it falls on. The block is signed off
 with this tolerance as inter-clock uncertainty on the paths between the two
 clocks, in every mode. A chip tree that follows the port budgets puts the
-edge of ``s_axil_aclk`` 57.2 ps (SS), 77.0 ps (TT) and 87.2 ps (FF) after
+edge of ``s_axil_aclk`` 54.8 ps (SS), 74.9 ps (TT) and 85.4 ps (FF) after
 that of ``clk``, from the mean arrivals at the port registers that sign-off
-read in run release-1.3a, inside the tolerance. ``tck`` is asynchronous to both and runs at 20 ns. In scan shift the tester drives
+read in run release-1.3b (``clk`` 486.2, 374.4 and 310.7 ps, ``lite_clk``
+431.4, 299.5 and 225.3 ps), inside the tolerance. ``tck`` is asynchronous to both and runs at 20 ns. In scan shift the tester drives
 ``clk`` and ``s_axil_aclk`` in phase at 200 MHz.
 
 Resets
@@ -351,13 +343,13 @@ south of it. The M9 straps run north to south, 0.48 um wide and 1.2 um apart on
 each net, with the first VSS strap at x = 1.14 um and the first VDD strap at x
 = 1.74 um. They are the supply pins of the abstract.
 
-Sign-off puts the power at the virus workload at 261.25 mW at TT, each tile
-counted at the 25.351 mW of its own virus run, and at 124.32 mW on the
-sustained workload, each tile at its sustained power (run release-1.2d). The
+Sign-off puts the power at the virus workload at 261.04 mW at TT, each tile
+counted at the 25.336 mW of its own virus run, and at 124.31 mW on the
+sustained workload, each tile at its sustained power (run release-1.3b). The
 table gives the current of each bump in mA, summed over the grid resistors at
 its feed points in the static IR analysis of sign-off of run top-route-2, at
 269.9 mW (385.6 mA on each net at 0.7 V). The bump currents were not read
-from release-1.2d, whose virus power is 3% lower. All these figures are
+from release-1.3b, whose virus power is 3% lower. All these figures are
 estimates, because the power of the SRAMs is taken from their typical-only
 Liberty views and the fixed figures of the specification.
 
@@ -382,9 +374,9 @@ in the chip up to the bumps is not part of it.
 ================  =======  =============  =============  ==============
 level             share    VDD            VSS            run
 ================  =======  =============  =============  ==============
-``mf_tile``       0.6%     0.557%         0.461%         release-1.2d
-top               1.8%     1.687%         1.659%         release-1.2d
-sum x 1.25        3%       2.805%         2.649%         release-1.2d
+``mf_tile``       0.6%     0.582%         0.490%         release-1.3b
+top               1.8%     1.251%         1.290%         release-1.3b
+sum x 1.25        3%       2.292%         2.225%         release-1.3b
 ================  =======  =============  =============  ==============
 
 The top's figures are estimates, for the SRAM power given above. Its worst
@@ -420,13 +412,13 @@ Scan
 
 The block has 36 scan chains, four in each tile and four in the top. Each chain
 holds flops of one clock domain, and no chain has a lockup latch. The TAP's 69
-flops and the 18 flops of its status synchronizer are on ``tck`` and are not
+flops and the ``tck`` side of its status handshake are on ``tck`` and are not
 scanned. The scan flops have only an inverted output, so a chain with an odd
 number of inversions delivers the complement of its input. Lengths and
 polarity below are those of the routed netlists of run top-route-2, traced by
 ``make scan-shift``, in which all 36 chains passed. Run release-1.1b traced
-the same lengths. In run release-1.2d ``make scan-shift`` passed on every
-chain, and its lengths are not copied into the record.
+the same lengths. In run release-1.3b ``make scan-shift`` passed on every
+chain, and the top's own chains held 936, 936, 936 and 77 flops.
 
 ===========================  =========================  ============  ======  ===========
 ports                        chain                      clock         flops   scan_out

@@ -503,3 +503,14 @@ is the standard-cell area reported by the placer.
      - 0 (router)
      - 4,886.0 (cells, top)
      - release-1.3a.rst
+   * - release-1.3b
+     - both
+     - 75f1468
+     - routed, views, SIGNOFF PASS (tile 27/28, top 29/30), every own check passed
+     - +17.08 (sign-off, top); +11.24 (tile)
+     - 0 (sign-off)
+     - +6.79 (sign-off, top); +6.99 (tile, func)
+     - 0
+     - 0 (router)
+     - 4,891.1 (cells, top)
+     - release-1.3b.rst

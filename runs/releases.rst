@@ -9,6 +9,8 @@ listed under the release, and every run has a record in this folder.
 =======  =======  ==============  ====================  ====================  ===============================  ==================
 release  commit   run             ``mf_tile``           ``enschede_mf``       own checks                       record
 =======  =======  ==============  ====================  ====================  ===============================  ==================
+1.3      75f1468  release-1.3b    SIGNOFF PASS, 27;     SIGNOFF PASS, 29;     all passed                       release-1.3b.rst
+                                  28 with --release     30 with --release
 1.2      bdf5f39  release-1.2d    SIGNOFF PASS, 27;     SIGNOFF PASS, 29;     ``boundary-margin`` failed       release-1.2d.rst
                                   28 with --release     30 with --release     (2.7 ps), the others passed
 1.1      3a1bc55  release-1.1b    SIGNOFF PASS, 27;     SIGNOFF PASS, 29;     all passed                       release-1.1b.rst
@@ -18,13 +20,32 @@ release  commit   run             ``mf_tile``           ``enschede_mf``       ow
                                                         lvs open              passed
 =======  =======  ==============  ====================  ====================  ===============================  ==================
 
-Release 1.3 has no release run yet. Run release-1.3a (``release-1.3a.rst``)
-signed off both levels and passed every own check, but it was made in the
-working checkout across several commits, and its phase tolerance between
-``clk`` and ``lite_clk`` was widened after it (commit 75f1468).
-
-Release 1.2 is the current release. Its figures against every target are in
+Release 1.3 is the current release. Its figures against every target are in
 the README.
+
+Release 1.3
+-----------
+
+Release 1.3 prepares the block for metal-only fixes and repairs the TAP and
+MBIST behaviour that release 1.2 had wrong, with the function at the ports,
+the outline, the clocks and the targets otherwise unchanged:
+
+- spare groups at both levels and one pair of tie cells for each revision
+  bit (plan, Spare cells and Revision);
+- the TAP's instruction register and MBIST request update on the falling
+  edge of TCK, a reset no longer turns a standing request into a run, the
+  MBIST status crosses into ``tck`` by a handshake, and the latency
+  assertion holds across a reset (specification, RTL freeze);
+- a phase tolerance of ``s_axil_aclk`` against ``clk`` at the pins, held as
+  inter-clock uncertainty (integration notes, Clocks);
+- the tiles' boundary hold budget in the top's hold repair, and the
+  broadcast taps spread over the spine.
+
+Run release-1.3a (``release-1.3a.rst``) built the RTL of f8a5b1b in the
+working checkout and passed at both levels and in every own check, but its
+60 ps tolerance was below the 57 to 87 ps that its port budgets imply.
+Run release-1.3b built 75f1468, which allows 100 ps, in a fresh clone. The
+trials that judged each change are in ``trials-1.3.rst``.
 
 Release 1.2
 -----------

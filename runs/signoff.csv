@@ -9,21 +9,21 @@ enschede_mf,bench_virus_from_ns,4081
 enschede_mf,bench_virus_to_ns,4927
 enschede_mf,bench_workload_from_ns,1181
 enschede_mf,bench_workload_to_ns,5048
-enschede_mf,cell_area_um2,4885.98
+enschede_mf,cell_area_um2,4891.11
 enschede_mf,core_area_um2,92148.7
 enschede_mf,die_area_um2,93545.4
 enschede_mf,excepted_endpoints,698
 enschede_mf,exceptions,26
-enschede_mf,hold_slack_ns,0.006973
+enschede_mf,hold_slack_ns,0.006786
 enschede_mf,max_delays_ns,22.829
 enschede_mf,multicycles,3
 enschede_mf,period_ns,0.943
-enschede_mf,power_mw,261.039
-enschede_mf,setup_slack_ns,0.01828
+enschede_mf,power_mw,261.045
+enschede_mf,setup_slack_ns,0.017081
 enschede_mf,synth_cells,33013
 enschede_mf,throughput_per_pass_rate,1000
 enschede_mf,timed_endpoints,30009
-enschede_mf,wire_length_um,523533
+enschede_mf,wire_length_um,523622
 mf_tile,bench_beat_to_first_record,157
 mf_tile,bench_beat_to_last_record,164
 mf_tile,bench_bytes_per_kcycle,1000

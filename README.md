@@ -9,7 +9,7 @@ sends one 32-bit record a block, with 64-bit AXI4-Stream input, 32-bit
 AXI4-Stream records, AXI4-Lite configuration, an IEEE 1149.1 TAP and memory
 BIST.
 
-![Routed top, run release-1.3a, spare groups in magenta](runs/release-1.3a.png)
+![Routed top, run release-1.3b, spare groups in magenta](runs/release-1.3b.png)
 
 Release 1.3 adds spare cells and revision tie pairs for metal-only fixes,
 repairs the TAP's update edge, the MBIST request after a reset, the MBIST
@@ -17,35 +17,31 @@ status crossing and the latency assertion, and gives the phase of
 `s_axil_aclk` against `clk` a tolerance that sign-off holds (specification,
 RTL freeze; integration notes, Clocks).
 
-Run release-1.3a (`runs/release-1.3a.rst`) gave `SIGNOFF PASS` for both
-levels, with `--record` and with `--release`, and every own check passed.
-It built the RTL of commit f8a5b1b and signed it off with the testbench of
-commit 8749395, in the working checkout rather than in a fresh clone, so it
-is not a release run in the sense of `runs/releases.rst`. It also showed
-that the 60 ps phase tolerance of its SDCs is smaller than the 57 to 87 ps
-that the port budgets imply. Commit 75f1468 allows 100 ps, and run
-release-1.3b builds that commit in a fresh clone. Until that run is
-recorded, release 1.2 (commit bdf5f39, run release-1.2d) is the last
-release, and the figures below are release-1.3a's.
+The current release is release 1.3, commit 75f1468. Run release-1.3b, one
+`make signoff` of that commit in a fresh clone with an empty build folder
+(`runs/release-1.3b.rst`), gave `SIGNOFF PASS` for both levels, with
+`--record` and with `--release`, and every own check passed, so the design
+is signed off. Earlier releases and run release-1.3a, which came before it,
+are listed in `runs/releases.rst`.
 
 ## Targets and results
 
-Every figure comes from run release-1.3a, read from its record and from
-`runs/signoff.csv` (which `--record` wrote in that run). Figures that rest on
-the SRAMs' typical-only views (their timing, and their share of power and IR
-drop) are estimates.
+Every figure comes from run release-1.3b at commit 75f1468, read from its
+record and from `runs/signoff.csv` (which `--record` wrote in that run).
+Figures that rest on the SRAMs' typical-only views (their timing, and their
+share of power and IR drop) are estimates.
 
-| target | limit | release-1.3a (RTL f8a5b1b, bench 8749395) | open |
+| target | limit | release-1.3b (75f1468) | open |
 |---|---|---|---|
 | core clock, setup at SS, tile | 943 ps, 5% OCV, 30 ps uncertainty | +11.24 ps (sign-off) | |
-| core clock, setup at SS, top | as above | +18.28 ps (sign-off), `g_tile[0]` exit into `g_merge[0]` | |
-| hold at FF | 0 ps, 8 ps uncertainty | tile +6.99 ps (+5.16 ps at its worst corner), top +6.97 ps in every mode (sign-off) | |
-| other clocks | `lite_clk` 530 MHz divided from `clk`, synchronous; `tck` 50 MHz, asynchronous | timed in every mode with the phase tolerance as inter-clock uncertainty; sign-off passes | the tolerance of this run (60 ps) is below what the port budgets imply; 100 ps from commit 75f1468 |
+| core clock, setup at SS, top | as above | +17.08 ps (sign-off), `g_tile[0]` exit into `g_merge[0]` | |
+| hold at FF | 0 ps, 8 ps uncertainty | tile +6.99 ps (+5.16 ps at its worst corner), top +6.79 ps in every mode (sign-off) | |
+| other clocks | `lite_clk` 530 MHz divided from `clk`, synchronous; `tck` 50 MHz, asynchronous | timed in every mode, with `s_axil_aclk` from 15 ps ahead of `clk` to 100 ps behind it at the pins as inter-clock uncertainty; sign-off passes | |
 | modes and test | func, shift at 200 MHz, mbist; full scan and clock gating | every mode passes sign-off; `scan-shift` passed on all 36 chains | |
 | I/O budgets | 380 ps stream in, 425 ps records, 940 ps AXI4-Lite | met at sign-off (slack) | |
 | clock entry | southwest corner | `top-targets-check` passed | |
-| clock tree at SS | insertion at most 595 ps, skew at most 100 ps | 471.9 to 547.0 ps, skew 75.1 ps over 26,120 registers (`clock-tree-report`) | |
-| clock slew | 60 ps at TT | sign-off passes; its clock slew figure reads 38.1 ps | |
+| clock tree at SS | insertion at most 595 ps, skew at most 100 ps | 468.7 to 543.4 ps, skew 74.7 ps over 26,120 registers (`clock-tree-report`) | |
+| clock slew | 60 ps at TT | sign-off passes; its clock slew figure reads 38.6 ps | |
 | Vt mix | SLVT at most 28% in each tile and the top | tile flow has no SLVT library; `floorplan-check` and `top-targets-check` passed | |
 | floorplan | 2:1 top, tile 52% at the floorplan, channels at most 12 um, ports on the west edge | die 93,545.4 um2 (432.54 x 216.27 um), tile 6,979.65 um2 (sign-off); `floorplan-check` and `top-targets-check` passed | |
 | layers | tiles M1 to M6, top to M7, M8 and M9 power only | sign-off routing passes; own checks passed | |
@@ -53,27 +49,25 @@ drop) are estimates.
 | IR drop of each level at the virus | tile 0.6%, top 1.8% (3% at 1.25 x, shared out) | tile 0.582% VDD, 0.490% VSS; top 1.251% VDD (8.76 mV), 1.290% VSS (sign-off) | |
 | IR drop, both levels | 3% per rail at 1.25 x the virus; not above release 1.1's 2.37% and 2.31% | 2.292% VDD, 2.225% VSS (`ir-budget`) | |
 | power-virus activity | every match bit and run counter toggles each cycle | `virus-toggle` passed | |
-| IR maps, virus and sustained | both workloads, both levels | drawn by `ir-maps`; the virus maps of both levels are `runs/release-1.3a-ir-*.png` | the sustained maps are not committed |
+| IR maps, virus and sustained | both workloads, both levels | drawn by `ir-maps`; the top's virus maps are `runs/release-1.3b-ir-*.png`, the tile's `runs/release-1.3a-ir-mf_tile_*.png` (the same files) | the sustained maps are not committed |
 | throughput | 750 bytes per 1000 cycles, 98% of the pass rate | 1,000 bytes per 1000 cycles, 100% (sign-off bench) | |
 | latency to the eighth record | 14 cycles | `latency` passed | |
 | size | about 206,000 cells | 233,101 at synthesis (8 x 25,011 + 33,013); 218,748 logic cells placed and routed over both levels (sign-off) | |
 | DRC, LVS | no class beyond a stock block's | both levels pass drc and lvs; `wells-check` passed | |
 | coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | top: 100% of lines and branches, 29 of 30 and 20 of 20 mutants; tile: 100%, 30 of 30 and 18 of 20 (sign-off) | |
-| acceptance | SIGNOFF PASS at both levels from a clean build | tile 27 items, 28 with `--release`; top 29, 30 with `--release` | not a fresh-clone run of one commit (see above) |
+| acceptance | SIGNOFF PASS at both levels from a clean build | tile 27 items, 28 with `--release`; top 29, 30 with `--release` | |
 | spare cells | groups within reach of every cell | tile 9 groups, at most 19.35 um (20); top 43 groups, at most 22.71 um (25) (`spares`) | |
-| hold buffers, eight tiles and the top | at most 2,000 | 1,303 (8 x 28 + 1,079) | |
+| hold buffers, eight tiles and the top | at most 2,000 | 1,353 (8 x 28 + 1,129) | |
 | top power at the virus, tiles at their own power | at most 262 mW | 261.04 mW | |
 | tile power at the virus | below release 1.1's 26.587 mW | 25.336 mW | |
-| top's own cells at the virus | below release 1.1's 28.21 mW | 28.14 mW | |
-| top power, sustained | reported | 124.30 mW, tiles at their sustained power | |
-| flat timing, every mode | setup at SS and hold at FF at least 0 | setup +14.6 ps (func, mbist), +783.1 ps (shift); hold +7.0 ps (`flat-timing`) | |
+| top's own cells at the virus | below release 1.1's 28.21 mW | 28.15 mW | |
+| top power, sustained | reported | 124.31 mW, tiles at their sustained power | |
+| flat timing, every mode | setup at SS and hold at FF at least 0 | setup +14.6 ps (func, mbist), +783.1 ps (shift); hold +6.8 ps (`flat-timing`) | |
 | broadcast and block-data trees | planned taps | 2,123 buffers routed (`broadcast-report`) | |
 | own checks | every one passes | all passed | |
 
 ## Open
 
-- Run release-1.3b, the release run of commit 75f1468 with the 100 ps
-  phase tolerance, has not been recorded.
 - The trial ECO (`make eco-top`, `eco/revision_2.*`,
   `signoff/enschede_mf_eco.toml`) is no longer part of `make signoff`. Its
   sign-off configuration reads the unpatched sources and the base synthesis,
@@ -92,8 +86,7 @@ drop) are estimates.
 threads and the top on twelve, runs `signoff run` with `--record` and with
 `--release` on both levels, every own check and `make views`, and writes each
 step's status and time to `build/signoff_run/steps.txt`. It fails at the end
-if any step failed. In run release-1.3a the script took 2 h 10 min, with the
-tile already built (23 min). With `SIGNOFF_FROM=top`,
+if any step failed. Run release-1.3b took 2 h 29 min. With `SIGNOFF_FROM=top`,
 `scripts/signoff_all.sh` starts after the flows, on the databases already
 built.
 
@@ -104,7 +97,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the tile's flow through placement with `floorplan-check`, and
 `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It took 14 minutes on commit 1c6e08a.
+netlist. It took 15 minutes on commit 3481f8e.
 
 `make views` writes the hand-off views of both levels into `build/views/`,
 each level with a manifest of digests (integration notes, Hand-off views).
@@ -123,7 +116,7 @@ These scripts cover what `signoff` does not measure. Every check up to
 which it must fail, and the target fails if it does not. The sustained
 runs, the maps, the reports and the views have no such case.
 
-| make target | what it checks | release-1.3a |
+| make target | what it checks | release-1.3b |
 |---|---|---|
 | `xcheck` | four-state Icarus run: no control output unknown after reset | passed |
 | `latency` | cycles from each pass's last window read to its last record, at most 14 | passed |
@@ -145,7 +138,7 @@ runs, the maps, the reports and the views have no such case.
 
 The top-level testbench (`tb/enschede_mf_tb.sv`) is the project's own. The
 other benches and the cases in `tests/cases/` that the specification holds
-are locked copies. Its twelve runs took 35.8 s together in the sign-off bench of release-1.3a. Three
+are locked copies. Its twelve runs took 34.2 s together in the sign-off bench of release-1.3b. Three
 runs test the repairs of release 1.3, and each failed on the RTL before them:
 
 | run | what it checks |
@@ -165,7 +158,7 @@ MIN_LEN. Leads that stay inside one chunk are reached only for the column and
 length pairs that other cases give (64 to 87 of 377 in each tile), and rows 0
 and 1 show only through the carry at column 31 and the runs of two.
 
-The top's draw catches 29 of 30 in release-1.3a (2 proved equivalent). The survivor, the record FIFO SRAM's chip
+The top's draw catches 29 of 30 in release-1.3b. The survivor, the record FIFO SRAM's chip
 enable stuck at 1, is equivalent at the ports. Both the FIFO and the MBIST
 controller assert write enable only with chip enable, so the added cycles are
 reads and no word changes. Read data is used only in the cycle after a read
