@@ -486,9 +486,10 @@ MBIST applies March C- to all four SRAMs at core speed, in the mbist mode with
    ``in_tready`` stays low throughout.
 4. Load MBIST_STATUS and shift out its 9 bits until done is set. The STATUS
    register (offset 0x00C) holds the same bits on AXI4-Lite. The TAP takes
-   them by a handshake, so each capture shows one value that STATUS held, as
-   it stood up to three TCK periods earlier. After TCK has stood still, the
-   first capture shows the status from before the stop, so poll again.
+   them through a handshake, so each capture shows one value that STATUS
+   held after the sixth rising edge of TCK before the capture edge. A
+   capture on one of the first six rising edges after TCK restarts from a
+   stop can therefore show the status from before the stop.
 5. A run has passed when the status reads 0x004 (done only). The run then
    empties the window and clears the staging and record FIFO pointers, so the
    next beat starts a new stream.

@@ -77,6 +77,24 @@ share of power and IR drop) are estimates.
   left one short on M2 between `idcode_version[0]` and a frozen `tck` leaf
   wire that passes over the unused tie cell's pin (`runs/release-1.3a.rst`,
   Trial ECO), so no ECO has yet routed clean on a base with spare cells.
+- The two flops of the acknowledge synchronizer in `u_mbist_status_sync`
+  have no reset. If `trst_n` is asserted while TCK stands still one edge
+  after the handshake has taken a word and set its request to 1, the
+  handshake enters a second cycle in which it takes a new word on every
+  rising edge of TCK without waiting for that word's acknowledge. A stop of
+  TCK does not end it, and `trst_n` held over two rising edges of TCK does.
+  Power-up can leave the same state, since the flops start at any value.
+  Captures are then at most two edges old, and each word is still whole only
+  because the copy in `clk`, at most four `clk` cycles after the request,
+  ends within one TCK period (about 3.8 ns against 20 ns at 50 MHz). The
+  integration notes' bound of six edges holds in both cycles. A stand-alone
+  simulation of `mf_word_sync`, run outside the tree, showed this cycle
+  after `trst_n` in one of the six positions of the handshake and the normal
+  cycle in the other five. The crossing entry for `hold` to `data_out` in
+  `signoff/enschede_mf.toml` and the comment in `mf_word_sync` describe the
+  normal cycle only. Resetting the synchronizer's flops with `trst_n` would
+  remove the second cycle. No bench run reaches it, since at the ports it
+  shows only as fresher captures.
 - The latency at the ports (specification, Pipeline and latency) is measured
   for T = 16 only. The figures for T = 12 and 20 are not measured here.
 
@@ -143,7 +161,7 @@ runs test the repairs of release 1.3, and each failed on the RTL before them:
 
 | run | what it checks |
 |---|---|
-| `mbist_tck` | MBIST_STATUS polled through the TAP across the start and end of a run follows the order of STATUS; a request with TCK stopped at 0 after Update-DR makes a run; after TCK has stood still during a run, the first capture shows the status from before the stop and the next one done |
+| `mbist_tck` | MBIST_STATUS polled through the TAP across the start and end of a run follows the order of STATUS; a request with TCK stopped at 0 after Update-DR makes a run; after TCK has stood still during a run, the capture on the fourth rising edge after the restart shows running from before the stop, and the one on the 21st shows done |
 | `mbist_reset` | `rst_n` after a completed run with TCK stopped in Run-Test/Idle, and within one TCK period of a request (idle and within a stream), leaves STATUS at 0x000 and makes no run |
 | `latency_reset` | `rst_n` asserted 150 to 175 cycles after a pass's last beat drops the owed records and fires no assertion |
 
