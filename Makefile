@@ -129,9 +129,10 @@ floorplan-check: tile-place
 	TARGETS_FLOORPLAN_ODB=$(TILE_RESULTS)/2_floorplan.odb TARGETS_LATER_ODBS="$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/6_final.odb" \
 	  $(TARGETS) tile $(TARGETS_WORK)/tile.odb flow/mf_tile/config.mk
 
-# the test command: function checks of both levels beside the tile flow and the top's synthesis
+# the test command: function checks of both levels and the MBIST fault runs beside the tile
+# flow and the top's synthesis
 ci:
-	$(MAKE) -j4 ci-top-function ci-tile-function ci-tile ci-top
+	$(MAKE) -j5 ci-top-function ci-tile-function ci-tile ci-top mbist-fault
 
 ci-top-function:
 	signoff run signoff/enschede_mf.toml -j 3 --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
@@ -323,9 +324,13 @@ eco-checkout:
 	patch -d $(ECO_CHECKOUT) -p1 < $(ECO_PATCH)
 
 # own checks that signoff does not make
-.PHONY: xcheck latency
+.PHONY: xcheck latency mbist-fault
 xcheck:
 	scripts/xcheck.sh
+
+# MBIST on SRAM models with one stuck bit: each fault is reported in its SRAM's fail bit
+mbist-fault:
+	scripts/mbist_fault.sh
 
 latency:
 	scripts/latency.sh

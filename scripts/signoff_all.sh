@@ -43,7 +43,7 @@ step top-release signoff run signoff/enschede_mf.toml -j 4 --release --out build
 release=$!
 step ir-sustained make -j2 ir-sustained &
 sustained=$!
-for check in xcheck latency virus-toggle floorplan-check top-targets-check scan-shift wells-check spares; do
+for check in xcheck mbist-fault latency virus-toggle floorplan-check top-targets-check scan-shift wells-check spares; do
   step "$check" make "$check" $make_args
 done
 wait $top
