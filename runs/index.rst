@@ -514,3 +514,14 @@ is the standard-cell area reported by the placer.
      - 0 (router)
      - 4,891.1 (cells, top)
      - release-1.3b.rst
+   * - mbist-fault
+     - enschede_mf
+     - 1f9eb58
+     - RTL simulation (Icarus), MBIST with stuck SRAM bits, in CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mbist-fault.rst

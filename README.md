@@ -100,10 +100,10 @@ share of power and IR drop) are estimates.
   lost. The bench's SRAM models always read what was written, so no run of
   the bench, and no mutant run of sign-off, which runs only the bench, can
   catch a fault that stops the accesses: with the line that drives `access`
-  in `mf_mbist` removed, every bench run passes. `mbist-fault` catches it
-  with SRAM models that have a stuck bit, but sign-off's mutant figures do
-  not count own checks, so a mutant of that kind drawn by sign-off would
-  stay a survivor.
+  in `mf_mbist` removed, every bench run passes (`runs/mbist-fault.rst`).
+  `mbist-fault` catches it with SRAM models that have a stuck bit, but
+  sign-off's mutant figures do not count own checks, so a mutant of that
+  kind drawn by sign-off would stay a survivor.
 - The latency at the ports (specification, Pipeline and latency) is measured
   for T = 16 only. The figures for T = 12 and 20 are not measured here.
 
@@ -124,7 +124,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the MBIST fault runs (`mbist-fault`), the tile's flow through
 placement with `floorplan-check`, and `signoff run --early` on the placed
-tile and on the top's synthesized netlist. It took 15 minutes on commit 3481f8e.
+tile and on the top's synthesized netlist. It took 16 minutes on commit
+1f9eb58.
 
 `make views` writes the hand-off views of both levels into `build/views/`,
 each level with a manifest of digests (integration notes, Hand-off views).
@@ -146,7 +147,7 @@ runs, the maps, the reports and the views have no such case.
 | make target | what it checks | release-1.3b |
 |---|---|---|
 | `xcheck` | four-state Icarus run: no control output unknown after reset | passed |
-| `mbist-fault` | four-state Icarus runs of an MBIST run requested through the TAP, with SRAM models in which one bit of one word reads as a constant (`tb/mf_sram_fault_model.sv`, runs in `tests/cases/mbist_faults.txt`): a stuck-at-0 and a stuck-at-1 bit in each of the four SRAMs each set done, fail and that SRAM's fail bit alone in MBIST_STATUS and STATUS, and the run without a fault reads done only; the bad inputs are copies of the RTL whose MBIST engine makes no SRAM access (`tests/cases/mbist_access_*.sed`) | added after release 1.3; see `runs/mbist-fault.rst` |
+| `mbist-fault` | four-state Icarus runs of an MBIST run requested through the TAP, with SRAM models in which one bit of one word reads as a constant (`tb/mf_sram_fault_model.sv`, runs in `tests/cases/mbist_faults.txt`): a stuck-at-0 and a stuck-at-1 bit in each of the four SRAMs each set done, fail and that SRAM's fail bit alone in MBIST_STATUS and STATUS, and the run without a fault reads done only; the bad inputs are copies of the RTL whose MBIST engine makes no SRAM access (`tests/cases/mbist_access_*.sed`) | added after release 1.3; passed in CI at commit 1f9eb58 (`runs/mbist-fault.rst`) |
 | `latency` | cycles from each pass's last window read to its last record, at most 14 | passed |
 | `virus-toggle` | every match bit and run counter of the tiles toggles in each cycle of the virus run's window | passed |
 | `floorplan-check` | the tile's utilization at the floorplan, core shape, keep-outs, pin sides, supply pins, routing layers, scan flops and chains, SLVT share | passed |
